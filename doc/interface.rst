@@ -1,0 +1,291 @@
+Shiojiri-ME interface
+=====================
+
+Shiojiri-ME takes a reference frame, the current blocks and their co-located vector pairs on three input streams, and returns one integer-pel motion vector with its cost for every 16x16 block on a result stream. Configuration and status use an AHB-Lite port on its own clock. This page gives everything that is seen at the ports and registers. The search itself is defined in the specification.
+
+Ports
+-----
+
+All ports are synchronous to ``clk_core`` except the AHB-Lite port and ``ahb_hresetn``, which are synchronous to ``clk_fabric``, and ``rst_core_n``, which is asynchronous.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - function
+   * - ``clk_core``
+     - in
+     - 1
+     - south
+     - engine clock, 1.12 GHz
+   * - ``rst_core_n``
+     - in
+     - 1
+     - south
+     - engine reset, active low, asynchronous assertion
+   * - ``clk_fabric``
+     - in
+     - 1
+     - west
+     - AHB-Lite clock, 400 MHz, asynchronous to ``clk_core``
+   * - ``ref_tvalid``, ``ref_tready``
+     - in, out
+     - 1, 1
+     - north
+     - reference stream handshake
+   * - ``ref_tdata``
+     - in
+     - 256
+     - north
+     - 32 pixels of one row of one column group
+   * - ``ref_tlast``
+     - in
+     - 1
+     - north
+     - last beat of a column group
+   * - ``col_valid``, ``col_ready``
+     - in, out
+     - 1, 1
+     - north
+     - co-located vector handshake
+   * - ``col_data``
+     - in
+     - 64
+     - north
+     - co-located vector pair of one block
+   * - ``cur_tvalid``, ``cur_tready``
+     - in, out
+     - 1, 1
+     - west
+     - current-block stream handshake
+   * - ``cur_tdata``
+     - in
+     - 128
+     - west
+     - 16 pixels of one row of one block
+   * - ``cur_tlast``
+     - in
+     - 1
+     - west
+     - last row of a block
+   * - ``res_valid``, ``res_ready``
+     - out, in
+     - 1, 1
+     - east
+     - result handshake
+   * - ``res_data``
+     - out
+     - 64
+     - east
+     - result word
+   * - ``ahb_hresetn``
+     - in
+     - 1
+     - west
+     - AHB-Lite reset, active low, synchronous to ``clk_fabric``
+   * - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``
+     - in
+     - 1, 12, 2, 1, 3, 32, 1
+     - west
+     - AHB-Lite slave inputs
+   * - ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``
+     - out
+     - 1, 32, 1
+     - west
+     - AHB-Lite slave outputs
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - scan shift enable, low in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - south
+     - scan chains 0 to 7
+
+Every handshake follows AXI4-Stream rules. A transfer takes place on a rising edge of ``clk_core`` at which valid and ready are both high. A sender must not withdraw valid or change data while valid is high and ready is low. The engine never waits for valid before raising ready, and never waits for ready before raising ``res_valid``.
+
+Pixels are unsigned 8-bit values. Pixel ``i`` of a beat is ``tdata[8i+7:8i]``, and pixel 0 is the leftmost.
+
+Frames and item order
+---------------------
+
+A frame is ``W`` block columns by ``H`` block rows, taken from the ``FRAME_SIZE`` register at the frame's start. Blocks are processed in steps, and a step holds at most one block of an upper row and one of a lower row (see the specification, section "Block order"). The current blocks, the co-located pairs and the results all follow processing order: step by step, and within a step the upper block before the lower one.
+
+A port accepts the items of the running frame only. It accepts nothing before the frame starts, and after the last item of a frame its ready stays low until the next frame starts. A stream source may therefore send frames back to back without gaps, and every frame must be complete.
+
+Reference stream
+~~~~~~~~~~~~~~~~
+
+The reference frame is delivered as column groups of 32 pixels. Row pair ``p`` (block rows ``2p`` and ``2p+1``) has ``G = ceil(W/2)`` groups, and group ``g`` of row pair ``p`` carries frame rows ``max(0, 32p-32)`` to ``min(16H-1, 32p+63)`` of pixel columns ``32g`` to ``32g+31``, one row a beat, top row first. Groups are sent in order of row pair, then group index. Where ``W`` is odd, pixels 16 to 31 of the last group's beats lie outside the frame and are ignored. ``ref_tlast`` must be high on the last beat of every group. The engine counts beats itself and does not check ``ref_tlast``.
+
+Current-block stream
+~~~~~~~~~~~~~~~~~~~~
+
+A block is 16 beats, one row each, top row first. ``cur_tlast`` must be high on the last row. The engine counts rows itself and does not check ``cur_tlast``.
+
+Co-located vectors
+~~~~~~~~~~~~~~~~~~
+
+One word a block, two vectors in quarter-pel units as signed 16-bit components:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - first vector, x
+   * - 31:16
+     - first vector, y
+   * - 47:32
+     - second vector, x
+   * - 63:48
+     - second vector, y
+
+The first vector is the co-located block's own vector, and the second is the one before it. Positive x points right and positive y points down.
+
+Result word
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 7:0
+     - ``mv_x``
+     - best vector x, integer pel, two's complement
+   * - 15:8
+     - ``mv_y``
+     - best vector y, integer pel, two's complement
+   * - 33:16
+     - ``cost``
+     - cost of the best vector, saturated to 18 bits
+   * - 37:34
+     - ``clusters``
+     - clusters evaluated for the block, 1 to 12
+   * - 38
+     - ``early``
+     - the block stopped because its cost fell below the threshold
+   * - 39
+     - reserved
+     - 0
+   * - 48:40
+     - ``column``
+     - block column
+   * - 57:49
+     - ``row``
+     - block row
+   * - 58
+     - ``last``
+     - last result of the frame
+   * - 63:59
+     - reserved
+     - 0
+
+Registers
+---------
+
+The register file sits on ``clk_fabric``. It answers every transfer with zero wait states (``ahb_hreadyout`` is always high) and an OKAY response (``ahb_hresp`` is always low). Registers are 32 bits wide and word aligned. ``ahb_hsize`` is ignored: every write writes the whole word. Unmapped addresses read as zero and ignore writes. A read in the data phase that follows a write to the same register returns the written value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+     - reset
+     - function
+   * - 0x000
+     - ``CONTROL``
+     - RW
+     - 0 ``enable``, 1 ``early_stop``
+     - 0
+     - run frames back to back while ``enable`` is set, and allow early stop
+   * - 0x004
+     - ``FRAME_SIZE``
+     - RW
+     - 8:0 ``width``, 24:16 ``height``
+     - 480, 270
+     - frame size in blocks; a write below 4 columns or 2 rows is clamped to that minimum
+   * - 0x008
+     - ``LAMBDA``
+     - RW
+     - 15:0
+     - 16
+     - rate weight
+   * - 0x00C
+     - ``CLUSTER_LIMIT``
+     - RW
+     - 3:0
+     - 12
+     - clusters a block; a write of 0 is clamped to 1 and one above 12 to 12
+   * - 0x010
+     - ``STOP_MIN``
+     - RW
+     - 17:0
+     - 0
+     - least early-stop threshold
+   * - 0x014
+     - ``STOP_SCALE``
+     - RW
+     - 4:0
+     - 16
+     - early-stop scale in sixteenths of the neighbors' least cost
+   * - 0x018
+     - ``STATUS``
+     - RO
+     - 0 ``pending``, 1 ``configured``, 2 ``busy``, 31:16 ``frames``
+     - 0
+     - see below
+
+``STATUS.pending`` is high from a write to any RW register until the engine has acknowledged an image that contains it. ``configured``, ``busy`` and ``frames`` are the engine's own status as last received over the crossing: the engine holds an image, a frame is running, and the number of frames completed since the engine's reset, modulo 65536. They lag the engine by a few ``clk_fabric`` cycles.
+
+Configuration transfer
+~~~~~~~~~~~~~~~~~~~~~~
+
+The engine never reads the register file directly. A write to an RW register marks the register file changed. Whenever the file is changed, or the engine asks for an image, and no transfer is in progress, the whole register image is copied into a holding register and a request is raised. The engine copies the holding register into its pending image and acknowledges, and the request and acknowledge then return low in turn (a four-phase handshake). The holding register does not change from the request until the acknowledge has returned low. Writes made during a transfer are sent in the next one.
+
+The engine applies its pending image at the start of each frame, so a frame runs from start to end with one configuration. While the engine is idle its pending image is applied at once. A frame starts when the applied image has ``enable`` set and the engine holds an image.
+
+Contention and ordering
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - refill write and window read on one bank
+     - the read takes the bank; the write waits for a cycle without a read, so refill never changes the data of a running cluster
+   * - above-row read and write
+     - reads for a step happen before its blocks start and writes after both have finished, so a block always reads the final vectors of the finished row and never its own step's
+   * - configuration write and frame start
+     - the frame runs on the image last acknowledged before its start; a later write takes effect at the next frame start
+   * - two register writes in back-to-back cycles
+     - both take effect in order; the next image carries the second value
+   * - result back-pressure
+     - results wait in a two-entry buffer; a full buffer stops the engine at the end of the step, and ``res_data`` holds steady while ``res_valid`` is high
+   * - input back-pressure and dry streams
+     - the engine waits for the data it needs; ready falls only when the store behind the port is full or the frame's items are all taken
+
+Resets
+------
+
+The two resets are independent, and either can be asserted alone at any time.
+
+``rst_core_n`` low resets the engine. Its assertion is taken through a two-stage synchronizer with asynchronous assertion and then a plain register, so ``ref_tready``, ``col_ready``, ``cur_tready`` and ``res_valid`` fall at the first or second rising edge of ``clk_core`` after ``rst_core_n`` falls, together with the internal reset. No transfer is accepted from that edge on. The engine leaves reset at the third or fourth rising edge of ``clk_core`` after ``rst_core_n`` rises. The frame in progress is abandoned with every stored pixel, vector and result. The register file is unchanged. On leaving reset the engine asks for an image, and once it holds one it starts a new frame if ``enable`` is set. Because every partial frame is lost, the stream sources, the co-located source and the result sink must also drop held beats and partial frames while ``rst_core_n`` is low, and all three input streams must restart at the first item of a frame.
+
+``ahb_hresetn`` low resets the register file to its reset values, as a synchronous input on ``clk_fabric``. The transfer in the first cycle after ``ahb_hresetn`` rises is taken. The engine keeps its pending and applied images and keeps running. The holding register is not reset, and no new image is sent until the engine's acknowledge of the last one has returned low. After this reset the register file no longer matches the engine's image, and the next write sends the whole file, reset values included.
+
+Scan
+----
+
+In scan shift (``scan_en`` high) every register but the two stages of the reset synchronizer lies on one of eight chains. Chains 0 to 6 hold ``clk_core`` registers and chain 7 the ``clk_fabric`` registers. ``scan_out`` is low while scan is not stitched.

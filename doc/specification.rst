@@ -1,0 +1,311 @@
+Shiojiri-ME specification
+=========================
+
+Shiojiri-ME is the integer motion-estimation engine of one pipe of a real-time HEVC encoder. For every 16x16 block of the current frame it runs a predictive zonal search with candidate voting over a reference window of plus or minus 64 pixels across and 32 up and down, and returns the best integer-pel vector and its cost to the fractional-refinement stage. It is one flat block, ``shiojiri_me``, on ASAP7 at 1.12 GHz (``clk_core``, 893 ps), and it sustains one block every 144 cycles, which is the 8K60 rate of 7.78 million blocks a second. Ports, stream formats, registers and reset outcomes are given in the interface description.
+
+Block order
+-----------
+
+Each block's left neighbor is one of its predictors, so blocks are processed in a two-row wavefront. Row pair ``p`` holds block rows ``2p`` (upper) and ``2p+1`` (lower). Number the blocks of the upper rows ``k = p*W + c`` for block column ``c``, and the blocks of the lower rows alike. Step ``s`` processes upper block ``s`` and lower block ``s-2``, where each exists. A frame of ``W`` by ``H`` blocks has ``R = ceil(H/2)`` row pairs and ``R*W + 2`` steps. When ``H`` is odd the last row pair has no lower row: its steps hold upper blocks only, and the two steps that would hold only the missing lower blocks are not run. A step that holds no block is never run.
+
+Within a step the upper block is at column ``c`` of row pair ``p`` and the lower block at column ``c-2``, or at column ``W+c-2`` of row pair ``p-1`` for ``c`` below 2. Every predictor that a block needs is therefore final before its step starts, provided ``W`` is at least 4: the upper block's top-right neighbor (lower row of the row pair before, column ``c+1``) finishes ``W-3`` steps earlier. The frame-size register clamps the width to 4 and the height to 2 for this reason, and because a cluster needs 18 reference rows.
+
+The two blocks of a step share one datapath in 9-cycle cluster slots, taken in turn (upper, lower, upper, ...). A slot whose block has finished or does not exist is left idle, so a block never starts a cluster less than 18 cycles after its previous one. The next step starts when both blocks have finished and their results have entered the result buffer.
+
+Clusters
+--------
+
+A cluster evaluates ``P`` positions around a center, where ``P`` is the RTL parameter ``POSITIONS`` (5 to 15). The positions are offsets ``(dx, dy)`` from the center, with ``dy`` from -1 to 1 and ``dx`` from ``-h`` to ``h``, where ``h`` is 1 for ``P`` up to 9 and 2 above. They are sorted by ``dx*dx + dy*dy`` and then in raster order (``dy`` first, then ``dx``), and the first ``P`` are taken:
+
+.. list-table::
+   :header-rows: 1
+
+   * - P
+     - positions added, as (dx, dy)
+   * - 5
+     - (0, 0), (0, -1), (-1, 0), (1, 0), (0, 1)
+   * - 6 to 9
+     - (-1, -1), (1, -1), (-1, 1), (1, 1), in this order
+   * - 10, 11
+     - (-2, 0), (2, 0)
+   * - 12 to 15
+     - (-2, -1), (2, -1), (-2, 1), (2, 1)
+
+The SAD of a position is the sum over the 256 pixels of the absolute difference between the current block and the reference block displaced by the position's vector. A cluster reads reference rows ``cy-1`` to ``cy+16`` relative to the block's top row, two rows a cycle, each as a strip of ``15 + S`` pixels, where ``S = 2h + 1`` is the band width (18 pixels at ``h`` = 1, 20 at ``h`` = 2). Each cycle compares two current rows against every position, so a cluster takes 9 cycles at every ``P``.
+
+Search range and clipping
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All vectors are integer pel. For a block whose top-left pixel is ``(x0, y0) = (16c, 16r)`` in a frame of ``16W`` by ``16H`` pixels, a position vector ``(vx, vy)`` is legal when
+
+- ``vx`` lies in ``[max(-64, -x0), min(63, 16W-16-x0)]``, and
+- ``vy`` lies in ``[max(-32, -y0), min(31, 16H-16-y0)]``.
+
+A cluster center is clipped so that every position of the cluster is legal: each component is saturated to the legal interval narrowed by ``h`` across and by 1 up and down. Every cluster center is clipped this way, candidate or refinement, so no read ever leaves the block's search range or the frame.
+
+Candidates
+~~~~~~~~~~
+
+A block builds up to seven predictors, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - index
+     - predictor
+     - present when
+   * - 0
+     - left: the final vector of block ``(r, c-1)``
+     - ``c > 0``
+   * - 1
+     - top: the final vector of block ``(r-1, c)``
+     - ``r > 0``
+   * - 2
+     - top-right: the final vector of block ``(r-1, c+1)``
+     - ``r > 0`` and ``c < W-1``
+   * - 3
+     - median: the median of left, top and top-right, component by component, taking a missing one as (0, 0)
+     - always
+   * - 4
+     - co-located: the first co-located vector, rounded to integer pel
+     - always
+   * - 5
+     - accelerated: twice the rounded first co-located vector minus the rounded second
+     - always
+   * - 6
+     - zero
+     - always
+
+A co-located component ``q`` in quarter pel is rounded to ``floor((q + 2) / 4)``. Every present predictor is clipped as a cluster center. Predictors that clip to the same vector are merged into one candidate, whose vote count is the number of predictors merged. Candidates are ordered by vote count, highest first, and equal counts by the lowest predictor index that they hold. The unclipped median predictor is also the reference for the rate term.
+
+Cost and decision
+~~~~~~~~~~~~~~~~~
+
+The cost of a position with vector ``v`` is ``SAD + LAMBDA * bits(v - m)``, saturated to 18 bits (262143), where ``m`` is the block's median predictor. ``bits`` is the length of the HEVC binarization of the vector difference in quarter-pel units, the sum over both components of
+
+- 1 bit for a component of 0,
+- 3 bits for a magnitude of 1, and
+- 3 + ``EG1(a - 2)`` bits for a magnitude ``a`` of 2 or more, where ``EG1(n)`` is ``2k + 2`` for the largest ``k`` with ``2^(k+1) - 2 <= n``.
+
+Integer-pel differences ``d`` are 4d in quarter pel, so a component costs 1 bit at 0 and 3 + EG1(4|d| - 2) otherwise (7 bits at |d| = 1, 9 at 2 to 3, 11 at 4 to 7).
+
+The winner of a cluster is its lowest cost; among equal costs the position that comes first in raster order (lowest ``dy``, then lowest ``dx``) wins. The block keeps a running best, which the first cluster sets and a later cluster replaces only with a strictly lower cost. Equal costs thus go to the earlier cluster, which gives candidates their order of precedence.
+
+Search
+~~~~~~
+
+A block first evaluates its candidates in order, one cluster each, and then refines. A refinement cluster is centered on the clipped running best. Refinement ends after a refinement cluster that leaves the running best unchanged. The total number of clusters of a block, candidates included, never exceeds ``CLUSTER_LIMIT``.
+
+When ``CONTROL.early_stop`` is set, the block also ends after any cluster, candidate or refinement, that leaves its running best cost below the threshold
+
+``T = max(STOP_MIN, floor(N * STOP_SCALE / 16))``
+
+where ``N`` is the least final cost among the left, top and top-right neighbors that are present. A block with none of them (block (0, 0)) uses ``T = STOP_MIN``. The result of an early stop has ``early`` set.
+
+The result of a block is its running best vector and cost, and the number of clusters it evaluated.
+
+Window
+------
+
+The reference window holds eight slots, each one column group of 32 pixels by up to 128 rows, in four 256-word by 256-bit single-port banks. Bank ``(r, q)`` holds rows of parity ``r`` of slots of parity ``q``. A word is the 32 pixels of one row of one group, at address ``64*(slot div 2) + (row div 2) mod 64``.
+
+Group ``g`` of row pair ``p`` takes slot ``(p*G + g) mod 8``, in delivery order, so neighboring groups of one row pair always lie in banks of opposite slot parity and a strip of 20 pixels at any column is one read from each bank of its row parity. A row-pair change never lands a new group on a live one, whatever the width. The two blocks of a step need 95 rows by at most 175 columns, which is six groups, so two slots are filled ahead.
+
+A group is free once no block of the current step or a later one can read it. The lowest group that the next step's lower block can read is ``max(0, 16c - 64) div 32`` of its row pair (its upper block when it has no lower block), and every group delivered before it is released when a step ends. A beat is written when its group has a slot, in a cycle in which the banks are not read. A step starts when every group that its blocks can read has been written.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - use
+   * - 4
+     - ``fakeram7_256x256``
+     - window banks
+   * - 1
+     - ``fakeram_256x64``
+     - above-row vectors: two entries a word (13-bit vector, 18-bit cost, valid), 512 block columns
+   * - 1
+     - ``fakeram_256x64``
+     - co-located ring: 256 vector pairs in processing order
+   * - 4
+     - ``fakeregfile_64x64``
+     - current blocks: RAM ``m`` holds pixels ``8(m mod 2)`` to ``8(m mod 2)+7`` of the rows of parity ``m div 2``, for eight block slots
+
+The above-row entry of column ``c`` holds the final vector and cost of the last block finished in that column. An upper block reads the entries of the lower row before it, and a lower block those of the upper row of its own row pair. The macros have a single typical timing view, so every timing figure that involves them is an estimate.
+
+Throughput
+----------
+
+A step with both blocks at the 12-cluster limit takes 24 slots of 9 cycles (216), a drain of 7 cycles from the last read to the last decision, at most 16 cycles of candidate build before the first slot, and refill stalls. The refill brings 48 beats a step, one a cycle, in the 23 cycles without reads and in stalls, so stalls add at most 26. The worst step is therefore 265 cycles against the 288 of two blocks at 144. At a row-pair change the next row pair's first three groups (288 beats) are written during the last five steps of the row, which raises the worst step to 274 cycles. An 8K frame (480 by 270 blocks) takes at most 64,802 steps, 17.8 million cycles, under the 18.67 million that one sixtieth of a second gives at 1.12 GHz.
+
+Refine loop
+~~~~~~~~~~~
+
+A refinement cluster is centered on the block's running best, which must reach the bank address pins before the block's next slot, 18 cycles after its last cluster's first read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 0 to 8
+     - row-pair read addresses at the four banks
+   * - 1 to 9
+     - bank read data registered beside the bank pins
+   * - 2 to 10
+     - strip cut by the alignment network and registered
+   * - 3 to 11
+     - absolute differences and the first half of the 32-operand reduction, in carry-save form
+   * - 4 to 12
+     - second half of the reduction, accumulated in carry-save form
+   * - 13
+     - SAD resolved, plus the rate term, saturated to 18 bits
+   * - 14
+     - minimum over the cluster and the running best
+   * - 15
+     - next center, clipped, and its first address
+   * - 16
+     - transport toward the bank address pins
+   * - 17
+     - spare
+   * - 18
+     - first read of the block's next cluster
+
+No stage holds an absolute difference, a full reduction and a carry-propagate add together, because that is 1.2 ns of RVT logic at the slow corner.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk_core``
+     - 893 ps
+     - everything but the register file
+   * - ``clk_fabric``
+     - 2.5 ns, asynchronous to ``clk_core``
+     - AHB-Lite and its registers
+
+``rst_core_n`` is asserted asynchronously into a two-stage synchronizer on ``clk_core``, whose output is registered once more. That register resets every other ``clk_core`` register synchronously, because ASAP7's scan flops have no asynchronous reset, and gates the ready outputs and ``res_valid``, so the handshakes and the internal reset change on the same clock edge. ``ahb_hresetn`` resets the register file directly as a synchronous input. Configuration crosses to ``clk_core`` as a held image with a four-phase request and acknowledge, each through a two-stage synchronizer, and status crosses back the same way.
+
+Sign-off has two modes: ``func``, and ``shift`` with both clocks at 200 MHz and ``scan_en`` high. Scan is full on eight chains, and every register bank has a clock gate behind a wrapper, whose test enable is tied to ``scan_en``.
+
+Units
+-----
+
+The engine is one flat block with the units below. The RTL parameter ``POSITIONS`` (``P``) is set at the top only and passed down. ``h`` is 2 for ``P`` above 9 and 1 otherwise, and a strip is ``16 + 2h`` pixels wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - function
+   * - ``u_reset_sync``
+     - ``reset_sync``
+     - reset synchronizer and the registered core reset
+   * - ``u_regs``
+     - ``register_file``
+     - AHB-Lite register file on ``clk_fabric``
+   * - ``u_config_sync``
+     - ``config_sync``
+     - configuration and status crossings
+   * - ``u_sequencer``
+     - ``sequencer``
+     - frames, steps, slot interleave, cluster issue, stalls
+   * - ``u_candidate``
+     - ``candidate``
+     - predictors, clipping, merging and vote order
+   * - ``u_decision``
+     - ``decision``
+     - cost, running best, refine and stop decisions, next center
+   * - ``u_vectors``
+     - ``vectors``
+     - above-row vectors and the co-located ring
+   * - ``u_result``
+     - ``result_port``
+     - result buffer and port
+   * - ``u_window``
+     - ``window``
+     - window banks, refill and read addresses
+   * - ``u_align_even``, ``u_align_odd``
+     - ``align``
+     - strip cut for each row parity
+   * - ``u_sad``
+     - ``sad``
+     - absolute differences and carry-save accumulation
+   * - ``u_current``
+     - ``current_store``
+     - current-block RAMs
+
+Every ``clk_core`` unit has the inputs ``clk``, ``core_reset`` (active high, synchronous, from ``u_reset_sync``) and ``scan_en``, the test enable of its clock gates. Every register bank with a load enable is clocked through ``clock_gate``. SRAMs are used only through ``sram_window_bank``, ``sram_vector`` and ``sram_current``, whose read data is valid in the cycle after a read and undefined otherwise, and synchronizers only through ``synchronizer``. Only ``u_reset_sync`` has an asynchronous reset. A unit that drives a ready or valid port holds it low while ``core_reset`` is high.
+
+Window and current store
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``window`` takes ``ref_tvalid`` and ``ref_tdata`` and drives ``ref_tready``. At ``frame_start`` (a one-cycle pulse) it takes ``frame_width`` and ``frame_height``, which stay stable for the frame. ``groups_written`` counts the complete groups of the frame in delivery order (``p*G + g``). Group ``k`` may be written only while ``k < groups_released + 8``, where ``groups_released`` comes from the sequencer and starts at 0. After the frame's ``R*G`` groups ``ref_tready`` stays low until the next ``frame_start``. Refill writes only in cycles without a bank read.
+
+``current_store`` takes the current-block stream alike, with ``frame_blocks`` (``W*H``), ``blocks_written`` and ``blocks_released``: block ``k`` may be written only while ``k < blocks_released + 8``.
+
+Cluster command
+~~~~~~~~~~~~~~~
+
+The sequencer starts a cluster with ``cmd_valid`` and these fields, at most once every 9 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - ``cmd_block``
+     - 1
+     - 0 for the upper block, 1 for the lower
+   * - ``cmd_x``
+     - 13
+     - frame column of the strip's first pixel, ``x0 + cx - h``
+   * - ``cmd_y``
+     - 13
+     - frame row of the first reference row, ``y0 + cy - 1``
+   * - ``cmd_slot_base``
+     - 3
+     - ``(p*G) mod 8`` for the block's row pair, so group ``gx`` of that row pair lies in slot ``(cmd_slot_base + gx) mod 8``
+   * - ``cmd_current_slot``
+     - 3
+     - the block's processing index mod 8
+
+With ``cmd_valid`` high in cycle ``t``, the addresses of the nine row pairs (rows ``cmd_y + 2k`` and ``cmd_y + 2k + 1``) are at the bank pins in cycles ``t+2`` to ``t+10``. ``sad_valid`` is high in cycle ``t+15`` with ``sad_block`` and ``sad_values`` (position ``j`` in bits ``16j+15:16j``, in the order of the position table), straight out of the final carry-propagate add. The decision adds the rate term and registers the cost in the same cycle. The next command for the same block comes in cycle ``t+18`` at the earliest, and exactly then in a chain of refinements. The pixel path's internal connections (window to alignment to SAD array, current store to SAD array) use the same port names at both ends.
+
+Register file and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``reset_sync`` turns ``rst_core_n`` into ``core_reset``. ``register_file`` drives ``config_image`` and a one-cycle ``config_written`` on any write to an RW register, and takes ``pending`` and ``status_image`` (``frames``, ``busy``, ``configured`` from bit 17 down). ``config_sync`` carries the image to ``clk_core`` as ``image`` with ``image_valid`` (the engine holds an image since its reset), and takes ``core_busy`` and ``core_frames`` back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - image bits
+     - field
+   * - 0
+     - ``enable``
+   * - 1
+     - ``early_stop``
+   * - 10:2
+     - ``width``
+   * - 19:11
+     - ``height``
+   * - 35:20
+     - ``lambda``
+   * - 39:36
+     - ``cluster_limit``
+   * - 57:40
+     - ``stop_min``
+   * - 62:58
+     - ``stop_scale``
