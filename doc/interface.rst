@@ -214,7 +214,7 @@ The register file sits on ``clk_fabric``. It answers every transfer with zero wa
      - RW
      - 8:0 ``width``, 24:16 ``height``
      - 480, 270
-     - frame size in blocks; a write below 4 columns or 2 rows is clamped to that minimum
+     - frame size in blocks; a field written below 4 columns or 2 rows is clamped to that minimum
    * - 0x008
      - ``LAMBDA``
      - RW
@@ -226,7 +226,7 @@ The register file sits on ``clk_fabric``. It answers every transfer with zero wa
      - RW
      - 3:0
      - 12
-     - clusters a block; a write of 0 is clamped to 1 and one above 12 to 12
+     - clusters a block; a field written as 0 is clamped to 1 and one above 12 to 12
    * - 0x010
      - ``STOP_MIN``
      - RW

@@ -100,7 +100,7 @@ When ``CONTROL.early_stop`` is set, the block also ends after any cluster, candi
 
 ``T = max(STOP_MIN, floor(N * STOP_SCALE / 16))``
 
-where ``N`` is the least final cost among the left, top and top-right neighbors that are present. A block with none of them (block (0, 0)) uses ``T = STOP_MIN``. The result of an early stop has ``early`` set.
+where ``N`` is the least final cost among the left, top and top-right neighbors that are present. A block with none of them (block (0, 0)) uses ``T = STOP_MIN``. The threshold is tested before the cluster limit, so a block whose best cost falls below it on its last allowed cluster also ends early, and ``early`` is set in its result. ``T`` can exceed 18 bits and is compared at full width.
 
 The result of a block is its running best vector and cost, and the number of clusters it evaluated.
 

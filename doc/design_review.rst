@@ -1,0 +1,69 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later on the same terms. Each fault below was shown with a concrete case, and the plan was corrected without easing a requirement. The last column names the test or run that covers it. Bench runs are named by their plusargs (``test=wide`` is ``+test=wide`` of the top-level testbench).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 32
+
+   * - failing case
+     - severity
+     - fix
+     - test or run
+   * - A 1920-pixel frame (60 groups) with slot = group mod 8: the next row pair's groups 0 to 2 land on slots still read by the lower block at column 118.
+     - critical
+     - Slots are taken in delivery order, slot = (p*G + g) mod 8.
+     - Bench ``test=wide`` (10 x 6 blocks, 5 groups, three row pairs) against the model. The model asserts that no group is read after its release.
+   * - A still block in column 0 at P = 9 refines around (0, 0) and reads column -1, or repeats the clipped center until the cluster limit.
+     - major
+     - Every cluster center is clipped by the candidates' rule, and refinement ends when a cluster leaves the running best unchanged.
+     - Bench ``test=edges`` against the model, with the sequencer's assertion that every cluster strip lies in the block's search range and the frame.
+   * - At P = 5, 6, 11 and 12 the strip of 15 + ceil(P/3) pixels is one short of the cluster's columns.
+     - major
+     - Band of S = 3 columns up to P = 9 and 5 above, strips of 15 + S pixels, positions by distance then raster order.
+     - The model's self-test of the position table for P = 5 to 15, and the pixel-path unit test (``make pixel-test``) at P = 5, 9, 11 and 15.
+   * - A held word and a toggle cross the configuration. A reset of one domain alone resets its toggle, and two writes 2.5 ns apart change the word while the core samples it.
+     - major
+     - A whole image in a holding register, four-phase request and acknowledge, the core asks for an image after its own reset, and a fabric reset leaves the engine's image alone.
+     - Bench ``test=config`` (back-to-back writes, a write during a frame), ``test=fabric_reset`` and ``test=core_reset``, and the fabric unit test (``make fabric-test``).
+   * - The first AHB-Lite transfer after ``ahb_hresetn`` rises is lost behind a reset synchronizer.
+     - major
+     - The register file takes ``ahb_hresetn`` directly as a synchronous input.
+     - Bench ``test=fabric_reset``: a write in the first cycle after the reset, read back.
+   * - ``rst_core_n`` falls while a stream handshake is high, the sender sees a transfer, and the same edge resets the input register.
+     - major
+     - Every ready output and ``res_valid`` is held low by the core reset.
+     - Bench ``test=core_reset``, with the assertion that no handshake completes during the reset and a beat offered in the first cycle after it.
+   * - At 3 block columns the top-right neighbor is not final, and a frame 16 pixels high has no legal cluster center.
+     - major
+     - The smallest frame is 4 by 2 blocks, and the frame-size register clamps smaller values.
+     - Bench ``test=small`` (a 4 x 2 frame, and register writes below the minimum read back clamped).
+   * - The absolute difference, a 32-operand reduction and a carry-propagate add in one stage take 1.2 to 1.5 ns in RVT at the slow corner.
+     - major
+     - The reduction is split over two stages in carry-save form and resolved in the cost stage.
+     - Placed timing at the slow corner, recorded in ``runs/`` with the worst ``u_sad`` paths.
+   * - The step budget left out the 7-cycle drain and the single-beat refill writes, so the worst step is 265 cycles (274 at a row-pair change), not 256.
+     - minor
+     - The budget is corrected, and it still holds against 288.
+     - Bench ``test=workload``: ``FIGURE cycles_per_block`` with every block at the 12-cluster limit over three row pairs.
+   * - An RVT clock tree over the 296 um from the clock pin to the far corners reaches the 350 ps insertion cap.
+     - minor
+     - LVT clock buffers on a trunk and H-tree on M5 and above.
+     - The insertion-delay script on the first clock-tree run.
+   * - ``rst_core_n`` falls 200 ps before a clock edge. An asynchronously cleared ready falls inside the source's 320 ps input path, so the source counts a beat that the engine's registers then discard.
+     - major
+     - The synchronizer output is registered once more, and that register drives both the synchronous resets and the ready and valid gating, so both change on one clock edge.
+     - Fabric unit test (``make fabric-test``, reset asserted between edges) and bench ``test=core_reset``.
+   * - A fabric-only reset during a configuration transfer returns the request to 0 (a new toggle) or changes the holding register while the core copies it.
+     - major
+     - Four-phase level handshake, the holding register outside the fabric reset, and no new transfer until the synchronized acknowledge is low.
+     - Fabric unit test (``make fabric-test``, fabric reset in mid-transfer) and bench ``test=fabric_reset``.
+   * - After a core-only reset, a beat held by a stream source is taken as the first beat of a new frame, and the streams never find a frame start again.
+     - major
+     - The interface requires every stream neighbor to drop held beats and partial frames during ``rst_core_n`` and to restart at a frame's first item.
+     - Bench ``test=core_reset``: the sources restart at the next frame and its results match the model.
+   * - A frame with an odd number of block rows (3840 x 2160 is 240 x 135 blocks) has no lower row in its last row pair, and the engine would wait for 240 blocks that never come.
+     - major
+     - The last row pair of an odd-height frame runs upper blocks only, with no current block, co-located pair or result for the missing row.
+     - Bench ``test=odd_rows`` (6 x 5 blocks) against the model, followed by a second frame.
