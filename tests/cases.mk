@@ -1,0 +1,4 @@
+.PHONY: cases
+
+cases:
+	python3 tests/generate_cases.py

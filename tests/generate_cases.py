@@ -1,0 +1,321 @@
+#!/usr/bin/env python3
+import argparse
+import pathlib
+import re
+import sys
+from dataclasses import dataclass
+
+import numpy as np
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import shiojiri_me_model as model  # noqa: E402
+
+ENABLE = 0x1
+EARLY_STOP = 0x2
+
+
+@dataclass
+class FrameSpec:
+    writes: tuple
+    reference: np.ndarray
+    current: np.ndarray
+    colocated: dict
+
+    @property
+    def config(self):
+        return model.Config.from_writes(*self.writes)
+
+    def run(self, positions):
+        return model.run_frame(positions, model.Frame(self.config, self.reference, self.current, self.colocated))
+
+
+def positions_from_rtl():
+    top = ROOT / "rtl" / "shiojiri_me.sv"
+    if top.exists():
+        found = re.search(r"parameter\s+int\s+POSITIONS\s*=\s*(\d+)", top.read_text())
+        if found:
+            return int(found.group(1))
+    return 9
+
+
+def frame_size(width, height):
+    return (height << 16) | width
+
+
+# content
+
+def box_blur(picture, radius):
+    size = 2 * radius + 1
+    for axis in (0, 1):
+        pad = [(0, 0), (0, 0)]
+        pad[axis] = (radius + 1, radius)
+        sums = np.cumsum(np.pad(picture, pad, mode="edge"), axis=axis)
+        if axis == 0:
+            picture = (sums[size:] - sums[:-size]) / size
+        else:
+            picture = (sums[:, size:] - sums[:, :-size]) / size
+    return picture
+
+
+def texture(rng, height, width, radius=3, noise=6):
+    field = rng.random((height, width))
+    for _ in range(2):
+        field = box_blur(field, radius)
+    field = (field - field.min()) / max(field.max() - field.min(), 1e-9)
+    field = 24 + 208 * field + rng.integers(-noise, noise + 1, field.shape)
+    return np.clip(np.rint(field), 0, 255).astype(np.uint8)
+
+
+def padded_width(width):
+    return 32 * model.group_count(width)
+
+
+def reference_picture(rng, width, height, **options):
+    # the unused half of an odd width's last group carries noise, which the engine must ignore
+    picture = texture(rng, 16 * height, padded_width(width), **options)
+    if width % 2:
+        picture[:, 16 * width:] = rng.integers(0, 256, (16 * height, 16), dtype=np.uint8)
+    return picture
+
+
+def place_block(current, reference, row, column, vector, rng=None, noise=0):
+    x = 16 * column + vector[0]
+    y = 16 * row + vector[1]
+    block = reference[y:y + 16, x:x + 16].astype(np.int32)
+    if noise:
+        block = block + rng.integers(-noise, noise + 1, block.shape)
+    current[16 * row:16 * row + 16, 16 * column:16 * column + 16] = np.clip(block, 0, 255)
+
+
+def clamp_legal(vector, width, height, row, column):
+    (x_low, x_high), (y_low, y_high) = model.legal_range(width, height, row, column)
+    return (min(max(vector[0], x_low), x_high), min(max(vector[1], y_low), y_high))
+
+
+def quarter(value, rng, spread=2):
+    return int(np.clip(4 * value + int(rng.integers(-spread, spread + 1)), -32768, 32767))
+
+
+def moving_frame(rng, writes, motion, jitter, block_noise, colocated_spread=6, **texture_options):
+    config = model.Config.from_writes(*writes)
+    width, height = config.width, config.height
+    reference = reference_picture(rng, width, height, **texture_options)
+    current = np.zeros((16 * height, 16 * width), dtype=np.uint8)
+    colocated = {}
+    for row, column in model.processing_order(width, height):
+        wanted = (motion[0] + int(rng.integers(-jitter, jitter + 1)),
+                  motion[1] + int(rng.integers(-jitter, jitter + 1)))
+        truth = clamp_legal(wanted, width, height, row, column)
+        place_block(current, reference, row, column, truth, rng, int(rng.integers(0, block_noise + 1)))
+        previous = (truth[0] + int(rng.integers(-2, 3)), truth[1] + int(rng.integers(-1, 2)))
+        colocated[(row, column)] = tuple(quarter(value, rng, colocated_spread) for value in truth + previous)
+    return FrameSpec(writes, reference, current, colocated)
+
+
+# cases
+
+def case_workload(rng, positions):
+    width, height = 12, 6
+    writes = (frame_size(width, height), 0, 12, 0, 16, ENABLE)
+    config = model.Config.from_writes(*writes)
+    h = model.half_width(positions)
+
+    # a horizontal ramp makes the cost 256 * |dx - true dx| for every dy, so each refinement
+    # cluster gains one step toward a true vector that lies beyond the cluster limit's reach
+    reference = np.tile(np.arange(16 * width, dtype=np.uint8), (16 * height, 1))
+    current = np.zeros((16 * height, 16 * width), dtype=np.uint8)
+    colocated = {}
+    final = {}
+    for row, column in model.processing_order(width, height):
+        (x_low, x_high), (y_low, y_high) = model.legal_range(width, height, row, column)
+        raw = model.predictors(final, width, height, row, column, (0, 0, 0, 0))
+        centers = [model.clip_center(raw[index], width, height, row, column, h)[0]
+                   for index in (0, 1, 2, 3, 6) if raw[index] is not None]
+        distance = {x: min(abs(x - center) for center in centers) for x in range(x_low, x_high + 1)}
+        farthest = max(distance.values())
+        truth_x = int(rng.choice([x for x, value in distance.items() if value == farthest]))
+        far_x = x_low if truth_x - x_low > x_high - truth_x else x_high
+        first = (quarter(far_x, rng, 1), quarter(int(rng.integers(y_low, y_high + 1)), rng, 1))
+        second = (quarter(far_x, rng, 1), quarter(int(rng.integers(y_low, y_high + 1)), rng, 1))
+        colocated[(row, column)] = first + second
+        place_block(current, reference, row, column, (truth_x, 0))
+        pixels = current[16 * row:16 * row + 16, 16 * column:16 * column + 16]
+        result = model.search_block(positions, config, reference, final, row, column, pixels,
+                                    colocated[(row, column)])
+        final[(row, column)] = (result.vector, result.cost)
+
+    frame = FrameSpec(writes, reference, current, colocated)
+    short = [(result.row, result.column, result.clusters) for result in frame.run(positions)
+             if result.clusters != 12]
+    if short:
+        raise SystemExit(f"workload: blocks below the 12-cluster limit at POSITIONS {positions}: {short}")
+    return [frame]
+
+
+def case_natural(rng, positions):
+    writes = (frame_size(10, 6), 4, 12, 300, 14, ENABLE | EARLY_STOP)
+    return [moving_frame(rng, writes, (int(rng.integers(-24, 25)), int(rng.integers(-10, 11))), 2, 4)
+            for _ in range(2)]
+
+
+def case_edges(rng, positions):
+    width, height = 6, 4
+    writes = (frame_size(width, height), 2, 12, 0, 16, ENABLE)
+    frames = []
+
+    still = moving_frame(rng, writes, (0, 0), 0, 0, colocated_spread=3)
+    frames.append(still)
+
+    # colocated vectors at the 16-bit limits also check rounding and the accelerated predictor's clip
+    for corner, pair in (("low", (-32768, -32768, 32767, 32767)), ("high", (32767, 32767, -32768, -32768))):
+        reference = reference_picture(rng, width, height)
+        current = np.zeros((16 * height, 16 * width), dtype=np.uint8)
+        colocated = {}
+        for row, column in model.processing_order(width, height):
+            (x_low, x_high), (y_low, y_high) = model.legal_range(width, height, row, column)
+            truth = (x_low, y_low) if corner == "low" else (x_high, y_high)
+            place_block(current, reference, row, column, truth, rng, 2)
+            colocated[(row, column)] = pair
+        frames.append(FrameSpec(writes, reference, current, colocated))
+    return frames
+
+
+def case_small(rng, positions):
+    exact = (frame_size(4, 2), 6, 12, 0, 16, ENABLE)
+    clamped = (frame_size(1, 1), 6, 0, 400, 16, ENABLE | EARLY_STOP)
+    return [moving_frame(rng, exact, (5, 3), 3, 3),
+            moving_frame(rng, clamped, (-6, -2), 3, 3)]
+
+
+def case_odd_rows(rng, positions):
+    writes = (frame_size(7, 5), 6, 10, 250, 12, ENABLE | EARLY_STOP)
+    return [moving_frame(rng, writes, (-9, 5), 3, 3)]
+
+
+def case_reset(rng, positions):
+    writes = (frame_size(6, 4), 4, 12, 0, 16, ENABLE)
+    return [moving_frame(rng, writes, (7, -4), 2, 3), moving_frame(rng, writes, (-12, 6), 2, 3)]
+
+
+def case_config(rng, positions):
+    first = (frame_size(5, 3), 24, 4, 500, 24, ENABLE | EARLY_STOP)
+    second = (frame_size(8, 4), 0, 15, 0x3FFFF, 31, ENABLE)
+    return [moving_frame(rng, first, (3, -2), 2, 4), moving_frame(rng, second, (-15, 9), 3, 3)]
+
+
+def case_wide(rng, positions):
+    writes = (frame_size(10, 6), 2, 12, 0, 16, ENABLE)
+    return [moving_frame(rng, writes, (-30, 10), 3, 3)]
+
+
+def case_saturate(rng, positions):
+    width, height = 8, 4
+    heavy = moving_frame(rng, (frame_size(width, height), 0xFFFF, 12, 0, 16, ENABLE), (11, -6), 3, 3)
+    partial = moving_frame(rng, (frame_size(width, height), 0x2400, 12, 0, 16, ENABLE), (-20, 8), 2, 3)
+
+    # colocated vectors 50 pixels away from the motion put whole clusters past the saturation point
+    for block, (x, y, _, _) in partial.colocated.items():
+        far = (x - 200 if x >= 0 else x + 200, y - 100 if y >= 0 else y + 100)
+        partial.colocated[block] = far + far
+
+    # a flat picture gives every position the same cost, so candidate order and raster order pick the result
+    writes = (frame_size(width, height), 0, 12, 0, 16, ENABLE)
+    reference = np.full((16 * height, padded_width(width)), 90, dtype=np.uint8)
+    current = np.full((16 * height, 16 * width), 130, dtype=np.uint8)
+    colocated = {block: tuple(int(value) for value in rng.integers(-160, 161, 4))
+                 for block in model.processing_order(width, height)}
+    flat = FrameSpec(writes, reference, current, colocated)
+
+    for frame in (heavy, partial):
+        ties = sum(cluster.saturated_tie for result in frame.run(positions) for cluster in result.trace)
+        if not ties:
+            raise SystemExit(f"saturate: no cluster tied at {model.COST_MAX} at POSITIONS {positions}")
+    return [heavy, partial, flat]
+
+
+CASES = {
+    "workload": (case_workload, 101),
+    "natural": (case_natural, 202),
+    "edges": (case_edges, 303),
+    "small": (case_small, 404),
+    "odd_rows": (case_odd_rows, 505),
+    "reset": (case_reset, 606),
+    "config": (case_config, 707),
+    "wide": (case_wide, 808),
+    "saturate": (case_saturate, 909),
+}
+
+
+# files
+
+def write_lines(path, lines):
+    path.write_text("".join(line + "\n" for line in lines))
+
+
+def write_case(directory, positions, frames):
+    directory.mkdir(parents=True, exist_ok=True)
+    config_words = [positions, len(frames)]
+    reference_lines, current_lines, colocated_lines, result_lines = [], [], [], []
+    summary = {"frames": len(frames), "blocks": 0, "beats": 0, "clusters": [], "early": 0, "ties": 0}
+
+    for frame in frames:
+        config = frame.config
+        width, height = config.width, config.height
+        results = frame.run(positions)
+        beats = model.reference_beats(frame.reference, width, height)
+        current = model.current_beats(frame.current, width, height)
+        colocated = model.colocated_words(frame.colocated, width, height)
+        words = model.result_words(results)
+        assert [(result.row, result.column) for result in results] == model.processing_order(width, height)
+
+        config_words += list(frame.writes) + [len(beats), len(results)]
+        reference_lines += [f"{last:x}{data:064x}" for last, data in beats]
+        current_lines += [f"{last:x}{data:032x}" for last, data in current]
+        colocated_lines += [f"{word:016x}" for word in colocated]
+        result_lines += [f"{word:016x}" for word in words]
+
+        summary["blocks"] += len(results)
+        summary["beats"] += len(beats)
+        summary["clusters"] += [result.clusters for result in results]
+        summary["early"] += sum(result.early for result in results)
+        summary["ties"] += sum(cluster.saturated_tie for result in results for cluster in result.trace)
+
+    write_lines(directory / "config.hex", [f"{word:08x}" for word in config_words])
+    write_lines(directory / "ref.hex", reference_lines)
+    write_lines(directory / "cur.hex", current_lines)
+    write_lines(directory / "col.hex", colocated_lines)
+    write_lines(directory / "res.hex", result_lines)
+    return summary
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--positions", type=int, default=None)
+    parser.add_argument("--output", type=pathlib.Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("cases", nargs="*")
+    arguments = parser.parse_args()
+    unknown = set(arguments.cases) - set(CASES)
+    if unknown:
+        parser.error(f"unknown cases: {', '.join(sorted(unknown))}")
+    positions = arguments.positions or positions_from_rtl()
+    if not 5 <= positions <= 15:
+        parser.error(f"POSITIONS {positions} outside 5 to 15")
+
+    arguments.output.mkdir(parents=True, exist_ok=True)
+    names = ", ".join(list(CASES)[:-1]) + " and " + list(CASES)[-1]
+    (arguments.output / "GENERATED").write_text(
+        f"The folders {names} are written by tests/generate_cases.py from seeded synthetic content.\n")
+    for name in arguments.cases or CASES:
+        builder, seed = CASES[name]
+        frames = builder(np.random.default_rng(seed), positions)
+        summary = write_case(arguments.output / name, positions, frames)
+        clusters = summary["clusters"]
+        print(f"{name:9s} P={positions} frames {summary['frames']} blocks {summary['blocks']:3d} "
+              f"beats {summary['beats']:5d} clusters min {min(clusters)} mean {np.mean(clusters):.2f} "
+              f"max {max(clusters)} early {summary['early']} saturated ties {summary['ties']}")
+
+
+if __name__ == "__main__":
+    main()
