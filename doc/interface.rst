@@ -246,7 +246,7 @@ The register file sits on ``clk_fabric``. It answers every transfer with zero wa
      - 0
      - see below
 
-``STATUS.pending`` is high from a write to any RW register until the engine has acknowledged an image that contains it. ``configured``, ``busy`` and ``frames`` are the engine's own status as last received over the crossing: the engine holds an image, a frame is running, and the number of frames completed since the engine's reset, modulo 65536. They lag the engine by a few ``clk_fabric`` cycles.
+``STATUS.pending`` is high from a write to any RW register until the engine has acknowledged an image that contains it. ``configured``, ``busy`` and ``frames`` are the engine's own status as last received over the crossing: the engine holds an image, a frame is running, and the number of frames completed since the engine's reset, modulo 65536. They lag the engine by up to 11 ``clk_fabric`` cycles, and read as zero after ``ahb_hresetn`` until the next status transfer arrives.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -283,7 +283,7 @@ The two resets are independent, and either can be asserted alone at any time.
 
 ``rst_core_n`` low resets the engine. Its assertion is taken through a two-stage synchronizer with asynchronous assertion and then a plain register, so ``ref_tready``, ``col_ready``, ``cur_tready`` and ``res_valid`` fall at the first or second rising edge of ``clk_core`` after ``rst_core_n`` falls, together with the internal reset. No transfer is accepted from that edge on. The engine leaves reset at the third or fourth rising edge of ``clk_core`` after ``rst_core_n`` rises. The frame in progress is abandoned with every stored pixel, vector and result. The register file is unchanged. On leaving reset the engine asks for an image, and once it holds one it starts a new frame if ``enable`` is set. Because every partial frame is lost, the stream sources, the co-located source and the result sink must also drop held beats and partial frames while ``rst_core_n`` is low, and all three input streams must restart at the first item of a frame.
 
-``ahb_hresetn`` low resets the register file to its reset values, as a synchronous input on ``clk_fabric``. The transfer in the first cycle after ``ahb_hresetn`` rises is taken. The engine keeps its pending and applied images and keeps running. The holding register is not reset, and no new image is sent until the engine's acknowledge of the last one has returned low. After this reset the register file no longer matches the engine's image, and the next write sends the whole file, reset values included.
+``ahb_hresetn`` low resets the register file to its reset values, as a synchronous input on ``clk_fabric``. The transfer in the first cycle after ``ahb_hresetn`` rises is taken. The engine keeps its pending and applied images and keeps running. The holding register is not reset, so an image already in flight still arrives with the values from before the reset. No new image is sent until the engine's acknowledge of the last one has returned low and four more ``clk_fabric`` cycles have passed. After this reset the register file no longer matches the engine's image, and the next write sends the whole file, reset values included.
 
 Scan
 ----

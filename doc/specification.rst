@@ -245,7 +245,7 @@ The engine is one flat block with the units below. The RTL parameter ``POSITIONS
      - ``current_store``
      - current-block RAMs
 
-Every ``clk_core`` unit has the inputs ``clk``, ``core_reset`` (active high, synchronous, from ``u_reset_sync``) and ``scan_en``, the test enable of its clock gates. Every register bank with a load enable is clocked through ``clock_gate``. SRAMs are used only through ``sram_window_bank``, ``sram_vector`` and ``sram_current``, whose read data is valid in the cycle after a read and undefined otherwise, and synchronizers only through ``synchronizer``. Only ``u_reset_sync`` has an asynchronous reset. A unit that drives a ready or valid port holds it low while ``core_reset`` is high.
+Every ``clk_core`` unit has the inputs ``clk``, ``core_reset`` (active high, synchronous, from ``u_reset_sync``) and ``scan_en``, the test enable of its clock gates. Every register bank with a load enable is clocked through ``clock_gate``. SRAMs are used only through ``sram_window_bank``, ``sram_vector`` and ``sram_current``, whose read data is valid in the cycle after a read and undefined otherwise, and synchronizers only through ``synchronizer``, except for the reset synchronizer inside ``u_reset_sync``, which is the only logic with an asynchronous reset. A unit that drives a ready or valid port holds it low while ``core_reset`` is high.
 
 Window and current store
 ~~~~~~~~~~~~~~~~~~~~~~~~
