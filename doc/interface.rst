@@ -192,7 +192,7 @@ Result word
 Registers
 ---------
 
-The register file sits on ``clk_fabric``. It answers every transfer with zero wait states (``ahb_hreadyout`` is always high) and an OKAY response (``ahb_hresp`` is always low). Registers are 32 bits wide and word aligned. ``ahb_hsize`` is ignored: every write writes the whole word. Unmapped addresses read as zero and ignore writes. A read in the data phase that follows a write to the same register returns the written value.
+The register file sits on ``clk_fabric``. It answers every transfer with zero wait states (``ahb_hreadyout`` is always high) and an OKAY response (``ahb_hresp`` is always low). Registers are 32 bits wide and word aligned. ``ahb_hsize`` is ignored: every write writes the whole word. Unmapped addresses and bits that the table does not list read as zero, and writes to them and to ``STATUS`` are ignored. The fields hold frames up to 511 by 511 blocks. A read in the data phase that follows a write to the same register returns the written value.
 
 .. list-table::
    :header-rows: 1
@@ -281,7 +281,7 @@ Resets
 
 The two resets are independent, and either can be asserted alone at any time.
 
-``rst_core_n`` low resets the engine. Its assertion is taken through a two-stage synchronizer with asynchronous assertion and then a plain register, so ``ref_tready``, ``col_ready``, ``cur_tready`` and ``res_valid`` fall at the first or second rising edge of ``clk_core`` after ``rst_core_n`` falls, together with the internal reset. No transfer is accepted from that edge on. The engine leaves reset at the third or fourth rising edge of ``clk_core`` after ``rst_core_n`` rises. The frame in progress is abandoned with every stored pixel, vector and result. The register file is unchanged. On leaving reset the engine asks for an image, and once it holds one it starts a new frame if ``enable`` is set. Because every partial frame is lost, the stream sources, the co-located source and the result sink must also drop held beats and partial frames while ``rst_core_n`` is low, and all three input streams must restart at the first item of a frame.
+``rst_core_n`` low resets the engine. Its assertion is taken through a two-stage synchronizer with asynchronous assertion and then a plain register, so ``ref_tready``, ``col_ready``, ``cur_tready`` and ``res_valid`` fall just after the first rising edge of ``clk_core`` after ``rst_core_n`` falls (the second, when it falls within a setup time of the first), together with the internal reset. A transfer on that edge is the last one taken, and it is dropped with the frame. No transfer is accepted after it. The engine leaves reset at the third or fourth rising edge of ``clk_core`` after ``rst_core_n`` rises. The frame in progress is abandoned with every stored pixel, vector and result. The register file is unchanged. On leaving reset the engine asks for an image, and once it holds one it starts a new frame if ``enable`` is set. Because every partial frame is lost, the stream sources, the co-located source and the result sink must also drop held beats and partial frames while ``rst_core_n`` is low, and all three input streams must restart at the first item of a frame.
 
 ``ahb_hresetn`` low resets the register file to its reset values, as a synchronous input on ``clk_fabric``. The transfer in the first cycle after ``ahb_hresetn`` rises is taken. The engine keeps its pending and applied images and keeps running. The holding register is not reset, so an image already in flight still arrives with the values from before the reset. No new image is sent until the engine's acknowledge of the last one has returned low and four more ``clk_fabric`` cycles have passed. After this reset the register file no longer matches the engine's image, and the next write sends the whole file, reset values included.
 
