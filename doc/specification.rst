@@ -111,7 +111,7 @@ The reference window holds eight slots, each one column group of 32 pixels by up
 
 Group ``g`` of row pair ``p`` takes slot ``(p*G + g) mod 8``, in delivery order, so neighboring groups of one row pair always lie in banks of opposite slot parity and a strip of 20 pixels at any column is one read from each bank of its row parity. A row-pair change never lands a new group on a live one, whatever the width. The two blocks of a step need 95 rows by at most 175 columns, which is six groups, so two slots are filled ahead.
 
-A group is free once no block of the current step or a later one can read it. The lowest group that the next step's lower block can read is ``max(0, 16c - 64) div 32`` of its row pair (its upper block when it has no lower block), and every group delivered before it is released when a step ends. A beat is written when its group has a slot, in a cycle in which the banks are not read. A step starts when every group that its blocks can read has been written.
+A group is free once no block of the current step or a later one can read it. The lowest group that the next step's lower block can read is ``max(0, 16c - 64) div 32`` of its row pair (its upper block when it has no lower block), and every group delivered before it is released when a step ends. A beat is written when its group has a slot, in a cycle in which the banks are not read. A step starts when every group that its blocks can read has been written. The first step of a row pair therefore waits for the first three groups of that row pair, which could not be written while the row before still held its slots.
 
 Memories
 --------
@@ -140,7 +140,7 @@ The above-row entry of column ``c`` holds the final vector and cost of the last 
 Throughput
 ----------
 
-A step with both blocks at the 12-cluster limit takes 24 slots of 9 cycles (216), a drain of 7 cycles from the last read to the last decision, at most 16 cycles of candidate build before the first slot, and refill stalls. The refill brings 48 beats a step, one a cycle, in the 23 cycles without reads and in stalls, so stalls add at most 26. The worst step is therefore 265 cycles against the 288 of two blocks at 144. At a row-pair change the next row pair's first three groups (288 beats) are written during the last five steps of the row, which raises the worst step to 274 cycles. An 8K frame (480 by 270 blocks) takes at most 64,802 steps, 17.8 million cycles, under the 18.67 million that one sixtieth of a second gives at 1.12 GHz.
+A step with both blocks at the 12-cluster limit takes 24 slots of 9 cycles (216), a drain of 7 cycles from the last read to the last decision, at most 16 cycles of candidate build before the first slot, and refill stalls. The refill brings 48 beats a step, one a cycle, in the 23 cycles without reads and in stalls, so stalls add at most 26. The worst step is therefore 265 cycles against the 288 of two blocks at 144. At a row-pair change the first step of the next row pair waits for its first three groups (288 beats), once a row pair. An 8K frame (480 by 270 blocks) takes at most 64,802 steps of 265 cycles and 135 such waits, 17.2 million cycles, under the 18.67 million that one sixtieth of a second gives at 1.12 GHz. The sustained rate over a row of 480 steps is thus at most 133 cycles a block.
 
 Refine loop
 ~~~~~~~~~~~
@@ -250,9 +250,9 @@ Every ``clk_core`` unit has the inputs ``clk``, ``core_reset`` (active high, syn
 Window and current store
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``window`` takes ``ref_tvalid`` and ``ref_tdata`` and drives ``ref_tready``. At ``frame_start`` (a one-cycle pulse) it takes ``frame_width`` and ``frame_height``, which stay stable for the frame. ``groups_written`` counts the complete groups of the frame in delivery order (``p*G + g``). Group ``k`` may be written only while ``k < groups_released + 8``, where ``groups_released`` comes from the sequencer and starts at 0. After the frame's ``R*G`` groups ``ref_tready`` stays low until the next ``frame_start``. Refill writes only in cycles without a bank read.
+``window`` takes ``ref_tvalid`` and ``ref_tdata`` and drives ``ref_tready``. At ``frame_start`` (a one-cycle pulse) it takes ``frame_width`` and ``frame_height``, which stay stable for the frame. It pulses ``group_written`` when the last beat of a group is written, and the sequencer returns slots with ``release_count``, the number of groups freed in that cycle. The window writes a group only while it has a free slot, so at most eight groups are held. After the frame's ``R*G`` groups ``ref_tready`` stays low until the next ``frame_start``. Refill writes only in cycles without a bank read.
 
-``current_store`` takes the current-block stream alike, with ``frame_blocks`` (``W*H``), ``blocks_written`` and ``blocks_released``: block ``k`` may be written only while ``k < blocks_released + 8``.
+``current_store`` takes the current-block stream alike, with ``frame_blocks`` (``W*H``), a ``block_written`` pulse for each complete block and a ``block_release`` pulse for each freed slot of its eight.
 
 Cluster command
 ~~~~~~~~~~~~~~~
@@ -281,7 +281,7 @@ The sequencer starts a cluster with ``cmd_valid`` and these fields, at most once
      - 3
      - the block's processing index mod 8
 
-With ``cmd_valid`` high in cycle ``t``, the addresses of the nine row pairs (rows ``cmd_y + 2k`` and ``cmd_y + 2k + 1``) are at the bank pins in cycles ``t+2`` to ``t+10``. ``sad_valid`` is high in cycle ``t+15`` with ``sad_block`` and ``sad_values`` (position ``j`` in bits ``16j+15:16j``, in the order of the position table), straight out of the final carry-propagate add. The decision adds the rate term and registers the cost in the same cycle. The next command for the same block comes in cycle ``t+18`` at the earliest, and exactly then in a chain of refinements. The pixel path's internal connections (window to alignment to SAD array, current store to SAD array) use the same port names at both ends.
+With ``cmd_valid`` high in cycle ``t``, the addresses of the nine row pairs (rows ``cmd_y + 2k`` and ``cmd_y + 2k + 1``) are at the bank pins in cycles ``t+2`` to ``t+10``. Each alignment network cuts the strip of its row parity. Because the even row is the second of a pair when ``cmd_y`` is odd, the current store sends the SAD array the rows for both row orders and ``cmd_y_odd`` selects them. The SAD array's ``sad_valid`` is high in cycle ``t+15`` with ``position_sad`` (position ``j`` in bits ``16j+15:16j``, in the order of the position table), straight out of the final carry-propagate add. The decision unit tags the result with the block of the command, adds the rate term, which it computes in cycles ``t+12`` to ``t+14``, saturates and registers the cost in the same cycle. It compares all positions with each other and with the running best in cycle ``t+16``, and clips the next center in cycle ``t+17``, so the next command for the same block comes in cycle ``t+18``.
 
 Register file and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
