@@ -1,0 +1,28 @@
+# four-state reset check of the control outputs, on the RTL or on a netlist given in RESET_CHECK_DESIGN
+# run_check_simulation comes from tools/checks_tools.mk
+
+RESET_CHECK_DIR ?= build/checks/reset
+RESET_CHECK_DESIGN ?= $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard models/*.sv))
+RESET_CHECK_SECONDS ?= 600
+
+# $(1) work folder, $(2) design files; true only for a run that ends cleanly on a count with no failure
+reset_check_run = mkdir -p $(1) && printf '%s\n' $(2) tests/reset_x_tb.sv > $(1)/files.f && \
+  { timeout $(RESET_CHECK_SECONDS) $(call run_check_simulation,$(1)/files.f,reset_x_tb,$(1)) > $(1)/sim.log 2>&1; \
+  status=$$?; grep '^reset_x_tb:' $(1)/sim.log; \
+  test $$status -eq 0 && tail -n 3 $(1)/sim.log | grep -q '^reset_x_tb: [1-9][0-9]* passed, 0 failed$$'; }
+
+.PHONY: reset-check reset-check-bad
+
+reset-check:
+	@if $(call reset_check_run,$(RESET_CHECK_DIR),$(RESET_CHECK_DESIGN)); then echo "reset check: pass"; \
+	  else tail -n 3 $(RESET_CHECK_DIR)/sim.log; echo "reset check: FAIL, see $(RESET_CHECK_DIR)/sim.log"; exit 1; fi
+
+# The synchronizer of this case never resets the engine, so the check must fail on it with unknown outputs.
+RESET_CHECK_BAD_DIR := $(RESET_CHECK_DIR)-bad
+
+reset-check-bad:
+	@if $(call reset_check_run,$(RESET_CHECK_BAD_DIR),$(filter-out rtl/reset_sync.sv,$(RESET_CHECK_DESIGN)) \
+	  tests/cases/reset_sync_stuck.sv); then echo "reset check: the planted fault passed"; exit 1; fi
+	@grep -q 'is unknown' $(RESET_CHECK_BAD_DIR)/sim.log \
+	  || { echo "reset check: the planted fault failed for another reason, see $(RESET_CHECK_BAD_DIR)/sim.log"; exit 1; }
+	@echo "reset check: fails on the planted fault, as it must"
