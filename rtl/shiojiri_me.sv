@@ -1,5 +1,5 @@
 module shiojiri_me #(
-    parameter int POSITIONS = 9
+    parameter int POSITIONS = 15
 ) (
     input  logic         clk_core,
     input  logic         rst_core_n,
