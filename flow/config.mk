@@ -1,0 +1,74 @@
+# flow settings for shiojiri_me, by stage
+
+# platform
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+MACROS := fakeram7_256x256 fakeram_256x64 fakeregfile_64x64
+
+# threshold flavours, the first gives the flip-flops and clock buffers
+VT_FLAVORS := RVT LVT SLVT
+VT_TAG_RVT := R
+VT_TAG_LVT := L
+VT_TAG_SLVT := SL
+
+cell_libs = $(foreach vt,$(VT_FLAVORS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+MACRO_LEFS := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+CELL_LEFS := $(foreach vt,$(VT_FLAVORS),$(LEF_DIR)/asap7sc7p5t_28_$(VT_TAG_$(vt))_1x_220121a.lef)
+
+# corners where the flow repairs; the SRAMs have one typical view for both
+CORNERS := slow fast
+SLOW_LIB_FILES := $(call cell_libs,SS) $(MACRO_LIBS)
+FAST_LIB_FILES := $(call cell_libs,FF) $(MACRO_LIBS)
+
+# cells left out: the smallest sizes crowd the pins, DFFHQx4 has no scan twin, scan flops come by swap
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF*
+
+# synthesis
+SYNTH_LIB_FILES := $(SLOW_LIB_FILES)
+
+# resets, both active low
+RESET_PORTS := rst_core_n ahb_hresetn
+
+# ports without a delay in the functional mode: the asynchronous reset, bounded by set_max_delay alone,
+# and the scan ports, which only the shift mode times
+UNTIMED_PORTS := rst_core_n scan_in* scan_out*
+
+# floorplan
+PLACE_SITE := asap7sc7p5t
+CORE_UTILIZATION := 48
+CORE_ASPECT := 2.0
+CORE_MARGIN := 2.16
+# set both to freeze the outline
+CORE_WIDTH :=
+CORE_HEIGHT :=
+NORTH_STRIP := 8
+BANK_CHANNEL := 20
+SEQUENCER_GAP := 16
+MACRO_HALO := 2
+CURRENT_COLUMN_X := 16
+CURRENT_COLUMN_GAP := 1
+TAP_DISTANCE := 25
+TAP_CELL := TAPCELL_ASAP7_75t_R
+SIGNAL_LAYERS := M2-M7
+CLOCK_LAYERS := M4-M7
+PIN_LAYER_HORIZONTAL := M4
+PIN_LAYER_VERTICAL := M5
+
+# scan
+SCAN_CHAINS := 8
+SCAN_FABRIC_CHAIN := 7
+
+# placement
+PLACE_DENSITY := 0.62
+
+# stitching of the scan chains after global placement, empty until written
+SCAN_STITCH :=

@@ -1,0 +1,27 @@
+# power grid: M1 and M2 rails, M5 and M6 straps over cells and macro pins, M8 and M9 mesh fed at the M9 pins
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# M8 straps sit between the M6 pairs, since a stacked via from M5 is refused where its M6 pad would meet an M6 strap
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 3.405
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# the stock cut spacing of the stacked vias breaks the V6 spacing rule
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# every macro has its supply rails on M4, reached from the M5 straps above
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $::env(MACRO_HALO)
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen

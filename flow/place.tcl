@@ -1,0 +1,35 @@
+source $::env(FLOW_DIR)/load.tcl
+
+read_db $::env(FLOORPLAN_DB)
+read_sdc $::env(FUNC_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# placement without pins, then pins by the cells, then in full
+global_placement -skip_io -density $::env(PLACE_DENSITY)
+source $::env(FLOW_DIR)/pins.tcl
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+if {$::env(SCAN_STITCH) ne ""} {
+    source $::env(SCAN_STITCH)
+}
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+global_connect
+
+write_db $::env(STAGE_DIR)/$::env(DESIGN).odb
+write_def $::env(STAGE_DIR)/$::env(DESIGN).def
+write_verilog $::env(STAGE_DIR)/$::env(DESIGN).v
+
+# timing at the slow corner for setup and the fast corner for hold
+estimate_parasitics -placement
+report_checks -path_delay max -scenes slow -format end -group_path_count 100000 > $::env(STAGE_DIR)/setup_ends.txt
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout capacitance slew} > $::env(STAGE_DIR)/setup_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 > $::env(STAGE_DIR)/hold_paths.txt
+report_wns -max > $::env(STAGE_DIR)/wns.txt
+report_tns -max > $::env(STAGE_DIR)/tns.txt
+report_design_area > $::env(STAGE_DIR)/area.txt

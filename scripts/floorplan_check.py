@@ -1,0 +1,256 @@
+#!/usr/bin/env python3
+"""Holds a placed DEF and the flow's settings to the floorplan and scan targets."""
+import argparse
+import math
+import re
+import sys
+
+PIN_SIDES = [
+    ("ref_*", "north"),
+    ("col_*", "north"),
+    ("cur_*", "west"),
+    ("ahb_*", "west"),
+    ("clk_fabric", "west"),
+    ("res_*", "east"),
+    ("clk_core", "south"),
+    ("rst_core_n", "south"),
+    ("scan_*", "south"),
+]
+
+# DEF orientation names: N is R0, FN is MY
+ORIENTATIONS = {
+    "fakeram7_256x256": {"N", "FN"},
+    "fakeram_256x64": {"N"},
+    "fakeregfile_64x64": {"FN"},
+}
+MACRO_COUNTS = {"fakeram7_256x256": 4, "fakeram_256x64": 2, "fakeregfile_64x64": 4}
+SYNCHRONIZER_FLOPS = 2
+UTILIZATION_TOLERANCE = 4.0
+ASPECT_TOLERANCE = 0.1
+
+
+class InputError(Exception):
+    pass
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"^([A-Z_]+)\s*:?=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_power_layers(path):
+    return set(re.findall(r"add_pdn_stripe\b.*-layer\s+(\S+)", open(path).read()))
+
+
+def read_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in open(path):
+            match = re.match(r"^\s*MACRO\s+(\S+)", line)
+            if match:
+                name = match.group(1)
+            match = re.match(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
+            if match and name:
+                sizes[name] = (float(match.group(1)), float(match.group(2)))
+    return sizes
+
+
+def section(text, name):
+    match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.S | re.M)
+    if not match:
+        raise InputError(f"the DEF has no {name} section")
+    return [statement.strip() for statement in match.group(1).split(";") if statement.strip()]
+
+
+def read_def(path):
+    text = open(path).read()
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not units or not die:
+        raise InputError("the DEF has no units or die area")
+    scale = float(units.group(1))
+    design = {"die": [int(value) / scale for value in die.groups()], "components": [], "pins": {}, "rows": [], "nets": {}}
+
+    for statement in section(text, "COMPONENTS"):
+        match = re.match(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement, re.S)
+        if match:
+            name, master, _, x, y, orientation = match.groups()
+            design["components"].append((name, master, int(x) / scale, int(y) / scale, orientation))
+        elif re.match(r"-\s+\S+\s+\S+", statement):
+            design["components"].append((statement.split()[1], statement.split()[2], None, None, None))
+
+    for statement in section(text, "PINS"):
+        name = re.match(r"-\s+(\S+)", statement)
+        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        layer = re.search(r"\+\s+LAYER\s+(\S+)", statement)
+        special = "+ SPECIAL" in statement or "USE POWER" in statement or "USE GROUND" in statement
+        if name:
+            design["pins"][name.group(1).replace("\\", "")] = {
+                "place": (int(place.group(1)) / scale, int(place.group(2)) / scale) if place else None,
+                "layer": layer.group(1) if layer else None,
+                "supply": special,
+            }
+
+    for match in re.finditer(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
+        x, y, count_x, count_y, step_x, step_y = (int(value) for value in match.groups())
+        design["rows"].append((x / scale, y / scale, (x + count_x * max(step_x, 1)) / scale))
+
+    special = re.search(r"^SPECIALNETS\s+\d+\s*;(.*?)^END\s+SPECIALNETS", text, re.S | re.M)
+    design["supply_layers"] = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)\s+\d+", special.group(1))) if special else set()
+
+    for statement in section(text, "NETS"):
+        match = re.match(r"-\s+(\S+)(.*)", statement, re.S)
+        if match:
+            design["nets"][match.group(1).replace("\\", "")] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2))
+    return design
+
+
+def layer_number(name):
+    match = re.fullmatch(r"M(\d+)", name or "")
+    if not match:
+        raise InputError(f"{name} is no metal layer")
+    return int(match.group(1))
+
+
+def side_of(point, die, margin=0.5):
+    x, y = point
+    left, bottom, right, top = die
+    if abs(y - top) <= margin:
+        return "north"
+    if abs(y - bottom) <= margin:
+        return "south"
+    if abs(x - left) <= margin:
+        return "west"
+    if abs(x - right) <= margin:
+        return "east"
+    return "inside"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--pdn", required=True)
+    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("def_file")
+    arguments = parser.parse_args()
+
+    try:
+        settings = read_settings(arguments.config)
+        power_layers = read_power_layers(arguments.pdn)
+        sizes = read_sizes(arguments.lef)
+        design = read_def(arguments.def_file)
+        for key in ("CORE_UTILIZATION", "CORE_ASPECT", "CORE_MARGIN", "MACRO_HALO", "SIGNAL_LAYERS", "NORTH_STRIP", "SCAN_CHAINS"):
+            if key not in settings:
+                raise InputError(f"{arguments.config} sets no {key}")
+    except (OSError, InputError) as error:
+        print(f"floorplan check: cannot read the inputs: {error}")
+        return 2
+
+    results = []
+
+    def record(item, passed, detail):
+        results.append(passed)
+        print(f"{'PASS' if passed else 'FAIL'}  {item}: {detail}")
+
+    left, bottom, right, top = design["die"]
+    margin = float(settings["CORE_MARGIN"])
+    core = (left + margin, bottom + margin, right - margin, top - margin)
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
+
+    def box_of(component):
+        name, master, x, y, orientation = component
+        width, height = sizes[master]
+        if orientation in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        return (x, y, x + width, y + height)
+
+    unknown = sorted({master for _, master, *_ in design["components"] if master not in sizes})
+    if unknown:
+        print(f"floorplan check: cannot read the inputs: no LEF size for {', '.join(unknown[:5])}")
+        return 2
+    unplaced = [name for name, _, x, *_ in design["components"] if x is None]
+    record("placement", not unplaced, f"{len(unplaced)} components unplaced" if unplaced else "every component placed")
+
+    # utilization and outline
+    macros = [component for component in design["components"] if component[1] in ORIENTATIONS]
+    cells = [component for component in design["components"] if component[1] not in ORIENTATIONS and not component[1].startswith(("TAPCELL", "FILLER", "DECAP"))]
+    macro_area = sum(sizes[master][0] * sizes[master][1] for _, master, *_ in macros)
+    cell_area = sum(sizes[master][0] * sizes[master][1] for _, master, *_ in cells)
+    utilization = 100.0 * (cell_area + macro_area) / (core_width * core_height)
+    target = float(settings["CORE_UTILIZATION"])
+    record("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
+           f"{utilization:.1f}% of the {core_width:.1f} x {core_height:.1f} um core, target {target:.0f}%")
+    aspect = core_width / core_height
+    record("outline", abs(aspect - float(settings["CORE_ASPECT"])) <= ASPECT_TOLERANCE and core_width > core_height,
+           f"width over height {aspect:.2f}, wide side north")
+
+    # macros: counts, orientations, facing pairs under the north strip
+    for master, count in MACRO_COUNTS.items():
+        found = [component for component in macros if component[1] == master]
+        record(f"macros {master}", len(found) == count, f"{len(found)} of {count}")
+        wrong = [f"{name} {orientation}" for name, _, _, _, orientation in found if orientation not in ORIENTATIONS[master]]
+        record(f"orientation {master}", not wrong, ", ".join(wrong) if wrong else f"all in {sorted(ORIENTATIONS[master])}")
+    banks = sorted((component for component in macros if component[1] == "fakeram7_256x256"), key=lambda component: component[2])
+    pairs_face = len(banks) == 4 and [bank[4] for bank in banks] == ["FN", "N", "FN", "N"]
+    record("window bank pairs", pairs_face, "mirrored bank west of its partner in each pair, pins facing the channel"
+           if pairs_face else f"orientations west to east {[bank[4] for bank in banks]}")
+    strip = float(settings["NORTH_STRIP"])
+    tops = [box_of(bank)[3] for bank in banks]
+    under_strip = bool(tops) and all(abs(core[3] - strip - value) < 0.5 for value in tops)
+    record("north strip", under_strip, f"bank tops {sorted(set(round(value, 2) for value in tops))} um, core top less {strip} um is {core[3] - strip:.2f}")
+
+    # keep-outs: no row within the halo of a macro
+    halo = float(settings["MACRO_HALO"])
+    row_height = 0.27
+    intruders = 0
+    for component in macros:
+        x0, y0, x1, y1 = box_of(component)
+        for row_x0, row_y, row_x1 in design["rows"]:
+            if row_y < y1 + halo - 1e-3 and row_y + row_height > y0 - halo + 1e-3 and row_x0 < x1 + halo - 1e-3 and row_x1 > x0 - halo + 1e-3:
+                intruders += 1
+    record("halos", intruders == 0 and design["rows"], f"{intruders} row pieces within {halo} um of a macro" if design["rows"] else "no rows in the DEF")
+
+    # pins on the sides that face their neighbours
+    for pattern, side in PIN_SIDES:
+        regex = re.compile(pattern.replace("*", ".*") + "$")
+        names = [name for name, pin in design["pins"].items() if regex.match(name) and not pin["supply"]]
+        misplaced = [name for name in names if design["pins"][name]["place"] is None or side_of(design["pins"][name]["place"], design["die"]) != side]
+        record(f"pins {pattern}", names and not misplaced, f"{len(names)} on the {side} side" if not misplaced else f"{len(misplaced)} of {len(names)} off the {side} side, such as {misplaced[0]}")
+    middle = (left + right) / 2
+    clock = design["pins"].get("clk_core", {}).get("place")
+    record("clock entry", clock is not None and abs(clock[0] - middle) <= 0.05 * (right - left),
+           f"clk_core at x = {clock[0]:.1f} um, middle {middle:.1f}" if clock else "clk_core is not placed")
+
+    # layers: signals on M1 to M7, supplies up to M9
+    low, high = (layer_number(name) for name in settings["SIGNAL_LAYERS"].split("-"))
+    signal_pins_high = [name for name, pin in design["pins"].items() if not pin["supply"] and pin["layer"] and layer_number(pin["layer"]) > 7]
+    record("routing layers", low >= 1 and high == 7 and not signal_pins_high, f"signals on M{low} to M{high}")
+    needed = {"M8", "M9"}
+    record("power layers", needed <= power_layers and needed <= design["supply_layers"],
+           f"grid script straps {sorted(power_layers)}, supply wires on {sorted(design['supply_layers'])}")
+
+    # scan flops and chains
+    flops = [component for component in design["components"] if re.match(r"(DFF|SDF)", component[1])]
+    plain = [component for component in flops if not component[1].startswith("SDF")]
+    record("scan flops", len(plain) <= SYNCHRONIZER_FLOPS, f"{len(flops) - len(plain)} scan flops, {len(plain)} plain (reset synchronizer)")
+    chains = [name for name, pin in design["pins"].items() if name.startswith("scan_in")]
+    stitched = [name for name in chains if any(len(connections) > 1 for net, connections in design["nets"].items()
+                                               if ("PIN", name) in connections)]
+    if settings.get("SCAN_STITCH"):
+        record("scan chains", len(stitched) == int(settings["SCAN_CHAINS"]), f"{len(stitched)} of {settings['SCAN_CHAINS']} stitched")
+    else:
+        print(f"NOTE  scan chains: not stitched in this flow yet, {len(chains)} scan inputs wait")
+
+    # exit 1 on a failed item, 2 on inputs that cannot be read
+    failed = results.count(False)
+    print(f"floorplan check: {len(results) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
