@@ -6,7 +6,9 @@ foreach lib $::env(SYNTH_LIB_FILES) {
     read_liberty -dont_use $::env(DONT_USE_CELLS) $lib
 }
 
-read_rtl -top $::env(DESIGN) {*}[lmap dir $::env(RTL_INCLUDES) {list -include $dir}] {*}$::env(RTL_FILES)
+# parameters of the top, for sizing runs only; the committed design takes the RTL's defaults
+set parameters [lmap setting $::env(SYNTH_PARAMETERS) {list -parameter $setting}]
+read_rtl -top $::env(DESIGN) {*}[concat {*}$parameters] {*}[lmap dir $::env(RTL_INCLUDES) {list -include $dir}] {*}$::env(RTL_FILES)
 
 # registers stay one to one with the RTL, for the equivalence and sign-off checks
 set_register_policy keep
