@@ -309,3 +309,42 @@ Register file and crossings
      - ``stop_min``
    * - 62:58
      - ``stop_scale``
+
+Floorplan and clocking
+----------------------
+
+The outline follows from the first synthesis at ``POSITIONS`` = 15: 7,555 um2 of standard cells and 13,513 um2 of macros, at the specification's starting utilization of 48%, give a core of 43,890 um2. At an aspect of 2:1, wide side north, and snapped to the rows (0.27 um) and sites (0.054 um), that is 296.46 by 148.23 um, inside a die of 300.78 by 152.55 um. These figures are frozen with the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+     - size
+   * - north strip
+     - reference and co-located input registers, under 325 pins
+     - 8 um tall, full width
+   * - bank row
+     - four window banks (33.25 by 84 um), even-row pair west and odd-row pair east, each pair mirrored (MY, R0) so that the pin edges face a 20 um channel holding its alignment network, 16 um between the pairs for the sequencer and the window addresses
+     - 189 um wide, centered
+   * - center, below the banks
+     - SAD array between the two channels' outputs, with the decision unit toward the east edge
+     - about 56 um tall, full width
+   * - west column
+     - four current-block RAMs (8.36 by 28 um), mirrored so that their pins face east, beside the 131 current-block pins
+     - 115 um tall, 16 um from the west edge
+   * - south-west corner
+     - register file and crossings, beside the 87 AHB-Lite pins
+     - as placed
+   * - north-east
+     - the two vector RAMs (16.72 by 42 um) on the east edge, pins facing west, with the candidate unit
+     - 85 um tall
+   * - east edge
+     - result port, beside the 66 result pins
+     - as placed
+
+Every macro has a 2 um halo, kept free of rows, for the hold buffers that its inputs need. Each of the 1,780 SRAM input pins needs about 50 ps of hold at the fast corner, because the macros' typical view gives a flat 50 ps hold time.
+
+Signal pins lie on M4 (east and west edges) and M5 (north and south). Signals route on M2 to M7. The power grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch over the cells and the macros' M4 supply pins, and an M8 and M9 mesh at a 21.6 um pitch for power alone, fed at the block's M9 pins. The static IR-drop limit of 3% of the supply on each rail includes the chip's share.
+
+``clk_core`` enters at the middle of the south edge. A trunk on M5 and above, under a rule of double width and double spacing, runs to the center of the core and splits into an H-tree of four taps, below which the tree builder balances the registers, the clock gates and the SRAM clock pins. The tree uses LVT buffers, because an RVT tree over the 296 um from the clock pin to the far corners comes close to the 350 ps insertion cap. The plan is 300 ps of insertion at the slow corner. ``clk_fabric`` enters on the west edge beside the AHB-Lite pins and drives only the register file and the crossings.
