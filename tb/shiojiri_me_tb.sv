@@ -47,6 +47,10 @@ module shiojiri_me_tb;
         end
     end
 
+    realtime core_edge_time = 0.0;
+
+    always @(posedge clk_core) core_edge_time = $realtime;
+
     initial begin
         #(FABRIC_PHASE_NS);
         forever begin
@@ -547,6 +551,9 @@ module shiojiri_me_tb;
             if (res_next >= col_end) begin
                 fail($sformatf("a result past the run's last frame: %s", describe_result(res_data)));
             end
+            if (col_index <= res_next || cur_index < 16 * (res_next + 1)) begin
+                fail($sformatf("result %0d came before its co-located pair or its last current row (%s)", res_next, progress()));
+            end
             if (res_data !== res_words[res_next][63:0]) begin
                 string broken;
                 broken = result_rule_broken(res_next, res_data);
@@ -683,6 +690,7 @@ module shiojiri_me_tb;
     logic [31:0] transfer_read [MAX_TRANSFERS];
     int transfer_count = 0;
     logic release_fabric_reset = 1'b0;
+    logic late_write_data = 1'b0;
     logic [31:0] shadow [7];
 
     task automatic bus_clear();
@@ -730,7 +738,13 @@ module shiojiri_me_tb;
                 ahb_hresetn = 1'b1;
                 release_fabric_reset = 1'b0;
             end
-            if (i > 0 && transfer_write[i - 1]) ahb_hwdata = transfer_data[i - 1];
+            if (i > 0 && transfer_write[i - 1]) begin
+                if (late_write_data) begin
+                    ahb_hwdata = ~transfer_data[i - 1];
+                    #(0.6 * FABRIC_PERIOD_NS);
+                end
+                ahb_hwdata = transfer_data[i - 1];
+            end
 
             @(posedge clk_fabric);
             while (ahb_hready !== 1'b1) begin
@@ -897,6 +911,56 @@ module shiojiri_me_tb;
         if (!condition) fail({"case ", case_name, ": ", reason});
     endfunction
 
+    // The current stream stops at a block of the first row pair, so no step can start and the window takes
+    // reference beats only while it has free slots. It must stall well before the frame's last group.
+    task automatic pause_current_stream(input int block);
+        int quiet;
+        int waited;
+        cur_limit = 16 * block;
+        while (cur_index < cur_limit) @(posedge clk_core);
+        quiet = 0;
+        waited = 0;
+        while (quiet < 200) begin
+            @(posedge clk_core);
+            quiet = (ref_tvalid === 1'b1 && ref_tready === 1'b1) ? 0 : quiet + 1;
+            waited++;
+            if (ref_index >= frame_ref_first[1]) fail($sformatf("the window took every group of the frame while block %0d was held back", block));
+            if (waited > 5000) fail("the reference stream did not stall while the current stream was held");
+        end
+        $display("current stream held at block %0d: the reference stream stalls at beat %0d of %0d", block, ref_index, frame_ref_first[1]);
+        cur_limit = cur_end + 1;
+    endtask
+
+    // The co-located stream, held at a block since the frame start, waits there until every stream has been quiet
+    // for a while.
+    task automatic release_colocated_stream(input int block);
+        int quiet;
+        while (col_index < block) @(posedge clk_core);
+        quiet = 0;
+        while (quiet < 400) begin
+            @(posedge clk_core);
+            quiet = handshake_any() ? 0 : quiet + 1;
+        end
+        $display("co-located stream held at block %0d: the engine waits with %0d results taken", block, res_next);
+        col_limit = col_end + 1;
+    endtask
+
+    // No bank is read before the first step, which needs the frame's first three groups, and eight slots are free.
+    // The window must therefore take those groups at one beat a cycle while the source offers them.
+    task automatic check_first_groups();
+        int beats;
+        int cycles;
+        beats = 3 * rows_of_pair(0, frame_height[0]);
+        while (ref_index == frame_ref_first[0]) @(posedge clk_core);
+        cycles = 0;
+        while (ref_index < frame_ref_first[0] + beats) begin
+            @(posedge clk_core);
+            cycles++;
+        end
+        $display("workload: the first %0d reference beats take %0d cycles", beats, cycles);
+        if (cycles > beats) fail($sformatf("the first %0d reference beats of the frame took %0d cycles", beats, cycles));
+    endtask
+
     // tests
     task automatic test_workload();
         int first;
@@ -907,7 +971,10 @@ module shiojiri_me_tb;
         for (int index = frame_block_first[0]; index < frame_block_first[1]; index++) begin
             require(res_words[index][37:34] == 4'd12, $sformatf("result %0d does not use all 12 clusters", index));
         end
-        run_frames(0, frame_count - 1, 1'b1);
+        fork
+            run_frames(0, frame_count - 1, 1'b1);
+            check_first_groups();
+        join
         if (barrier_cycles != 0) fail("the sink held a result in the workload run");
 
         // the first two and the last two steps hold one block each
@@ -1001,10 +1068,96 @@ module shiojiri_me_tb;
         finish_run(frame_count - 1);
     endtask
 
+    task automatic core_reset_pulse();
+        @(posedge clk_core);
+        #(core_period_ns * 0.37);
+        rst_core_n = 1'b0;
+        repeat (8) @(posedge clk_core);
+    endtask
+
+    // The engine leaves a core reset and takes the image in flight while a one-cycle fabric reset lands lead ns
+    // after rst_core_n rises. Whichever image the engine ends up with stays until the next write: the one from
+    // before the reset, on which frames 0 and 1 run back to back, or the reset values, on which it waits.
+    task automatic fabric_reset_at_core_exit(input real lead);
+        realtime sample_edge;
+        realtime rise;
+        real phase;
+        logic started;
+        int waited;
+
+        // streams back to frame 0, with nothing offered past frame 1, since the engine goes on into frame 2
+        ref_restart = 0;
+        cur_restart = 0;
+        col_restart = 0;
+        res_restart = 0;
+        set_run_end(2);
+        ref_limit = ref_end;
+        cur_limit = cur_end;
+        col_limit = col_end;
+        release_frame_end();
+        core_reset_pulse();
+
+        // rst_core_n rises lead ns before the only clk_fabric edge that samples ahb_hresetn low, clear of clk_core edges
+        @(posedge clk_fabric);
+        sample_edge = $realtime + 2.0 * FABRIC_PERIOD_NS;
+        rise = sample_edge - lead;
+        phase = (rise - core_edge_time) - core_period_ns * $floor((rise - core_edge_time) / core_period_ns);
+        if (phase < 0.05 || phase > core_period_ns - 0.05) rise = rise + 0.1;
+        fork
+            begin
+                #(rise - $realtime);
+                rst_core_n = 1'b1;
+            end
+            begin
+                @(posedge clk_fabric);
+                #(DRIVE_DELAY_NS);
+                ahb_hresetn = 1'b0;
+            end
+        join
+        for (int slot = 0; slot < 6; slot++) shadow[slot] = reset_value(12'(4 * slot));
+        release_fabric_reset = 1'b1;
+        read_back_registers($sformatf("after the fabric reset %0.2f ns after the core reset", lead));
+
+        started = 1'b0;
+        waited = 0;
+        while (!started && waited < 1000) begin
+            @(posedge clk_core);
+            started = frame_started(0);
+            waited++;
+        end
+        if (started) begin
+            wait_results(frame_block_first[1]);
+            waited = 0;
+            while (!frame_started(1)) begin
+                @(posedge clk_core);
+                if (++waited > 2000) fail($sformatf("frame 1 did not follow frame 0 on the image from before the fabric reset %0.2f ns after the core reset", lead));
+            end
+            write_configuration(0, 1'b0);
+        end else begin
+            wait_status(STATUS_CONFIGURED | STATUS_BUSY, STATUS_CONFIGURED, 400, "configured with the reset values and idle");
+            write_configuration(0, 1'b0);
+            wait_frame_started(0);
+        end
+        wait_results(frame_block_first[2]);
+        if (started) begin
+            $display("fabric reset %0.2f ns after the core reset: frames 0 and 1 ran on the image from before", lead);
+        end else begin
+            $display("fabric reset %0.2f ns after the core reset: the engine took the reset values and waited for a write", lead);
+        end
+    endtask
+
     task automatic test_fabric_reset();
         logic [31:0] status;
         require(frame_count >= 2, "the reset case needs two frames");
         for (int i = 0; i < 6; i++) require(frame_register[1][i] == frame_register[0][i], "frames 0 and 1 must share their configuration");
+
+        // the fabric reset against the engine's exit from a core reset, then a fresh engine for the rest
+        write_configuration(0, 1'b0);
+        for (int step = 0; step < 8; step++) fabric_reset_at_core_exit(0.6 + 0.4 * step);
+        core_reset_pulse();
+        #(core_period_ns * 0.55);
+        rst_core_n = 1'b1;
+
         set_run_end(2);
         hold_frame_end(1);
         write_configuration(0, 1'b0);
@@ -1103,6 +1256,8 @@ module shiojiri_me_tb;
         read_back_registers("after the acknowledge");
 
         // frames, each configured during the one before with back-to-back decoy writes
+        // From here on the write data is valid only late in the data phase, as a slow master may drive it.
+        late_write_data = 1'b1;
         write_configuration(0, 1'b1);
         read_back_registers("after the first configuration");
         wait_frame_started(0);
@@ -1192,7 +1347,15 @@ module shiojiri_me_tb;
             "wide": begin
                 require(groups_of(frame_width[0]) % 8 != 0 && row_pairs(frame_height[0]) >= 3,
                         "wide needs a group count that is not a multiple of 8 over three row pairs");
-                run_frames(0, frame_count - 1, 1'b1);
+                fork
+                    run_frames(0, frame_count - 1, 1'b1);
+                    begin
+                        // the co-located ring takes a whole frame of pairs, so that stream is held from the start
+                        col_limit = frame_block_first[0] + 30;
+                        pause_current_stream(frame_block_first[0] + 6);
+                        release_colocated_stream(frame_block_first[0] + 30);
+                    end
+                join
                 finish_run(frame_count);
             end
             "odd_rows": begin

@@ -89,6 +89,29 @@ def place_block(current, reference, row, column, vector, rng=None, noise=0):
     current[16 * row:16 * row + 16, 16 * column:16 * column + 16] = np.clip(block, 0, 255)
 
 
+def result_of(results, row, column):
+    return next(result for result in results if (result.row, result.column) == (row, column))
+
+
+def set_block_cost(frame, positions, row, column, wanted):
+    # the block becomes an exact copy of the reference at the vector that it finds, plus a known SAD
+    found = result_of(frame.run(positions), row, column)
+    place_block(frame.current, frame.reference, row, column, found.vector)
+    rate = result_of(frame.run(positions), row, column).cost
+    extra = wanted - rate
+    if not 0 <= extra <= 1024:
+        raise SystemExit(f"block ({row}, {column}) cannot reach cost {wanted} from {rate}")
+    block = frame.current[16 * row:16 * row + 16, 16 * column:16 * column + 16]
+    steps = np.full(256, extra // 256)
+    steps[:extra % 256] += 1
+    signs = np.where(block.reshape(-1) < 128, 1, -1)
+    block[:] = (block.reshape(-1).astype(np.int32) + signs * steps).reshape(16, 16)
+    result = result_of(frame.run(positions), row, column)
+    if result.cost != wanted or result.vector != found.vector:
+        raise SystemExit(f"block ({row}, {column}) gives cost {result.cost} at {result.vector}, not {wanted}")
+    return result
+
+
 def clamp_legal(vector, width, height, row, column):
     (x_low, x_high), (y_low, y_high) = model.legal_range(width, height, row, column)
     return (min(max(vector[0], x_low), x_high), min(max(vector[1], y_low), y_high))
@@ -156,8 +179,21 @@ def case_workload(rng, positions):
 
 def case_natural(rng, positions):
     writes = (frame_size(10, 6), 4, 12, 300, 14, ENABLE | EARLY_STOP)
-    return [moving_frame(rng, writes, (int(rng.integers(-24, 25)), int(rng.integers(-10, 11))), 2, 4)
-            for _ in range(2)]
+    frames = [moving_frame(rng, writes, (int(rng.integers(-24, 25)), int(rng.integers(-10, 11))), 2, 4)
+              for _ in range(2)]
+
+    # Block (2, 4) ends one below the threshold that its top neighbor's cost sets. That cost (0x1F0) has its low
+    # bits set, so a bit lost on the way through the above-row store moves the threshold. The neighbors are set
+    # in processing order, because each cost moves the thresholds of later blocks.
+    frame = frames[0]
+    set_block_cost(frame, positions, 1, 4, 0x1F0)
+    set_block_cost(frame, positions, 1, 5, 600)
+    set_block_cost(frame, positions, 2, 3, 600)
+    edge = frame.config.stop_scale * 0x1F0 // 16 - 1
+    result = set_block_cost(frame, positions, 2, 4, edge)
+    if not result.early or result.threshold != edge + 1:
+        raise SystemExit(f"natural: block (2, 4) does not stop one below its threshold: {result}")
+    return frames
 
 
 def case_edges(rng, positions):
@@ -185,8 +221,12 @@ def case_edges(rng, positions):
 def case_small(rng, positions):
     exact = (frame_size(4, 2), 6, 12, 0, 16, ENABLE)
     clamped = (frame_size(1, 1), 6, 0, 400, 16, ENABLE | EARLY_STOP)
+
+    # at the least width the top-right neighbor of an upper block is the lower block of the step before
+    tall = (frame_size(4, 4), 6, 12, 0, 16, ENABLE)
     return [moving_frame(rng, exact, (5, 3), 3, 3),
-            moving_frame(rng, clamped, (-6, -2), 3, 3)]
+            moving_frame(rng, clamped, (-6, -2), 3, 3),
+            moving_frame(rng, tall, (-4, 6), 3, 3)]
 
 
 def case_odd_rows(rng, positions):
@@ -228,11 +268,22 @@ def case_saturate(rng, positions):
                  for block in model.processing_order(width, height)}
     flat = FrameSpec(writes, reference, current, colocated)
 
+    # The same picture at LAMBDA 1 with 32 brighter pixels a block gives every position a SAD of 10272, so the rate
+    # term alone separates positions, and clusters often tie with the running best at a cost with low bits set.
+    writes = (frame_size(width, height), 1, 12, 0, 16, ENABLE)
+    current = current.copy()
+    for row, column in model.processing_order(width, height):
+        block = current[16 * row:16 * row + 16, 16 * column:16 * column + 16]
+        block[:2] = 131
+    colocated = {block: tuple(int(value) for value in rng.integers(-160, 161, 4))
+                 for block in model.processing_order(width, height)}
+    gentle = FrameSpec(writes, reference, current, colocated)
+
     for frame in (heavy, partial):
         ties = sum(cluster.saturated_tie for result in frame.run(positions) for cluster in result.trace)
         if not ties:
             raise SystemExit(f"saturate: no cluster tied at {model.COST_MAX} at POSITIONS {positions}")
-    return [heavy, partial, flat]
+    return [heavy, partial, flat, gentle]
 
 
 CASES = {
