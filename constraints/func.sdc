@@ -69,6 +69,18 @@ set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
 set_output_delay {*}$fabric -max 1100 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
+# scan ports, idle in functional operation but still driven by the last flop of each chain
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core -max 320 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 320 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$fabric -max 320 [get_ports {scan_in[7]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$fabric -max 320 [get_ports {scan_out[7]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
+
 # reset
 # rst_core_n is asynchronous to clk_core: it clears the reset synchronizer at once and gates the ready outputs and
 # res_valid. Its release is taken through the two synchronizer stages, so only a bound on the wire is needed.
