@@ -41,6 +41,15 @@ driver = "BUFx4_ASAP7_75t_R"
 name = "rst_core_n"
 driver = "BUFx4_ASAP7_75t_R"
 
+# scan ports in functional operation, held to the tightest functional budget
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.320]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 # functional ports keep their budgets in the shift mode
 [[timing.port]]
 name = "ref_*"
@@ -101,3 +110,14 @@ scheme = "qualified"
 from = ["u_config_sync.status_held"]
 to = ["u_config_sync.status_image"]
 reason = "status held on clk_core until the fabric side acknowledges, taken after the synchronized status request"
+
+# ports that the interface defines as constant or ignored
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp", "res_data[39]", "res_data[59]", "res_data[60]", "res_data[61]", "res_data[62]", "res_data[63]"]
+reason = "the register file answers every transfer with zero wait states and OKAY, and the result word's reserved bits are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize[0]", "ahb_hsize[1]", "ahb_hsize[2]", "ahb_htrans[0]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]", "ref_tlast", "cur_tlast"]
+reason = "registers are word aligned and written whole, SEQ and NONSEQ are taken alike, no register has bits above 24, and the engine counts beats rather than reading tlast"
