@@ -313,7 +313,7 @@ Register file and crossings
 Floorplan and clocking
 ----------------------
 
-The outline follows from the first synthesis at ``POSITIONS`` = 15: 7,555 um2 of standard cells and 13,513 um2 of macros, at the specification's starting utilization of 48%, give a core of 43,890 um2. At an aspect of 2:1, wide side north, and snapped to the rows (0.27 um) and sites (0.054 um), that is 296.46 by 148.23 um, inside a die of 300.78 by 152.55 um. These figures are frozen with the RTL.
+The outline follows from the first synthesis at ``POSITIONS`` = 15: 7,555 um2 of standard cells and 13,513 um2 of macros, at the specification's starting utilization of 48%, give a core of 43,890 um2. At an aspect of 2:1, wide side north, and snapped to the rows (0.27 um) and sites (0.054 um), that is 296.46 by 148.23 um, inside a die of 300.78 by 152.55 um. These figures are frozen with the RTL, which is frozen at commit ``de69aee``: from there on an RTL change needs a reason from a sign-off report, a review finding or a failing test, and the outline stays as given here.
 
 .. list-table::
    :header-rows: 1
