@@ -23,6 +23,14 @@ run_synthesis = $(SYNTHESIS) $(SYNTH_SCRIPT) > $(SYNTH_DIR)/log.txt 2>&1 \
 run_layout = $(LAYOUT) -threads $(FLOW_THREADS) -no_splash -exit -log $(1)/log.txt $(2) > /dev/null 2>&1 \
   || { tail -20 $(1)/log.txt; exit 1; }
 
+# The layout tool may copy clock gates to the leaves of the tree, which sign-off proves as enables.
+CLOCK_TREE_OPTIONS := -clone_clock_gates
+export CLOCK_TREE_OPTIONS
+
+# scan_en is held by case analysis in the functional mode, and its buffer tree is repaired all the same
+REPAIR_DESIGN_OPTIONS := -case_ports
+export REPAIR_DESIGN_OPTIONS
+
 # layout messages that the flow checks treat as failures
 LAYOUT_SDC_MISSES := 'STA-0366|STA-0354|STA-0471|not found|does nothing'
 
