@@ -9,6 +9,7 @@ include flow/config.mk
 include tools/tools.mk
 include tools/bench_tools.mk
 include tools/checks_tools.mk
+include tools/scan_tools.mk
 
 RTL_FILES := $(shell python3 flow/design.py files $(DESIGN_JSON))
 RTL_INCLUDES := $(shell python3 flow/design.py inc $(DESIGN_JSON))
@@ -23,7 +24,7 @@ export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CORE_WIDTH CORE_HEIGHT NORTH_STR
 export PLACE_SITE MACRO_HALO CURRENT_COLUMN_X CURRENT_COLUMN_GAP TAP_DISTANCE TAP_CELL SIGNAL_LAYERS CLOCK_LAYERS
 export PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL SCAN_STITCH PLACE_DENSITY UNTIMED_PORTS
 
-.PHONY: all synth floorplan place cts route final image flow-checks ci-flow equivalence early floorplan-check ci-signoff ci model-test FORCE
+.PHONY: all signoff synth floorplan place cts route final image flow-checks ci-flow equivalence early floorplan-check ci-signoff ci model-test FORCE
 all: final
 
 # synthesis
@@ -75,6 +76,62 @@ $(PLACE_DB): $(PLACE_DIR)/inputs.sha256
 
 place: $(PLACE_DB)
 
+# clock tree: trunk and H-tree, register trees, SRAM clocks, port budgets after the tree, repair
+CTS_DIR := $(BUILD)/cts
+CTS_DB := $(CTS_DIR)/$(DESIGN).odb
+CTS_SCRIPTS := flow/load.tcl flow/cts.tcl flow/modes.tcl flow/report.tcl
+CTS_SETTINGS := LAYOUT_VERSION DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS CLOCK_WIRE_LAYER TRUNK_BUFFER CLOCK_BUFFERS \
+  TRUNK_WIDTHS TRUNK_SPACING SETUP_MARGIN HOLD_MARGIN CLOCK_TREE_OPTIONS REPAIR_DESIGN_OPTIONS
+
+$(CTS_DIR)/inputs.sha256: $(PLACE_DB) FORCE
+	@$(STAMP) $@ $(PLACE_DB) $(FUNC_SDC) $(SHIFT_SDC) $(CTS_SCRIPTS) -- $(foreach v,$(CTS_SETTINGS),$(v)="$(strip $($(v)))")
+
+$(CTS_DB): $(CTS_DIR)/inputs.sha256
+	STAGE_DIR=$(CTS_DIR) PLACE_DB=$(PLACE_DB) $(call run_layout,$(CTS_DIR),flow/cts.tcl)
+	IMAGE_DEF=$(CTS_DIR)/$(DESIGN).def IMAGE_FILE=$(abspath $(CTS_DIR)/$(DESIGN).png) $(run_image)
+
+cts: $(CTS_DB)
+
+# routing: global route, repair on its wires, detailed route, antenna check
+ROUTE_DIR := $(BUILD)/route
+ROUTE_DB := $(ROUTE_DIR)/$(DESIGN).odb
+ROUTE_SCRIPTS := flow/load.tcl flow/route.tcl flow/modes.tcl flow/report.tcl
+ROUTE_SETTINGS := LAYOUT_VERSION DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENTS ROUTE_SLACK_LIMIT \
+  SETUP_MARGIN HOLD_MARGIN REPAIR_DESIGN_OPTIONS
+
+$(ROUTE_DIR)/inputs.sha256: $(CTS_DB) FORCE
+	@$(STAMP) $@ $(CTS_DB) $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_SCRIPTS) -- $(foreach v,$(ROUTE_SETTINGS),$(v)="$(strip $($(v)))")
+
+$(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
+	STAGE_DIR=$(ROUTE_DIR) CTS_DB=$(CTS_DB) $(call run_layout,$(ROUTE_DIR),flow/route.tcl)
+	IMAGE_DEF=$(ROUTE_DIR)/$(DESIGN).def IMAGE_FILE=$(abspath $(ROUTE_DIR)/$(DESIGN).png) $(run_image)
+
+route: $(ROUTE_DB)
+
+# final: fill, the views for sign-off and the GDS with the kit's cells
+FINAL_DIR := $(BUILD)/final
+FINAL_DB := $(FINAL_DIR)/$(DESIGN).odb
+FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
+FINAL_SCRIPTS := flow/load.tcl flow/final.tcl flow/modes.tcl flow/report.tcl
+FINAL_SETTINGS := LAYOUT_VERSION FILL_CELLS
+
+$(FINAL_DIR)/inputs.sha256: $(ROUTE_DB) FORCE
+	@$(STAMP) $@ $(ROUTE_DB) $(FUNC_SDC) $(SHIFT_SDC) $(FINAL_SCRIPTS) -- $(foreach v,$(FINAL_SETTINGS),$(v)="$(strip $($(v)))")
+
+$(FINAL_DB): $(FINAL_DIR)/inputs.sha256
+	STAGE_DIR=$(FINAL_DIR) ROUTE_DB=$(ROUTE_DB) $(call run_layout,$(FINAL_DIR),flow/final.tcl)
+	IMAGE_DEF=$(FINAL_DIR)/$(DESIGN).def IMAGE_FILE=$(abspath $(FINAL_DIR)/$(DESIGN).png) $(run_image)
+
+# The macros have no layout of their own, so their cells stay empty in the GDS.
+$(FINAL_GDS): $(FINAL_DB)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(FINAL_DIR)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(FINAL_DIR)
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FINAL_DIR)/$(DESIGN).def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd layer_map="" -rd out_file=$@ -rd tech_file=$(FINAL_DIR)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FINAL_DIR)/gds_log.txt 2>&1 || { tail -20 $(FINAL_DIR)/gds_log.txt; rm -f $@; exit 1; }
+
+final: $(FINAL_GDS)
+
 # pictures of the floorplan and the placement
 IMAGES := $(FLOORPLAN_DIR)/$(DESIGN).png $(PLACE_DIR)/$(DESIGN).png
 
@@ -115,13 +172,13 @@ floorplan-check: $(PLACE_DB)
 	$(FLOORPLAN_CHECK) tests/cases/floorplan_bad.def; test $$? -eq 1
 
 # unit tests, testbench runs and own checks
-include tests/cases.mk tests/bench.mk tests/pixel_path.mk tests/fabric.mk tests/reset_check.mk tests/own_checks.mk
+include tests/cases.mk tests/bench.mk tests/pixel_path.mk tests/fabric.mk tests/reset_check.mk tests/own_checks.mk tests/scan_shift.mk
 
 model-test:
 	cd model && python3 -m unittest -q
 
 # every step runs, so that one report shows all that fails
-CI_STEPS := model-test pixel-test fabric-test reset-check own-checks-bad ci-signoff ci-flow equivalence early floorplan-check
+CI_STEPS := model-test pixel-test fabric-test reset-check own-checks-bad ci-signoff ci-flow scan-shift equivalence early floorplan-check
 
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
@@ -133,3 +190,15 @@ ci: tools
 	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# sign-off of the final layout: the command whole, then the project's own checks on the same layout
+SIGNOFF_FLAGS ?=
+SIGNOFF_OUT := build/signoff/full
+FINAL_CHECKS := insertion-delay vt-mix scan-shift
+
+signoff: $(FINAL_GDS)
+	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory $(FINAL_CHECKS) OWN_CHECK_DEF=$(FINAL_DIR)/$(DESIGN).def \
+	  OWN_CHECK_SPEF=$(FINAL_DIR)/$(DESIGN).spef OWN_CHECK_DIR=$(BUILD)/checks/final \
+	  SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v SCAN_CHAIN_REPORT=$(PLACE_DIR)/scan_chains.txt \
+	  SCAN_SHIFT_DIR=$(BUILD)/checks/scan_final

@@ -345,6 +345,6 @@ The outline follows from the first synthesis at ``POSITIONS`` = 15: 7,555 um2 of
 
 Every macro has a 2 um halo, kept free of rows, for the hold buffers that its inputs need. Each of the 1,780 SRAM input pins needs about 50 ps of hold at the fast corner, because the macros' typical view gives a flat 50 ps hold time.
 
-Signal pins lie on M4 (east and west edges) and M5 (north and south). Signals route on M2 to M7. The power grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch over the cells and the macros' M4 supply pins, and an M8 and M9 mesh at a 21.6 um pitch for power alone, fed at the block's M9 pins. The static IR-drop limit of 3% of the supply on each rail includes the chip's share.
+Signal pins lie on M4 (east and west edges) and M5 (north and south). Signals route on M2 to M7. The power grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch over the cells and the macros' M4 supply pins, M7 straps 0.544 um wide at a 10.8 um pitch, and an M8 and M9 mesh at a 21.6 um pitch for power alone, fed at the block's M9 pins. The M7 straps carry the current from M6 to M8, because a via stack from M5 straight to M8 breaks the M6 width and V7 enclosure rules. The static IR-drop limit of 3% of the supply on each rail includes the chip's share.
 
-``clk_core`` enters at the middle of the south edge. A trunk on M5 and above, under a rule of double width and double spacing, runs to the center of the core and splits into an H-tree of four taps, below which the tree builder balances the registers, the clock gates and the SRAM clock pins. The tree uses LVT buffers, because an RVT tree over the 296 um from the clock pin to the far corners comes close to the 350 ps insertion cap. The plan is 300 ps of insertion at the slow corner. ``clk_fabric`` enters on the west edge beside the AHB-Lite pins and drives only the register file and the crossings.
+``clk_core`` enters at the middle of the south edge. A trunk of BUFx16f buffers on M5 to M7, at double spacing, runs to the center of the core and splits into an H-tree of four taps whose arms lie in the two bank channels. The layers' width tables have no double width, so the trunk is drawn 0.12 um wide on M5 and 0.16 um on M6 and M7. Below the taps the tree builder balances the registers and the clock gates. Each SRAM takes its clock from the nearest tap through a buffer of its own, so the SRAMs are clocked 60 to 80 ps ahead of the registers, which covers their 50 ps input hold without hold buffers. The tree uses LVT buffers, because an RVT tree over the 296 um from the clock pin to the far corners comes close to the 350 ps insertion cap. The plan is 300 ps of insertion at the slow corner. ``clk_fabric`` enters on the west edge beside the AHB-Lite pins and drives only the register file and the crossings.

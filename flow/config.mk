@@ -47,9 +47,9 @@ PLACE_SITE := asap7sc7p5t
 CORE_UTILIZATION := 48
 CORE_ASPECT := 2.0
 CORE_MARGIN := 2.16
-# set both to freeze the outline
-CORE_WIDTH :=
-CORE_HEIGHT :=
+# outline frozen with the RTL, from 48% of the first synthesis at POSITIONS = 15
+CORE_WIDTH := 296.46
+CORE_HEIGHT := 148.23
 NORTH_STRIP := 8
 BANK_CHANNEL := 20
 SEQUENCER_GAP := 16
@@ -59,7 +59,7 @@ CURRENT_COLUMN_GAP := 1
 TAP_DISTANCE := 25
 TAP_CELL := TAPCELL_ASAP7_75t_R
 SIGNAL_LAYERS := M2-M7
-CLOCK_LAYERS := M4-M7
+CLOCK_LAYERS := M5-M7
 PIN_LAYER_HORIZONTAL := M4
 PIN_LAYER_VERTICAL := M5
 
@@ -70,5 +70,26 @@ SCAN_FABRIC_CHAIN := 7
 # placement
 PLACE_DENSITY := 0.62
 
-# stitching of the scan chains after global placement, empty until written
-SCAN_STITCH :=
+# scan chains stitched by location after global placement
+SCAN_STITCH := flow/scan_stitch.tcl
+
+# clock tree: LVT trunk and H-tree, register trees below the four taps
+CLOCK_WIRE_LAYER := M5
+TRUNK_BUFFER := BUFx16f_ASAP7_75t_L
+CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+TRUNK_WIDTHS := M5 0.12 M6 0.16 M7 0.16
+TRUNK_SPACING := M5:M7 *2
+
+# repair after the tree, in ps
+# Detailed routing took back up to 14 ps of the hold that was repaired on global routes, hence the hold margin.
+SETUP_MARGIN := 10
+HOLD_MARGIN := 20
+
+# routing; adjustments as pairs of layer and share of capacity held back, slack limit in ps
+ROUTE_ADJUSTMENTS :=
+ROUTE_SLACK_LIMIT := 30
+
+# fill and GDS
+FILL_CELLS := $(foreach vt,$(VT_FLAVORS),FILLER_ASAP7_75t_$(VT_TAG_$(vt)) FILLERxp5_ASAP7_75t_$(VT_TAG_$(vt)))
+CELL_GDS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(VT_TAG_$(vt))_220121a.gds)
+GDS_ALLOW_EMPTY := fake.*

@@ -1,4 +1,4 @@
-# power grid: M1 and M2 rails, M5 and M6 straps over cells and macro pins, M8 and M9 mesh fed at the M9 pins
+# power grid: M1 and M2 rails, M5 and M6 straps over cells and macro pins, M7 straps, M8 and M9 mesh fed at the M9 pins
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -10,14 +10,17 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-# M8 straps sit between the M6 pairs, since a stacked via from M5 is refused where its M6 pad would meet an M6 strap
+# M7 straps carry the mesh down to M6. A via stack from M5 straight to M8 leaves M6 pads taller than M6 allows
+# (M6.W.2) and M7 pads too narrow for the V7 cuts (V7.M7.EN.1).
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 3.405
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# the stock cut spacing of the stacked vias breaks the V6 spacing rule
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# the stock cut spacing breaks the V6 spacing rule
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # every macro has its supply rails on M4, reached from the M5 straps above

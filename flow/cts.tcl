@@ -1,0 +1,159 @@
+source $::env(FLOW_DIR)/load.tcl
+read_db $::env(PLACE_DB)
+read_sdc $::env(FUNC_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# a buffer on every port
+buffer_ports
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
+
+# SRAM clock pins off the tree
+# The SRAMs are taken off clk_core so that the tree builder balances registers and clock gates alone, and each is
+# joined to the built tree below.
+set clock_net [$block findNet clk_core]
+set sram_pins {}
+foreach iterm [$clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend sram_pins $iterm
+    }
+}
+foreach iterm $sram_pins {
+    $iterm disconnect
+}
+
+# trunk and H-tree of clk_core
+proc clock_buffer {name x y input output} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::env(TRUNK_BUFFER)]
+    set inst [odb::dbInst_create $block $master $name]
+    set rows [$block getRows]
+    set row_height [[[lindex $rows 0] getSite] getHeight]
+    set site_width [[[lindex $rows 0] getSite] getWidth]
+    set core [$block getCoreArea]
+    set x [expr {[$core xMin] + (($x - [$core xMin] - [$master getWidth] / 2) / $site_width) * $site_width}]
+    set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    set_dont_touch [get_cells $name]
+    return $inst
+}
+
+proc clock_net {name} {
+    odb::dbNet_create [ord::get_db_block] $name
+}
+
+# the trunk runs north from the clock pin to the die center, and the arms of the H-tree stand in the two bank
+# channels, between the facing pin edges of each pair of window banks
+set bank_edges {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_256x256"} continue
+    lappend bank_edges [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+}
+set bank_edges [lsort -integer $bank_edges]
+set arm_xs [list [expr {([lindex $bank_edges 1] + [lindex $bank_edges 2]) / 2}] \
+    [expr {([lindex $bank_edges 5] + [lindex $bank_edges 6]) / 2}]]
+set tap_offset [expr {([$die yMax] - [$die yMin]) / 4}]
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+
+# The root drives the trunk and the cross bar of the H as one net, since a buffer at the die center would cost a
+# whole stage of the insertion budget for no gain in balance.
+set trunk [clock_net clock_trunk]
+set trunk_cells [list [clock_buffer clock_root $pin_x [expr {[$core yMin] + 2 * $dbu}] $clock_net $trunk]]
+set trunk_nets [list $trunk]
+set taps {}
+foreach side {west east} sign {-1 1} arm_x $arm_xs {
+    set leg [clock_net clock_leg_$side]
+    lappend trunk_nets $leg
+    lappend trunk_cells [clock_buffer clock_arm_$side $arm_x $middle_y $trunk $leg]
+    foreach level {south north} level_sign {-1 1} {
+        set tap [clock_net clock_tap_${side}_$level]
+        lappend trunk_cells [clock_buffer clock_tap_buffer_${side}_$level $arm_x [expr {$middle_y + $level_sign * $tap_offset}] $leg $tap]
+        dict set taps [list $sign $level_sign] $tap
+    }
+}
+
+# every register and clock gate to the tap of its quadrant
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[lsearch -exact $trunk_cells $inst] >= 0} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set quadrant [list [expr {$x < $middle_x ? -1 : 1}] [expr {$y < $middle_y ? -1 : 1}]]
+    $iterm disconnect
+    $iterm connect [dict get $taps $quadrant]
+}
+
+# wide wires at double spacing on the trunk and H-tree
+# The layers' width tables have no double width, so the trunk takes the first wide width of each table.
+create_ndr -name clock_trunk -width $::env(TRUNK_WIDTHS) -spacing $::env(TRUNK_SPACING)
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    set_dont_touch [get_nets [$net getName]]
+}
+detailed_placement
+
+# register trees below the taps and behind the clock gates, and the small clk_fabric tree
+# The trunk cells and nets are dont_touch, so the tree builder starts at the four taps.
+clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) {*}$::env(CLOCK_TREE_OPTIONS)
+
+# SRAM clock pins, each macro on a buffer of its own from the nearest tap
+# The SRAMs are clocked a stage or two ahead of the registers on purpose. Their inputs need about 50 ps of hold,
+# which the early clock gives without hold buffers, and their inputs had over 600 ps of setup slack at placement.
+set sram_insts {}
+foreach iterm $sram_pins {
+    dict lappend sram_insts [$iterm getInst] $iterm
+}
+dict for {inst pins} $sram_insts {
+    set pin_box [[lindex $pins 0] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set nearest ""
+    dict for {quadrant tap} $taps {
+        set driver [[$tap getFirstOutput] getInst]
+        lassign [$driver getLocation] tap_x tap_y
+        set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $tap
+            set best $distance
+        }
+    }
+    set name [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+    set net [clock_net clock_sram_$name]
+    clock_buffer clock_sram_buffer_$name $x $y $nearest $net
+    foreach iterm $pins {
+        $iterm connect $net
+    }
+}
+set_propagated_clock [all_clocks]
+detailed_placement
+
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/modes.tcl
+
+# repair in both modes, setup at the slow corner and hold at the fast one
+repair_design {*}$::env(REPAIR_DESIGN_OPTIONS)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+global_connect
+
+write_db $::env(STAGE_DIR)/$::env(DESIGN).odb
+write_def $::env(STAGE_DIR)/$::env(DESIGN).def
+write_verilog $::env(STAGE_DIR)/$::env(DESIGN).v
+
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/report.tcl

@@ -1,0 +1,48 @@
+source $::env(FLOW_DIR)/load.tcl
+read_db $::env(CTS_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/modes.tcl
+
+# global route
+set reports $::env(STAGE_DIR)
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+# repair on global routes, then route the changed nets again
+estimate_parasitics -global_routing
+repair_design {*}$::env(REPAIR_DESIGN_OPTIONS)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+check_placement -verbose
+
+# Detailed routing starts only near closure, since a far miss at global route is not won back after it.
+estimate_parasitics -global_routing
+set worst [sta::worst_slack -max]
+puts [format "global route: worst setup slack %.1f ps" $worst]
+write_db $reports/global_route.odb
+if {$worst < -$::env(ROUTE_SLACK_LIMIT)} {
+    source $::env(FLOW_DIR)/report.tcl
+    error "setup misses by [format %.1f [expr {-$worst}]] ps at global route, more than the limit of $::env(ROUTE_SLACK_LIMIT) ps"
+}
+
+# detailed route and antennas
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+set antenna_count [check_antennas -report_file $reports/antenna.rpt]
+puts "antenna violations: $antenna_count"
+global_connect
+
+write_db $::env(STAGE_DIR)/$::env(DESIGN).odb
+write_def $::env(STAGE_DIR)/$::env(DESIGN).def
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(STAGE_DIR)/$::env(DESIGN).spef
+read_spef $::env(STAGE_DIR)/$::env(DESIGN).spef
+source $::env(FLOW_DIR)/report.tcl
