@@ -24,7 +24,7 @@ export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CORE_WIDTH CORE_HEIGHT NORTH_STR
 export PLACE_SITE MACRO_HALO CURRENT_COLUMN_X CURRENT_COLUMN_GAP TAP_DISTANCE TAP_CELL SIGNAL_LAYERS CLOCK_LAYERS
 export PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL SCAN_STITCH PLACE_DENSITY UNTIMED_PORTS
 
-.PHONY: all signoff synth floorplan place cts route final image flow-checks ci-flow equivalence early floorplan-check ci-signoff ci model-test FORCE
+.PHONY: all signoff views synth floorplan place cts route final image flow-checks ci-flow equivalence early floorplan-check ci-signoff ci model-test FORCE
 all: final
 
 # synthesis
@@ -202,3 +202,22 @@ signoff: $(FINAL_GDS)
 	  OWN_CHECK_SPEF=$(FINAL_DIR)/$(DESIGN).spef OWN_CHECK_DIR=$(BUILD)/checks/final \
 	  SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v SCAN_CHAIN_REPORT=$(PLACE_DIR)/scan_chains.txt \
 	  SCAN_SHIFT_DIR=$(BUILD)/checks/scan_final
+
+# hand-off views: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC of the final layout
+VIEW_DIR := $(BUILD)/views
+VIEW_CORNERS := slow fast
+VIEW_LIBS_slow = $(SLOW_LIB_FILES)
+VIEW_LIBS_fast = $(FAST_LIB_FILES)
+
+$(VIEW_DIR)/view.sdc: $(FUNC_SDC)
+	mkdir -p $(VIEW_DIR)
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $@
+
+$(VIEW_DIR)/$(DESIGN)_%.lib: $(FINAL_DB) $(VIEW_DIR)/view.sdc flow/views.tcl
+	mkdir -p $(VIEW_DIR)/$*
+	VIEW_CORNER=$* VIEW_LIB_FILES="$(VIEW_LIBS_$*)" VIEW_SDC=$(VIEW_DIR)/view.sdc VIEW_DIR=$(VIEW_DIR) \
+	  FINAL_DB=$(FINAL_DB) FINAL_SPEF=$(FINAL_DIR)/$(DESIGN).spef $(call run_layout,$(VIEW_DIR)/$*,flow/views.tcl)
+
+views: $(VIEW_CORNERS:%=$(VIEW_DIR)/$(DESIGN)_%.lib) $(FINAL_GDS)
+	cp $(FINAL_GDS) $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).spef $(FINAL_DIR)/$(DESIGN).sdc $(VIEW_DIR)/
+	ls $(VIEW_DIR)
