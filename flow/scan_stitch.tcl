@@ -5,7 +5,7 @@
 
 set block [ord::get_db_block]
 
-# helpers
+# net and clock queries
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
