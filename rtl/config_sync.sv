@@ -65,13 +65,8 @@ module config_sync (
             carrying <= 1'b0;
         end else begin
             dirty <= config_written | (dirty & ~start);
-            if (start) begin
-                request <= 1'b1;
-                carrying <= dirty;
-            end else if (acknowledge_synced) begin
-                request <= 1'b0;
-                carrying <= 1'b0;
-            end
+            request <= start | (request & ~acknowledge_synced);
+            carrying <= start ? dirty : (carrying & ~acknowledge_synced);
             if (request & acknowledge_synced) begin
                 holdoff <= 2'd3;
             end else if (holdoff != 2'd0) begin
@@ -141,11 +136,7 @@ module config_sync (
             status_request <= 1'b0;
             status_holdoff <= 4'd12;
         end else begin
-            if (status_start) begin
-                status_request <= 1'b1;
-            end else if (status_acknowledge_synced) begin
-                status_request <= 1'b0;
-            end
+            status_request <= status_start | (status_request & ~status_acknowledge_synced);
             if (status_request & status_acknowledge_synced) begin
                 status_holdoff <= 4'd12;
             end else if (status_holdoff != 4'd0) begin

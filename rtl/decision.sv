@@ -161,17 +161,15 @@ module decision #(
 
     // Lambda times a length is one of four odd multiples (7 to 13 lambda), plus 8 lambda for an
     // exponent of 4 or more, so the stage holds a single carry-propagate add.
-    logic [18:0]              lambda_seven;
-    logic [2:0][19:0]         lambda_more;
+    logic [3:0][19:0]         lambda_multiple;
     logic                     weight_valid;
     logic                     weight_clk;
     logic [COLUMNS-1:0][20:0] weight_x;
     logic [2:0][20:0]         weight_y;
 
     always_ff @(posedge clk) begin
-        lambda_seven <= 19'(lambda) * 19'd7;
-        for (int k = 0; k < 3; k++) begin
-            lambda_more[k] <= 20'(lambda) * 20'(9 + 2 * k);
+        for (int k = 0; k < 4; k++) begin
+            lambda_multiple[k] <= 20'(lambda) * 20'(7 + 2 * k);
         end
     end
 
@@ -180,7 +178,7 @@ module decision #(
         if (exponent[3]) begin
             return 21'(single);
         end
-        multiple = (exponent[1:0] == 2'd0) ? 20'(lambda_seven) : lambda_more[exponent[1:0] - 2'd1];
+        multiple = lambda_multiple[exponent[1:0]];
         return 21'(multiple) + (exponent[2] ? {2'b00, single, 3'd0} : 21'd0);
     endfunction
 

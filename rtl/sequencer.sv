@@ -162,6 +162,7 @@ module sequencer #(
     end
 
     // position of the next step
+    logic [1:0][7:0]   block_pair;
     logic [1:0]        next_present;
     logic [8:0]        next_upper_pair;
     logic [7:0]        next_lower_pair;
@@ -271,7 +272,6 @@ module sequencer #(
         .gated_clk   (step_clk)
     );
 
-    logic [1:0][7:0] block_pair;
     logic [1:0][2:0] near_left;
     logic [1:0][2:0] near_right;
     logic [1:0]      far_top;
@@ -308,9 +308,7 @@ module sequencer #(
     end
 
     always_ff @(posedge clk) begin
-        if (core_reset) begin
-            block_present <= '0;
-        end else if (frame_start) begin
+        if (core_reset || frame_start) begin
             block_present <= '0;
         end else if (advance) begin
             block_present <= next_present;
