@@ -101,3 +101,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_block"
 max = 144
+
+# outline frozen with the RTL: 48% starting utilization of the first full-size synthesis, 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 45884
