@@ -23,8 +23,9 @@ export CLOCK_WIRE_LAYER TRUNK_BUFFER CLOCK_BUFFERS TRUNK_WIDTHS TRUNK_SPACING SE
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CORE_WIDTH CORE_HEIGHT NORTH_STRIP BANK_CHANNEL SEQUENCER_GAP
 export PLACE_SITE MACRO_HALO CURRENT_COLUMN_X CURRENT_COLUMN_GAP TAP_DISTANCE TAP_CELL SIGNAL_LAYERS CLOCK_LAYERS
 export PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL SCAN_STITCH PLACE_DENSITY UNTIMED_PORTS
+export DECAP_CELLS DECAP_UNITS DECAP_BIN DECAP_FILL DECAP_MARGIN
 
-.PHONY: all signoff views synth floorplan place cts route final image flow-checks ci-flow equivalence early floorplan-check ci-signoff ci model-test FORCE
+.PHONY: all signoff views synth floorplan place cts decap route final image flow-checks ci-flow equivalence early floorplan-check ci-signoff ci model-test FORCE
 all: final
 
 # synthesis
@@ -92,6 +93,20 @@ $(CTS_DB): $(CTS_DIR)/inputs.sha256
 
 cts: $(CTS_DB)
 
+# decap: decoupling cells in the free sites of the SAD array, the decision unit and beside the clock tree cells
+DECAP_DIR := $(BUILD)/decap
+DECAP_DB := $(DECAP_DIR)/$(DESIGN).odb
+DECAP_SCRIPTS := flow/load.tcl flow/decap.tcl
+DECAP_SETTINGS := LAYOUT_VERSION DECAP_CELLS DECAP_UNITS DECAP_BIN DECAP_FILL DECAP_MARGIN MACRO_HALO
+
+$(DECAP_DIR)/inputs.sha256: $(CTS_DB) FORCE
+	@$(STAMP) $@ $(CTS_DB) $(DECAP_SCRIPTS) -- $(foreach v,$(DECAP_SETTINGS),$(v)="$(strip $($(v)))")
+
+$(DECAP_DB): $(DECAP_DIR)/inputs.sha256
+	STAGE_DIR=$(DECAP_DIR) CTS_DB=$(CTS_DB) $(call run_layout,$(DECAP_DIR),flow/decap.tcl)
+
+decap: $(DECAP_DB)
+
 # routing: global route, repair on its wires, detailed route, antenna check
 ROUTE_DIR := $(BUILD)/route
 ROUTE_DB := $(ROUTE_DIR)/$(DESIGN).odb
@@ -99,11 +114,11 @@ ROUTE_SCRIPTS := flow/load.tcl flow/route.tcl flow/modes.tcl flow/report.tcl
 ROUTE_SETTINGS := LAYOUT_VERSION DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENTS ROUTE_SLACK_LIMIT \
   SETUP_MARGIN HOLD_MARGIN REPAIR_DESIGN_OPTIONS
 
-$(ROUTE_DIR)/inputs.sha256: $(CTS_DB) FORCE
-	@$(STAMP) $@ $(CTS_DB) $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_SCRIPTS) -- $(foreach v,$(ROUTE_SETTINGS),$(v)="$(strip $($(v)))")
+$(ROUTE_DIR)/inputs.sha256: $(DECAP_DB) FORCE
+	@$(STAMP) $@ $(DECAP_DB) $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_SCRIPTS) -- $(foreach v,$(ROUTE_SETTINGS),$(v)="$(strip $($(v)))")
 
 $(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
-	STAGE_DIR=$(ROUTE_DIR) CTS_DB=$(CTS_DB) $(call run_layout,$(ROUTE_DIR),flow/route.tcl)
+	STAGE_DIR=$(ROUTE_DIR) DECAP_DB=$(DECAP_DB) $(call run_layout,$(ROUTE_DIR),flow/route.tcl)
 	IMAGE_DEF=$(ROUTE_DIR)/$(DESIGN).def IMAGE_FILE=$(abspath $(ROUTE_DIR)/$(DESIGN).png) $(run_image)
 
 route: $(ROUTE_DB)

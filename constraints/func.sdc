@@ -82,8 +82,9 @@ set_output_delay {*}$fabric -max 320 [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
 
 # reset
-# rst_core_n is asynchronous to clk_core: it clears the reset synchronizer at once and gates the ready outputs and
-# res_valid. Its release is taken through the two synchronizer stages, so only a bound on the wire is needed.
+# rst_core_n is asynchronous to clk_core and reaches only the clear pins of the two synchronizer stages. The ready
+# outputs and res_valid are gated by the registered core reset behind them, a clk_core path timed like any other.
+# The release is taken through the two stages, so only a bound on the wire is needed.
 set_max_delay 893 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 

@@ -78,8 +78,8 @@ set_output_delay {*}$fabric -max 1100 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # reset
-# rst_core_n is held high during a shift, but it stays an asynchronous input: it clears the reset synchronizer
-# at once and gates the ready outputs and res_valid.
+# rst_core_n is held high during a shift, but it stays an asynchronous input to the clear pins of the two
+# synchronizer stages. The ready outputs and res_valid follow the registered core reset.
 set_max_delay 893 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 

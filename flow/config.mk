@@ -85,6 +85,15 @@ TRUNK_SPACING := M5:M7 *2
 SETUP_MARGIN := 10
 HOLD_MARGIN := 20
 
+# decap after the tree, weighted to the SAD array, the decision unit and the clock tree cells
+# A stretch of free sites takes decaps over FILL times its weight, its weight being the share of its 10 um bin
+# held by the units' cells, or 1 in a row beside a clock cell. MARGIN sites stay free at both ends.
+DECAP_CELLS := $(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_R)
+DECAP_UNITS := u_sad.* u_decision.*
+DECAP_BIN := 10
+DECAP_FILL := 0.9
+DECAP_MARGIN := 1
+
 # routing; adjustments as pairs of layer and share of capacity held back, slack limit in ps
 ROUTE_ADJUSTMENTS :=
 ROUTE_SLACK_LIMIT := 30

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/load.tcl
-read_db $::env(CTS_DB)
+read_db $::env(DECAP_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE_CELLS)
