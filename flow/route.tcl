@@ -15,7 +15,19 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 # repair on global routes, then route the changed nets again
 estimate_parasitics -global_routing
+# The scan_en tree is constant under both modes' case analysis, which hides its slews from the repair. It is
+# repaired with the case analysis lifted, because sign-off judges its slews all the same.
+foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports scan_en]
+}
+set_mode func
 repair_design {*}$::env(REPAIR_DESIGN_OPTIONS)
+foreach mode {func shift} value {0 1} {
+    set_mode $mode
+    set_case_analysis $value [get_ports scan_en]
+}
+set_mode func
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
