@@ -102,6 +102,11 @@ proc second_stage {inst} {
     return ""
 }
 
+# Synthesis names a register with a synchronous reset after its cell type, $_SDFF_ and its variants.
+proc has_reset {inst} {
+    string match {*$_SDFF*} [$inst getName]
+}
+
 # Units run in horizontal bands, west to east in even bands and back in odd ones. A band height of
 # about sqrt(3 * area / flops) gives the shortest path at the region's flop density.
 proc serpentine {units} {
@@ -196,6 +201,32 @@ foreach unit [lsort -integer -index 1 [dict get $units clk_core]] {
     }
 }
 lappend chains [serpentine [dict get $units clk_fabric]]
+
+# Every chain ends on a register with a synchronous reset, so that scan_out is known once the engine has been
+# reset. Only a few registers have one, so a chain that does not end on one takes the nearest of its clock.
+set ends [lmap chain $chains {lindex $chain end}]
+for {set index 0} {$index < [llength $chains]} {incr index} {
+    set last [lindex $chains $index end]
+    if {[has_reset $last]} continue
+    lassign [$last getLocation] x y
+    set nearest ""
+    foreach inst $flops {
+        if {![has_reset $inst] || $inst in $ends} continue
+        if {[dict get $::domain_of [$inst getName]] ne [dict get $::domain_of [$last getName]]} continue
+        lassign [$inst getLocation] flop_x flop_y
+        set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $inst
+            set best $distance
+        }
+    }
+    if {$nearest eq ""} {
+        error "scan: no register with a reset is left to end chain $index on"
+    }
+    set chains [lmap chain $chains {lsearch -all -inline -not -exact $chain $nearest}]
+    lset chains $index end+1 $nearest
+    lset ends $index $nearest
+}
 if {[llength $chains] != $chain_count} {
     error "scan: [llength $chains] chains built for $chain_count scan inputs"
 }
@@ -217,6 +248,9 @@ for {set index 0} {$index < $chain_count} {incr index} {
     }
     if {[is_first_stage [lindex $chain 0]] || [is_first_stage [lindex $chain end]]} {
         error "scan: chain $index starts or ends on a synchronizer's first stage"
+    }
+    if {![has_reset [lindex $chain end]]} {
+        error "scan: chain $index ends on [[lindex $chain end] getName], which has no reset"
     }
     set wire 0
     set location [[$block findBTerm "scan_in\[$index\]"] getBBox]
