@@ -10,6 +10,7 @@ include tools/tools.mk
 include tools/bench_tools.mk
 include tools/checks_tools.mk
 include tools/scan_tools.mk
+include tools/views_tools.mk
 
 RTL_FILES := $(shell python3 flow/design.py files $(DESIGN_JSON))
 RTL_INCLUDES := $(shell python3 flow/design.py inc $(DESIGN_JSON))
@@ -203,21 +204,124 @@ signoff: $(FINAL_GDS)
 	  SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v SCAN_CHAIN_REPORT=$(PLACE_DIR)/scan_chains.txt \
 	  SCAN_SHIFT_DIR=$(BUILD)/checks/scan_final
 
-# hand-off views: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC of the final layout
+# hand-off views: GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF and the SDC of both modes
 VIEW_DIR := $(BUILD)/views
+VIEW_WORK := $(VIEW_DIR)/work
 VIEW_CORNERS := slow fast
+VIEW_MODES := func shift
 VIEW_LIBS_slow = $(SLOW_LIB_FILES)
 VIEW_LIBS_fast = $(FAST_LIB_FILES)
+VIEW_MODE_SDC_func = $(FUNC_SDC)
+VIEW_MODE_SDC_shift = $(SHIFT_SDC)
+FINAL_SPEF := $(FINAL_DIR)/$(DESIGN).spef
+VIEW_RUN ?= development
+VIEW_COMMIT := $(shell git rev-parse --short=12 HEAD 2>/dev/null)$(shell git diff --quiet HEAD 2>/dev/null || echo -dirty)
+VIEW_STAMP = python3 scripts/view_stamp.py header --commit '$(VIEW_COMMIT)' --run '$(VIEW_RUN)'
+VIEW_CHECK := python3 scripts/view_check.py
+VIEW_FILES := $(DESIGN).gds $(DESIGN).lef $(VIEW_CORNERS:%=$(DESIGN)_%.lib) $(DESIGN).v $(DESIGN).spef \
+  $(VIEW_MODES:%=$(DESIGN)_%.sdc)
 
-$(VIEW_DIR)/view.sdc: $(FUNC_SDC)
-	mkdir -p $(VIEW_DIR)
+# The model is written from the constraints without the outside drivers.
+$(VIEW_WORK)/model.sdc: $(FUNC_SDC)
+	mkdir -p $(dir $@)
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $@
 
-$(VIEW_DIR)/$(DESIGN)_%.lib: $(FINAL_DB) $(VIEW_DIR)/view.sdc flow/views.tcl
-	mkdir -p $(VIEW_DIR)/$*
-	VIEW_CORNER=$* VIEW_LIB_FILES="$(VIEW_LIBS_$*)" VIEW_SDC=$(VIEW_DIR)/view.sdc VIEW_DIR=$(VIEW_DIR) \
-	  FINAL_DB=$(FINAL_DB) FINAL_SPEF=$(FINAL_DIR)/$(DESIGN).spef $(call run_layout,$(VIEW_DIR)/$*,flow/views.tcl)
+$(VIEW_WORK)/$(DESIGN)_%.lib: $(FINAL_DB) $(VIEW_WORK)/model.sdc flow/views.tcl
+	mkdir -p $(VIEW_WORK)/$*
+	VIEW_CORNER=$* VIEW_LIB_FILES="$(VIEW_LIBS_$*)" VIEW_SDC=$(VIEW_WORK)/model.sdc VIEW_OUT=$@ FINAL_DB=$(FINAL_DB) \
+	  FINAL_SPEF=$(FINAL_SPEF) $(call run_layout,$(VIEW_WORK)/$*,flow/views.tcl)
 
-views: $(VIEW_CORNERS:%=$(VIEW_DIR)/$(DESIGN)_%.lib) $(FINAL_GDS)
-	cp $(FINAL_GDS) $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).spef $(FINAL_DIR)/$(DESIGN).sdc $(VIEW_DIR)/
-	ls $(VIEW_DIR)
+$(VIEW_WORK)/$(DESIGN).lef: $(FINAL_DB) flow/view_abstract.tcl
+	mkdir -p $(VIEW_WORK)/abstract
+	VIEW_OUT=$@ FINAL_DB=$(FINAL_DB) $(call run_layout,$(VIEW_WORK)/abstract,flow/view_abstract.tcl)
+
+# The driving cell loses its library name, which is the slow corner's, so that the file serves both corners.
+$(VIEW_WORK)/$(DESIGN)_%.sdc: $(FINAL_DB) $(FINAL_SPEF) $(FUNC_SDC) $(SHIFT_SDC) flow/view_constraints.tcl
+	mkdir -p $(VIEW_WORK)/$*
+	VIEW_MODE_SDC=$(VIEW_MODE_SDC_$*) VIEW_OUT=$@.written FINAL_DB=$(FINAL_DB) FINAL_SPEF=$(FINAL_SPEF) \
+	  $(call run_layout,$(VIEW_WORK)/$*,flow/view_constraints.tcl)
+	sed -e 's/ -library [^ ]*//' $@.written > $@
+	$(VIEW_CHECK) sdc $@ > $(VIEW_WORK)/$*/sdc_check.txt || { cat $(VIEW_WORK)/$*/sdc_check.txt; rm -f $@; exit 1; }
+
+views: $(VIEW_CORNERS:%=$(VIEW_WORK)/$(DESIGN)_%.lib) $(VIEW_MODES:%=$(VIEW_WORK)/$(DESIGN)_%.sdc) \
+  $(VIEW_WORK)/$(DESIGN).lef $(FINAL_GDS)
+	cp $(FINAL_GDS) $(VIEW_DIR)/
+	$(VIEW_STAMP) --format lef $(VIEW_WORK)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).lef
+	$(foreach corner,$(VIEW_CORNERS),$(VIEW_STAMP) --format liberty $(VIEW_WORK)/$(DESIGN)_$(corner).lib \
+	  $(VIEW_DIR)/$(DESIGN)_$(corner).lib &&) true
+	$(foreach mode,$(VIEW_MODES),$(VIEW_STAMP) --format sdc $(VIEW_WORK)/$(DESIGN)_$(mode).sdc \
+	  $(VIEW_DIR)/$(DESIGN)_$(mode).sdc &&) true
+	$(VIEW_STAMP) --format verilog $(FINAL_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).v
+	$(VIEW_STAMP) --format spef $(FINAL_SPEF) $(VIEW_DIR)/$(DESIGN).spef
+	python3 scripts/view_stamp.py manifest --commit '$(VIEW_COMMIT)' --run '$(VIEW_RUN)' --out $(VIEW_DIR)/MANIFEST \
+	  $(VIEW_FILES:%=$(VIEW_DIR)/%)
+	$(VIEW_CHECK) sdc $(VIEW_MODES:%=$(VIEW_DIR)/$(DESIGN)_%.sdc)
+	@$(MAKE) --no-print-directory views-check
+
+# read-back of the views as the chip reads them; every step runs, so that one report shows all that fails
+VIEW_READBACK := $(VIEW_DIR)/readback
+# The block's figures take the reference register of each budget at one corner, the handed-off constraints at both,
+# which alone moves port slacks by about 1 ps.
+VIEW_SLACK_TOLERANCE := 5
+VIEW_CHECKS := views-abstract $(VIEW_CORNERS:%=views-timing-%) reset-check-netlist views-bad
+
+# $(1) corner, $(2) Liberty model, $(3) report; the block's own figures come from its netlist and parasitics as
+# handed off, with the sign-off constraints
+define view_model_timing
+VIEW_LIB_FILES="$(VIEW_LIBS_$(1))" VIEW_TIMING_OF=model VIEW_LEF=$(VIEW_DIR)/$(DESIGN).lef VIEW_MODEL=$(2) \
+  VIEW_WRAPPER=$(VIEW_READBACK)/wrapper.v VIEW_TIMING_SDC=$(VIEW_READBACK)/wrapper_$(1).sdc VIEW_TIMING_OUT=$(3) \
+  $(call run_layout,$(dir $(3)),flow/view_timing.tcl)
+endef
+
+.PHONY: views-check views-abstract views-bad $(VIEW_CORNERS:%=views-timing-%)
+
+views-check:
+	@passed=0; failed=0; \
+	for step in $(VIEW_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$step RESET_NETLIST=$(VIEW_DIR)/$(DESIGN).v; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "views: $$step failed"; fi; \
+	done; \
+	echo "views: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+views-abstract:
+	$(VIEW_CHECK) lef --lef $(VIEW_DIR)/$(DESIGN).lef --def $(FINAL_DIR)/$(DESIGN).def
+
+$(VIEW_CORNERS:%=views-timing-%): views-timing-%:
+	mkdir -p $(VIEW_READBACK)/block_$* $(VIEW_READBACK)/model_$*
+	VIEW_LIB_FILES="$(VIEW_LIBS_$*)" VIEW_TIMING_OF=block VIEW_NETLIST=$(VIEW_DIR)/$(DESIGN).v \
+	  VIEW_SPEF=$(VIEW_DIR)/$(DESIGN).spef VIEW_TIMING_SDC=$(FUNC_SDC) VIEW_REFERENCE_SDC=$(VIEW_DIR)/$(DESIGN)_func.sdc \
+	  VIEW_TIMING_OUT=$(VIEW_READBACK)/block_$*/report.txt $(call run_layout,$(VIEW_READBACK)/block_$*,flow/view_timing.tcl)
+	$(VIEW_CHECK) wrapper --netlist $(VIEW_DIR)/$(DESIGN).v --sdc $(VIEW_DIR)/$(DESIGN)_func.sdc \
+	  --block $(VIEW_READBACK)/block_$*/report.txt --verilog $(VIEW_READBACK)/wrapper.v \
+	  --constraints $(VIEW_READBACK)/wrapper_$*.sdc
+	$(call view_model_timing,$*,$(VIEW_DIR)/$(DESIGN)_$*.lib,$(VIEW_READBACK)/model_$*/report.txt)
+	$(VIEW_CHECK) slack --block $(VIEW_READBACK)/block_$*/report.txt --model $(VIEW_READBACK)/model_$*/report.txt \
+	  --sdc $(VIEW_DIR)/$(DESIGN)_func.sdc --tolerance $(VIEW_SLACK_TOLERANCE) > $(VIEW_READBACK)/slack_$*.txt; \
+	  status=$$?; cat $(VIEW_READBACK)/slack_$*.txt; exit $$status
+
+# Planted faults, each in a copy: a pin of the abstract moved 2 um north, the clock-to-output arcs of res_valid made
+# 40 ps later in the slow model, and a constraint file that sources a helper. Each check must fail on its own fault.
+VIEW_BAD := $(VIEW_READBACK)/bad
+
+views-bad:
+	mkdir -p $(VIEW_BAD)/model_slow
+	awk '/^  PIN res_valid$$/ { inside = 1 } inside && $$1 == "RECT" { $$3 += 2; $$5 += 2; $$0 = "        " $$0 } \
+	  /^  END res_valid$$/ { inside = 0 } { print }' $(VIEW_DIR)/$(DESIGN).lef > $(VIEW_BAD)/$(DESIGN).lef
+	@if $(VIEW_CHECK) lef --lef $(VIEW_BAD)/$(DESIGN).lef --def $(FINAL_DIR)/$(DESIGN).def > $(VIEW_BAD)/abstract.txt; then \
+	  echo "abstract: the planted fault passed"; exit 1; fi
+	grep '^FAIL pin res_valid on M4 lies at' $(VIEW_BAD)/abstract.txt
+	awk '/^    (pin|bus)\(/ { inside = ($$0 ~ /pin\("res_valid"\)/) } inside && /cell_(rise|fall)/ { table = 1 } \
+	  table && /values|^ *"/ { rest = $$0; out = ""; \
+	    while (match(rest, /-?[0-9]+(\.[0-9]+)?/)) { out = out substr(rest, 1, RSTART - 1) (substr(rest, RSTART, RLENGTH) + 40); \
+	      rest = substr(rest, RSTART + RLENGTH) } $$0 = out rest } \
+	  table && /}/ { table = 0 } { print }' $(VIEW_DIR)/$(DESIGN)_slow.lib > $(VIEW_BAD)/$(DESIGN)_slow.lib
+	$(call view_model_timing,slow,$(VIEW_BAD)/$(DESIGN)_slow.lib,$(VIEW_BAD)/model_slow/report.txt)
+	@if $(VIEW_CHECK) slack --block $(VIEW_READBACK)/block_slow/report.txt --model $(VIEW_BAD)/model_slow/report.txt \
+	  --sdc $(VIEW_DIR)/$(DESIGN)_func.sdc --tolerance $(VIEW_SLACK_TOLERANCE) > $(VIEW_BAD)/slack.txt; then \
+	  echo "timing model: the planted fault passed"; exit 1; fi
+	grep '^FAIL setup slack of res_valid:' $(VIEW_BAD)/slack.txt
+	{ echo 'source /opt/signoff/sdc.tcl'; cat $(VIEW_DIR)/$(DESIGN)_func.sdc; } > $(VIEW_BAD)/$(DESIGN)_func.sdc
+	@if $(VIEW_CHECK) sdc $(VIEW_BAD)/$(DESIGN)_func.sdc > $(VIEW_BAD)/sdc.txt; then \
+	  echo "constraints: the planted fault passed"; exit 1; fi
+	grep "'source' is no constraint" $(VIEW_BAD)/sdc.txt
+	@echo "views: every read-back check fails on its planted fault, as it must"

@@ -1,4 +1,4 @@
-# hand-off views of one corner: Liberty timing model, and the abstract LEF once
+# Liberty model of one corner
 # Each corner is written in a session of its own, because with several corners loaded the fast model gets the slow
 # clock-to-output and hides hold misses at the chip level.
 set_thread_count $::env(FLOW_THREADS)
@@ -11,16 +11,12 @@ foreach lib $::env(VIEW_LIB_FILES) {
     read_liberty $lib
 }
 read_db $::env(FINAL_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
 
-# the constraints without the outside drivers, whose delay the model would otherwise count into every arc
+# The constraints go in without the outside drivers, because the model would count the clock port's driver into
+# every arc.
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(FINAL_SPEF)
 
-write_timing_model -library_name $::env(DESIGN)_$::env(VIEW_CORNER) $::env(VIEW_DIR)/$::env(DESIGN)_$::env(VIEW_CORNER).lib
-
-if {$::env(VIEW_CORNER) eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN).lef
-}
+write_timing_model -library_name $::env(DESIGN)_$::env(VIEW_CORNER) $::env(VIEW_OUT)

@@ -1,0 +1,90 @@
+# port slacks at one corner, of the block from its netlist and parasitics or of its timing model in a wrapper
+set_thread_count $::env(FLOW_THREADS)
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+foreach lib $::env(VIEW_LIB_FILES) {
+    read_liberty $lib
+}
+
+set report [open $::env(VIEW_TIMING_OUT) w]
+if {$::env(VIEW_TIMING_OF) eq "block"} {
+    read_verilog $::env(VIEW_NETLIST)
+    link_design $::env(DESIGN)
+    read_spef $::env(VIEW_SPEF)
+    set ::clock_tree_built 1
+    read_sdc $::env(VIEW_TIMING_SDC)
+    set_propagated_clock [all_clocks]
+    report_wns > /dev/null
+
+    # The latencies are the rising edge at each clock pin, early at the minimum and late at the maximum, derates
+    # included. The mean takes each register midway between the two, as the port budgets do. Clock gates are
+    # no sinks.
+    foreach clock [all_clocks] {
+        set registers {}
+        set memories {}
+        foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
+            set cell [get_cells -of_objects $pin]
+            set outputs [get_pins -of_objects $cell -filter "direction == output"]
+            if {1 in [lmap output $outputs {sta::is_clock $output}]} continue
+            set early [get_property $pin arrival_min_rise]
+            set late [get_property $pin arrival_max_rise]
+            if {[get_property $cell is_memory]} {
+                lappend memories $early $late
+            } else {
+                lappend registers [list $early $late]
+            }
+        }
+        set earliest [tcl::mathfunc::min {*}[lmap pair $registers {lindex $pair 0}]]
+        set latest [tcl::mathfunc::max {*}[lmap pair $registers {lindex $pair 1}]]
+        set middles [lmap pair $registers {expr {([lindex $pair 0] + [lindex $pair 1]) / 2}}]
+        set mean [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
+        puts $report [format "latency %s registers %d %.2f %.2f %.2f" [get_name $clock] [llength $registers] \
+            $earliest $mean $latest]
+        if {[llength $memories]} {
+            puts $report [format "latency %s memories %d %.2f - %.2f" [get_name $clock] [expr {[llength $memories] / 2}] \
+                [tcl::mathfunc::min {*}$memories] [tcl::mathfunc::max {*}$memories]]
+        }
+    }
+
+    # clock arrival at the reference pins of the handed-off port budgets, for the wrapper's constraints
+    set sdc [open $::env(VIEW_REFERENCE_SDC)]
+    set names [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]+\}\]} [read $sdc]]]
+    close $sdc
+    foreach name $names {
+        regexp {\{([^\}]+)\}} $name -> name
+        set pin [get_pins $name]
+        puts $report [format "reference %s %.3f %.3f" $name [get_property $pin arrival_min_rise] \
+            [get_property $pin arrival_max_rise]]
+    }
+} else {
+    read_lef $::env(VIEW_LEF)
+    read_liberty $::env(VIEW_MODEL)
+    read_verilog $::env(VIEW_WRAPPER)
+    link_design $::env(DESIGN)_wrapper
+    read_sdc $::env(VIEW_TIMING_SDC)
+    report_wns > /dev/null
+
+    foreach clock [all_clocks] {
+        with_output_to_variable text {report_clock_latency -clocks $clock -include_internal_latency -digits 2}
+        puts $report "model latency [get_name $clock]"
+        puts $report [string trim $text]
+    }
+}
+
+# worst slack through each port, late and early, and the same without credit for clock reconvergence
+set slacks {}
+foreach port [get_ports *] {
+    set pin [sta::get_port_pin $port]
+    dict set slacks [get_full_name $port] [list [get_property $port direction] [get_property $pin slack_max] \
+        [get_property $pin slack_min]]
+}
+sta::set_crpr_enabled 0
+foreach port [get_ports *] {
+    set pin [sta::get_port_pin $port]
+    puts $report [format "port %s %s %s %s %s %s" [get_full_name $port] {*}[dict get $slacks [get_full_name $port]] \
+        [get_property $pin slack_max] [get_property $pin slack_min]]
+}
+close $report
