@@ -221,6 +221,8 @@ VIEW_CHECK := python3 scripts/view_check.py
 VIEW_FILES := $(DESIGN).gds $(DESIGN).lef $(VIEW_CORNERS:%=$(DESIGN)_%.lib) $(DESIGN).v $(DESIGN).spef \
   $(VIEW_MODES:%=$(DESIGN)_%.sdc)
 
+$(FINAL_SPEF): $(FINAL_DB) ;
+
 # The model is written from the constraints without the outside drivers.
 $(VIEW_WORK)/model.sdc: $(FUNC_SDC)
 	mkdir -p $(dir $@)

@@ -14,6 +14,35 @@ if {$::env(VIEW_TIMING_OF) eq "block"} {
     read_verilog $::env(VIEW_NETLIST)
     link_design $::env(DESIGN)
     read_spef $::env(VIEW_SPEF)
+
+    # every driver with a load must have parasitics from the handed-off SPEF
+    with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+    set lines [lsearch -all -inline -not -exact [lmap line [split $annotation "\n"] {string trim $line}] ""]
+    set counts {}
+    set names {}
+    foreach line $lines {
+        if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> number kind]} {
+            dict set counts $kind $number
+        } else {
+            lappend names $line
+        }
+    }
+    if {[dict size $counts] != 2 || [llength $names] != [tcl::mathop::+ {*}[dict values $counts]]} {
+        error "cannot read the annotation report of the SPEF"
+    }
+    set count [llength $names]
+    foreach name $names {
+        set driver [get_pins -quiet $name]
+        if {$driver eq ""} {
+            set driver [get_ports -quiet $name]
+        }
+        set net [get_nets -quiet -of_objects $driver]
+        if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+            error "$name drives a load but has no parasitics in $::env(VIEW_SPEF)"
+        }
+    }
+    puts $report "parasitics $count unannotated drivers, none with a load"
+
     set ::clock_tree_built 1
     read_sdc $::env(VIEW_TIMING_SDC)
     set_propagated_clock [all_clocks]

@@ -389,7 +389,7 @@ def read_report(path):
             model = False
         elif words[0] == "reference" and len(words) == 4:
             report["references"][words[1]] = tuple(numbers(words[2:], 2, where))
-        elif words[0] == "latency":
+        elif words[0] in ("latency", "parasitics"):
             report["latency"].append(line)
         elif words[:2] == ["model", "latency"]:
             model = True
@@ -474,6 +474,8 @@ def compare_slacks(arguments):
     model = read_report(arguments.model)
     budgeted = budgeted_ports(arguments.sdc)
     failures = []
+    if not any(line.startswith("latency") for line in block["latency"]) or not model["model"]:
+        raise ViewError("the clock latency of the block or of the model is missing from its report")
     for line in block["latency"]:
         print(f"block {line}")
     for line in model["model"]:
