@@ -3,7 +3,7 @@ Integration notes
 
 Shiojiri-ME is delivered as one hard macro, ``shiojiri_me``, of 300.78 by 152.55 um on ASAP7. Each encoder pipe holds one copy. It is clocked by ``clk_core`` at 1.12 GHz and by ``clk_fabric`` at 400 MHz for its AHB-Lite port, and it is fed from the chip's power mesh at its M9 pins. Ports, stream formats, registers and reset outcomes are given in the interface description, and the floorplan and clock tree in the specification, section "Floorplan and clocking".
 
-The figures below come from a development build, the views written by ``make views`` at commit ``485788f`` from a layout of the frozen outline. Each table names its run, and every table of measured figures will be replaced from the release run.
+The figures below come from a development build. Its layout was built at commit ``3dd9b15`` and its views were written and read back by ``make views`` at commit ``485788f``, whose layout scripts and constraints are the same. Each table names its run, and every table of measured figures will be replaced from the release run.
 
 Views
 -----
@@ -300,19 +300,21 @@ The block has one supply pair, VDD and VSS, on M9 pins that run the full height 
      - x = 286.96 um
      - 2.151 to 150.399 um
 
-The static IR drop was measured by the sign-off command at the typical corner with the power of the testbench's sustained workload on the final netlist. The SRAMs are counted at the power that the specification assumes (6 mW for each 256x256 macro, 3 mW for each 256x64 and 2 mW for each two-port macro), so the figure is an estimate. Every M9 strap of the block was taken as a source at the nominal supply, so the figure is the block's own drop from its M9 pins to its cells and holds nothing of the chip's mesh.
+The static IR drop was measured by the sign-off command at the typical corner (0.7 V) with the power of the testbench's sustained workload on the final netlist. The SRAMs are counted at the power that the specification assumes (6 mW for each 256x256 macro, 3 mW for each 256x64 and 2 mW for each two-port macro), so the figures are estimates. Each rail was fed over its 14 M9 straps as ideal sources, so the figures are the block's own drop from its M9 pins to its cells and hold nothing of the chip's mesh.
 
-.. list-table:: Static IR drop, run r06 at ``e260935``
+.. list-table:: Static IR drop, development build at ``485788f``
    :header-rows: 1
 
    * - figure
      - value
-   * - drop on the worse rail
+   * - worst drop on VDD
      - 2.69% (18.8 mV)
+   * - worst rise on VSS
+     - 2.61% (18.3 mV)
    * - workload power at TT
-     - 95.8 mW, of which 81.6 mW is the SRAMs' assumed power
+     - 96.6 mW
 
-The specification limits the static drop to 3% on each rail. In a hierarchy that limit is shared out between the levels, since their drops add.
+The specification limits the static drop to 3% on each rail. In a hierarchy that limit is split between the levels, since their drops add. The chip's own drop from its supply to these pins comes on top of the figures above.
 
 Resets and configuration
 ------------------------
