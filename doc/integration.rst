@@ -156,7 +156,7 @@ The table gives the latency of the rising edge from the clock port to the clock 
      - 117.9
      - none
 
-The largest ``clk_core`` insertion delay at SS is 285.6 ps against the cap of 350 ps.
+The largest ``clk_core`` insertion delay at SS is 285.6 ps against the cap of 350 ps. The sign-off command, which extracts the parasitics afresh, gave a mean ``clk_core`` latency of 249.2 ps and a skew of 83.2 ps on the same layout (``signoff run --only ir,clocks`` of the development build).
 
 The Liberty models state the clock tree delay inside the block as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin, without on-chip variation. These are the latencies that the chip's tree balances against. Read by the timing tool with the BUFx4 driver on the clock port, they give the figures below, driver included.
 
