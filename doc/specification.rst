@@ -313,7 +313,7 @@ Register file and crossings
 Floorplan and clocking
 ----------------------
 
-The outline follows from the first synthesis at ``POSITIONS`` = 15: 7,555 um2 of standard cells and 13,513 um2 of macros, at the specification's starting utilization of 48%, give a core of 43,890 um2. At an aspect of 2:1, wide side north, and snapped to the rows (0.27 um) and sites (0.054 um), that is 296.46 by 148.23 um, inside a die of 300.78 by 152.55 um. These figures are frozen with the RTL, which is frozen at commit ``de69aee``: from there on an RTL change needs a reason from a sign-off report, a review finding or a failing test, and the outline stays as given here.
+The outline follows from the first synthesis at ``POSITIONS`` = 15: 7,555 um2 of standard cells and 13,513 um2 of macros, at the specification's starting utilization of 48%, give a core of 43,890 um2. At an aspect of 2:1, wide side north, and snapped to the rows (0.27 um) and sites (0.054 um), that is 296.46 by 148.23 um, inside a die of 300.78 by 152.55 um. These figures are frozen with the RTL, which is frozen at commit ``de69aee``: from there on an RTL change needs a reason from a sign-off report, a review finding or a failing test, and the outline stays as given here. One change followed, at ``5f6077e``, because the equivalence reference built from the RTL held an index past the end of the lambda table in the decision unit and x defaults in three registers of the crossings and one of the sequencer. The table now has four entries and those registers are written as plain next-state terms, with no change of behavior.
 
 .. list-table::
    :header-rows: 1
@@ -345,6 +345,8 @@ The outline follows from the first synthesis at ``POSITIONS`` = 15: 7,555 um2 of
 
 Every macro has a 2 um halo, kept free of rows, for the hold buffers that its inputs need. Each of the 1,780 SRAM input pins needs about 50 ps of hold at the fast corner, because the macros' typical view gives a flat 50 ps hold time.
 
-Signal pins lie on M4 (east and west edges) and M5 (north and south). Signals route on M2 to M7. The power grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch over the cells and the macros' M4 supply pins, M7 straps 0.544 um wide at a 10.8 um pitch, and an M8 and M9 mesh at a 21.6 um pitch for power alone, fed at the block's M9 pins. The M7 straps carry the current from M6 to M8, because a via stack from M5 straight to M8 breaks the M6 width and V7 enclosure rules. The static IR-drop limit of 3% of the supply on each rail includes the chip's share.
+Signal pins lie on M4 (east and west edges) and M5 (north and south). Signals route on M2 to M7. The power grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch over the cells and the macros' M4 supply pins, M7 straps 0.544 um wide at a 10.8 um pitch, and an M8 and M9 mesh at a 21.6 um pitch for power alone, fed at the block's M9 pins. The M7 straps carry the current from M6 to M8, because a via stack from M5 straight to M8 breaks the M6 width and V7 enclosure rules. 
+
+Decap cells are placed after the clock tree and before routing, where the switching current is highest: in the SAD array, in the decision unit and beside the cells of the clock tree. A stretch of free sites in a row is filled with decaps over 90% of its length times its weight, one site being left free at each end. The weight is the share of the registers in the stretch's 10 um bin that belong to the SAD array or the decision unit (only registers keep their unit's name after synthesis), or 1 within 10 um of a clock tree cell in the same row. What is left of each stretch stays free for the repair buffers of routing and for an ECO. Only the static drop is analysed. The dynamic drop, and with it the effect of the decaps, is not analysed.
 
 ``clk_core`` enters at the middle of the south edge. A trunk of BUFx16f buffers on M5 to M7, at double spacing, runs to the center of the core and splits into an H-tree of four taps whose arms lie in the two bank channels. The layers' width tables have no double width, so the trunk is drawn 0.12 um wide on M5 and 0.16 um on M6 and M7. Below the taps the tree builder balances the registers and the clock gates. Each SRAM takes its clock from the nearest tap through a buffer of its own, so the SRAMs are clocked 60 to 80 ps ahead of the registers, which covers their 50 ps input hold without hold buffers. The tree uses LVT buffers, because an RVT tree over the 296 um from the clock pin to the far corners comes close to the 350 ps insertion cap. The plan is 300 ps of insertion at the slow corner. ``clk_fabric`` enters on the west edge beside the AHB-Lite pins and drives only the register file and the crossings.
