@@ -4,6 +4,10 @@ VIEW_TIMER := laypnr
 VIEW_SIMULATOR := poppy
 VIEW_THREADS ?= 4
 
+# timer settings of every session that writes a timing model or reads one back
+VIEW_TIMER_SETTINGS := tools/view_timer.tcl
+export VIEW_TIMER_SETTINGS
+
 # $(1): log, $(2): Tcl script of OpenROAD commands
 run_view_layout = $(VIEW_TIMER) -threads $(VIEW_THREADS) -no_splash -exit -log $(1) $(2) > /dev/null 2>&1 \
   || { tail -20 $(1); exit 1; }
