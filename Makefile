@@ -243,7 +243,7 @@ $(VIEW_WORK)/model.sdc: $(FUNC_SDC)
 	mkdir -p $(dir $@)
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $@
 
-$(VIEW_WORK)/$(DESIGN)_%.lib: $(FINAL_DB) $(VIEW_WORK)/model.sdc flow/views.tcl
+$(VIEW_WORK)/$(DESIGN)_%.lib: $(FINAL_DB) $(VIEW_WORK)/model.sdc flow/views.tcl $(VIEW_TIMER_SETTINGS)
 	mkdir -p $(VIEW_WORK)/$*
 	VIEW_CORNER=$* VIEW_LIB_FILES="$(VIEW_LIBS_$*)" VIEW_SDC=$(VIEW_WORK)/model.sdc VIEW_OUT=$@ FINAL_DB=$(FINAL_DB) \
 	  FINAL_SPEF=$(FINAL_SPEF) $(call run_layout,$(VIEW_WORK)/$*,flow/views.tcl)

@@ -8,6 +8,7 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 foreach lib $::env(VIEW_LIB_FILES) {
     read_liberty $lib
 }
+source $::env(VIEW_TIMER_SETTINGS)
 
 set report [open $::env(VIEW_TIMING_OUT) w]
 if {$::env(VIEW_TIMING_OF) eq "block"} {

@@ -18,5 +18,6 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(FINAL_SPEF)
+source $::env(VIEW_TIMER_SETTINGS)
 
 write_timing_model -library_name $::env(DESIGN)_$::env(VIEW_CORNER) $::env(VIEW_OUT)
