@@ -117,4 +117,41 @@ foreach port [get_ports *] {
     puts $report [format "port %s %s %s %s %s %s" [get_full_name $port] {*}[dict get $slacks [get_full_name $port]] \
         [get_property $pin slack_max] [get_property $pin slack_min]]
 }
+
+# delay of each input's driving cell on its worst paths, which differs where the block's port wire is long
+foreach port [all_inputs] {
+    set delays {}
+    foreach side {max min} {
+        with_output_to_variable text {report_checks -from $port -path_delay $side -format full -digits 3}
+        if {[regexp -line {^\s+([-\d.]+)\s+[-\d.]+\s+[v^]\s+\S+\s+\(in\)$} $text -> delay]} {
+            lappend delays $delay
+        }
+    }
+    if {[llength $delays] == 2} {
+        puts $report [format "driver %s %s %s" [get_full_name $port] {*}$delays]
+    }
+}
+
+# The model writer leaves out arcs from one output of a cell to another (a full adder's carry to its sum), so the
+# block is timed once more without them to tell that fault from others.
+if {$::env(VIEW_TIMING_OF) eq "block"} {
+    set disabled {}
+    foreach master [get_lib_cells */* -filter "is_memory == false"] {
+        set outputs [lmap pin [get_lib_pins -quiet -of_objects $master -filter "direction == output"] {get_name $pin}]
+        if {[llength $outputs] < 2} continue
+        foreach edge [get_timing_edges -of_objects $master] {
+            if {[regexp {^\S+ (\S+) -> (\S+)$} [get_name $edge] -> from to] && $from in $outputs} {
+                set_disable_timing -from $from -to $to $master
+                lappend disabled "[get_name $master]/$from-$to"
+            }
+        }
+    }
+    set disabled [lsort -unique $disabled]
+    puts $report "disabled [llength $disabled] arcs between outputs $disabled"
+    foreach port [get_ports *] {
+        set pin [sta::get_port_pin $port]
+        puts $report [format "without %s %s %s" [get_full_name $port] [get_property $pin slack_max] \
+            [get_property $pin slack_min]]
+    }
+}
 close $report

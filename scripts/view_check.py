@@ -375,7 +375,7 @@ def read_ports(path):
 
 
 def read_report(path):
-    report = {"ports": {}, "references": {}, "latency": [], "model": []}
+    report = {"ports": {}, "references": {}, "latency": [], "model": [], "drivers": {}, "without": {}, "disabled": None}
     with open(path) as handle:
         lines = handle.read().split("\n")
     model = False
@@ -389,6 +389,12 @@ def read_report(path):
             model = False
         elif words[0] == "reference" and len(words) == 4:
             report["references"][words[1]] = tuple(numbers(words[2:], 2, where))
+        elif words[0] == "driver" and len(words) == 4:
+            report["drivers"][words[1]] = tuple(numbers(words[2:], 2, where))
+        elif words[0] == "without" and len(words) == 4:
+            report["without"][words[1]] = tuple(slack(word, where) for word in words[2:])
+        elif words[0] == "disabled" and len(words) >= 2:
+            report["disabled"] = int(numbers(words[1:], 1, where)[0])
         elif words[0] in ("latency", "parasitics"):
             report["latency"].append(line)
         elif words[:2] == ["model", "latency"]:
@@ -469,9 +475,31 @@ def write_wrapper(arguments):
     return 0
 
 
+def known_cause(name, index, plain, theirs, block, model, tolerance):
+    # Two faults of the model that no setting of the writer avoids, each recognised from the block's own figures.
+    # The failure stands, with its cause and what the chip must do about it.
+    without = block["without"].get(name)
+    if without and theirs > plain and abs(without[index] - theirs) <= tolerance:
+        return (f"the block's worst path runs through an arc from one output of a cell to another, which the model "
+                f"leaves out ({without[index]:.2f} ps in the block without such arcs), so the chip must take "
+                f"{theirs - plain:.2f} ps off this port's slack")
+    if name in block["drivers"] and name in model["drivers"]:
+        slower = model["drivers"][name][index] - block["drivers"][name][index]
+        rest = (plain - theirs if index == 0 else theirs - plain) - slower
+        if slower > 0 and abs(rest) <= tolerance:
+            cause = (f"the input's driver takes {slower:.2f} ps longer into the model's lumped pin capacitance than "
+                     f"into the block's port wire, and the rest differs by {rest:.2f} ps")
+            if index == 0:
+                return cause + ", so the model is pessimistic here and the chip needs no margin"
+            return cause + f", so the chip must take {theirs - plain:.2f} ps off this port's hold slack"
+    return None
+
+
 def compare_slacks(arguments):
     block = read_report(arguments.block)
     model = read_report(arguments.model)
+    if block["disabled"] is None or not block["drivers"] or not model["drivers"]:
+        raise ViewError("the drivers' delays or the timing without arcs between outputs are missing from a report")
     budgeted = budgeted_ports(arguments.sdc)
     failures = []
     if not any(line.startswith("latency") for line in block["latency"]) or not model["model"]:
@@ -511,7 +539,9 @@ def compare_slacks(arguments):
             entry["credit"] = max(entry["credit"], ours - plain)
             compared += 1
             if abs(plain - theirs) > arguments.tolerance:
-                failures.append(f"{side} slack of {name}: {plain:.2f} ps in the block, {theirs:.2f} ps in the model")
+                failure = f"{side} slack of {name}: {plain:.2f} ps in the block, {theirs:.2f} ps in the model"
+                cause = known_cause(name, index, plain, theirs, block, model, arguments.tolerance)
+                failures.append(failure + (f"; {cause}" if cause else ""))
 
     print("worst slack in ps: sign-off figure of the block, the same without reconvergence credit, and the model")
     print(f"{'ports':<10} {'dir':<6} {'count':>5} {'setup':>8} {'plain':>8} {'model':>8} "
