@@ -3,7 +3,7 @@ Integration notes
 
 Shiojiri-ME is delivered as one hard macro, ``shiojiri_me``, of 300.78 by 152.55 um on ASAP7. Each encoder pipe holds one copy. It is clocked by ``clk_core`` at 1.12 GHz and by ``clk_fabric`` at 400 MHz for its AHB-Lite port, and it is fed from the chip's power mesh at its M9 pins. Ports, stream formats, registers and reset outcomes are given in the interface description, and the floorplan and clock tree in the specification, section "Floorplan and clocking".
 
-The figures below come from a development build. Its layout was built at commit ``3dd9b15`` and its views were written and read back by ``make views`` at commit ``485788f``, whose layout scripts and constraints are the same. Each table names its run, and every table of measured figures will be replaced from the release run.
+The figures below come from a development build. Its layout was built at commit ``3dd9b15`` and its views were written and read back by ``make views`` at commit ``485788f``, whose layout scripts and constraints are the same. The timing-model comparison, the scan chains and the reset check come from a later development build, whose layout was built at commit ``b1bd41d`` and whose views were written and read back at commit ``46741ec``. Each table names its run, and every table of measured figures will be replaced from the release run.
 
 Views
 -----
@@ -186,13 +186,15 @@ Timing models
 
 Each model is written in a session of its own, because with several corners loaded the fast model takes the slow clock-to-output times and hides hold misses at the chip. The models are written from the functional constraints without the outside driving cells, since a model counts the clock port's driver into every arc. ``scan_en`` is held low in them, so they serve functional timing only.
 
+Where two inputs of a gate carry one signal, the gate is timed one input at a time, both when the models are written and when they are read back. This is how the sign-off command and any reader of a Liberty model time it. Timed as switching together, which is the timing tool's default, the model writer widens the clock-to-output arcs of every output behind such a gate (``ahb_hrdata``, by up to 46 ps at SS), and no table can carry the effect on the other ports. Switching together would take up to 9.4 ps of setup from ``cur_tvalid`` and 12.5 ps of hold from ``ahb_hrdata[16]`` at SS, which neither the block's sign-off nor the chip counts.
+
 The setup and hold checks of a model carry the block's on-chip variation, but its clock-to-output arcs do not. The chip must therefore apply its own cell-delay derate (5% early and late) to the block's instance, and must not derate the model's checks, as ``set_timing_derate -cell_check`` would.
 
-The block's own output slacks contain credit for clock reconvergence on the clock path that the launching register shares with the reference register of the budget. A register of the chip shares none of that path, so the model gives the slack without this credit, which is up to 26 ps lower at SS. The read-back holds each model to the block's slacks without the credit.
+The block's own output slacks contain credit for clock reconvergence on the clock path that the launching register shares with the reference register of the budget. A register of the chip shares none of that path, so the model gives the slack without this credit, which is up to 14.8 ps lower at SS. The read-back holds each model to the block's slacks without the credit.
 
-The read-back of ``make views`` instantiates the block in a wrapper netlist, with the handed-off constraints at its ports. Each budget that counts from a register inside the block becomes a plain port delay, with the clock arrival of that register added, because the model's clock pin is where the block's tree starts. The wrapper is timed with the model at its corner and compared port by port with the block's own timing at the same corner from the handed-off netlist and SPEF with the sign-off constraints. The tolerance is 5 ps.
+The read-back of ``make views`` instantiates the block in a wrapper netlist, with the handed-off constraints at its ports. Each budget that counts from a register inside the block becomes a plain port delay, with the clock arrival of that register added, because the model's clock pin is where the block's tree starts. The wrapper is timed with the model at its corner and compared port by port with the block's own timing at the same corner from the handed-off netlist and SPEF with the sign-off constraints. The tolerance is 5 ps. The block is also timed without the arcs from one output of a cell to another, and the delay of each input's driving cell is taken on both sides, so that a port that misses the tolerance through one of the two faults below is named with its cause. It still fails.
 
-.. list-table:: Worst port slack in ps, block without reconvergence credit against model, development build at ``485788f``
+.. list-table:: Worst port slack in ps, block without reconvergence credit against model, development build at ``46741ec``
    :header-rows: 1
 
    * - ports
@@ -203,70 +205,75 @@ The read-back of ``make views`` instantiates the block in a wrapper netlist, wit
      - FF hold
    * - ``ref_``
      - in
-     - 93.8 / 95.6
-     - 54.4 / 55.2
-     - 216.0 / 216.6
-     - 21.9 / 22.9
+     - 41.6 / 41.6
+     - 71.2 / 69.8
+     - 205.2 / 205.8
+     - 24.0 / 22.3
    * - ``col_``
      - in
-     - 92.0 / 93.8
-     - 79.7 / 80.5
-     - 249.5 / 250.2
-     - 23.1 / 24.1
+     - 90.4 / 90.4
+     - 104.1 / 102.6
+     - 256.2 / 256.8
+     - 30.6 / 28.9
    * - ``cur_``
      - in
-     - 143.1 / 144.9
-     - 76.3 / 77.1
-     - 304.9 / 305.5
-     - 23.0 / 24.0
+     - 96.3 / 96.3
+     - 77.5 / 76.1
+     - 276.0 / 276.6
+     - 22.7 / 20.9
    * - ``res_ready``
      - in
-     - 126.3 / 139.2
-     - 82.0 / 82.9
-     - 312.2 / 312.8
-     - 31.0 / 32.1
+     - 103.0 / 103.0
+     - 100.7 / 99.2
+     - 302.6 / 303.2
+     - 37.6 / 35.9
    * - ``ahb_``
      - in
-     - 741.3 / 740.9
-     - 56.0 / 55.5
-     - 993.8 / 994.5
-     - 21.0 / 20.6
+     - 741.2 / 741.0
+     - 63.2 / 63.1
+     - 990.9 / 990.9
+     - 21.0 / 20.9
    * - ``scan_in``
      - in
-     - 266.2 / 265.3
-     - 46.3 / 47.1
-     - 407.0 / 405.1
-     - 14.6 / 15.6
+     - 272.2 / 272.2
+     - 43.0 / 41.5
+     - 411.9 / 412.5
+     - 17.3 / 15.6
    * - ready outputs
      - out
-     - 87.8 / 88.3
-     - 96.4 / 98.2
-     - 217.1 / 218.0
-     - 40.7 / 41.2
+     - 77.6 / 75.9
+     - 103.6 / 103.5
+     - 208.9 / 207.0
+     - 49.1 / 49.5
    * - ``res_``
      - out
-     - 127.3 / 127.9
-     - 107.7 / 109.3
-     - 301.9 / 302.8
-     - 42.7 / 43.1
+     - 128.9 / 127.1
+     - 123.1 / 122.6
+     - 301.4 / 299.6
+     - 50.9 / 51.2
    * - ``ahb_``
      - out
-     - 647.4 / 614.5
-     - 109.6 / 109.3
-     - 978.2 / 977.6
-     - 40.2 / 40.9
+     - 613.0 / 612.4
+     - 108.0 / 108.0
+     - 977.8 / 977.5
+     - 41.5 / 41.6
    * - ``scan_out``
      - out
-     - 158.5 / 159.0
-     - 208.0 / 209.5
-     - 344.8 / 345.6
-     - 86.3 / 86.8
+     - 182.1 / 180.2
+     - 182.5 / 181.9
+     - 347.1 / 345.2
+     - 76.1 / 76.6
 
-The stream ports agree within 1.9 ps at both corners. The models miss the tolerance on three sets of ports, and the check fails on them:
+Every port agrees within 2.2 ps at both corners except the ``ahb_hwdata`` inputs. Of these, ``ahb_hwdata[3]`` misses the tolerance in setup at SS by the second fault below, and the read-back fails on it.
 
-- ``res_ready`` at SS, where the model's setup slack is 12.9 ps higher than the block's, so the model is optimistic on this input.
-- ``ahb_hrdata`` at both corners, where the model is pessimistic by up to 49 ps in setup and 28 ps in hold. The port has over 600 ps of setup and 100 ps of hold slack.
-- ``ahb_hwdata`` bits at SS, by up to 5.3 ps.
+Faults of the models
+~~~~~~~~~~~~~~~~~~~~
+
+No setting of the model writer avoids the two faults below.
+
+The writer leaves out the arcs from one output of a cell to another, which the kit has from ``CON`` to ``SN`` of ``FAx1`` and ``HAxp5``. A port whose worst path in the block runs through such an arc is optimistic in the model by the delay that the arc adds. On an earlier layout ``res_ready`` was 12.9 ps optimistic in setup at SS (126.3 ps in the block, 139.2 ps in the model). Its falling input reached ``u_result.count[1]`` through a full adder from ``A`` over ``CON`` to ``SN``, and the block's path gives a setup constraint of 123.1 ps at the clock pin (315.9 ps of data from the port, 219.3 ps of capture clock and 26.5 ps of library setup), where the model's ``setup_rising`` table gives 110.4 ps at zero slew. With those arcs disabled in the writing session the ``res_ready`` tables came out unchanged. The same port agreed at FF, where its worst path holds no full adder. On the build above, no budgeted port's slack moves at either corner when those arcs are disabled, so no port is affected. Should the read-back name this fault on a port, the chip must take the margin that it states off that port's slack.
+
+A Liberty pin has one lumped capacitance, while the block's port wire is resistive, so the port's driver takes longer into the model than into the block. The ``ahb_hwdata`` pins lie far from their first gates. On ``ahb_hwdata[3]``, with 16.4 fF behind the pin, the BUFx4 of the constraints takes 27.9 ps into the model and 22.8 ps into the block at SS. The model's setup slack is therefore 5.3 ps lower at SS and 4.8 ps lower at FF, which is pessimistic and needs no margin at the chip. In hold the same delay makes the model up to 4.6 ps optimistic on that port (4.2 ps at FF), so the chip must keep 5 ps of hold margin on the ``ahb_hwdata`` inputs.
 
 ``rst_core_n`` has no budget. It is bounded by a maximum delay of 893 ps from the port, which the model carries as a setup check against ``clk_core``.
 
@@ -330,18 +337,26 @@ Scan
 
 Scan is full on eight chains. ``scan_en`` is active high, and the chains shift at 200 MHz on both clocks with budgets of 1 ns on ``scan_in`` and ``scan_out``. Every clock gate is open while ``scan_en`` is high, and the functional budgets of the other ports hold in shift too. The scan flops have only an inverted output, so each stage inverts and a chain of odd length inverts its data.
 
-.. list-table:: Scan chains, run of the placement stage of the development build at ``485788f``
+.. list-table:: Scan chains, run of the placement stage of the development build at ``b1bd41d``
    :header-rows: 1
 
    * - chain
      - clock
      - length
      - from input to output
-   * - 0, 2, 3, 4, 6
+   * - 0, 2, 4, 5
      - ``clk_core``
      - 1,156
      - not inverted
-   * - 1, 5
+   * - 1
+     - ``clk_core``
+     - 1,158
+     - not inverted
+   * - 3
+     - ``clk_core``
+     - 1,155
+     - inverted
+   * - 6
      - ``clk_core``
      - 1,157
      - inverted
@@ -350,9 +365,9 @@ Scan is full on eight chains. ``scan_en`` is active high, and the chains shift a
      - 160
      - not inverted
 
-In functional operation ``scan_out`` shows the last register of each chain. Six chains end on registers without reset, so ``scan_out`` bits 0 to 4 and 6 are unknown until those registers load data, and the chip must not use them outside test.
+In functional operation ``scan_out`` shows the last register of each chain. Every chain ends on a register with a synchronous reset, so ``scan_out`` is known once the engine has been reset. The chip must still not use it outside test.
 
 Four-state reset check on the netlist
 -------------------------------------
 
-The four-state reset check of the control outputs, which the RTL passes, also runs on the final netlist with the kit's cell models at zero delay. On the development build at ``485788f`` it fails. The ready outputs, ``res_valid``, ``ahb_hreadyout`` and ``ahb_hresp`` are known from the first clock edges of the reset on, but ``scan_out`` is unknown in 551 samples (bits 0 to 4 and 6). These are the chains that end on registers without reset, so the unknown values are real states of those registers and not pessimism of the simulation. The RTL ties ``scan_out`` low, which is why the RTL run passes.
+The four-state reset check of the control outputs, which the RTL passes, also runs on the final netlist with the kit's cell models at zero delay. On the development build at ``b1bd41d`` it passes, with 3,152 checks and none failed. The ready outputs, ``res_valid``, ``ahb_hreadyout`` and ``ahb_hresp`` are known from the first clock edges of the reset on, and so is ``scan_out``. On earlier builds six chains ended on registers without reset, and ``scan_out`` was unknown in 551 samples.
