@@ -59,7 +59,7 @@ The command's report, one line a check::
    * - static IR drop
      - 2.69% (18.8 mV)
    * - power on the workload, TT
-     - 95.8 mW, 81.6 mW of it in the SRAMs' assumed figures, 1.39 mW leakage
+     - 95.8 mW, of which 81.6 mW in the SRAMs: 43.6 mW from their Liberty views at the workload's activity and 38.0 mW of the specification's figures, which the command adds to each instance; 1.39 mW leakage (corrected in r10, where this line first said that all 81.6 mW were the assumed figures)
    * - DRC beyond the stock blocks' markers, router violations
      - 0, 0
    * - cells at synthesis, placed cells
