@@ -14,3 +14,6 @@ LINT_RUN = $(BENCH_PROGRAM) +verilator+seed+1 $(1)
 
 # a parameter of the top, as a line of a file list that both simulators read; $(1) name, $(2) value
 SIM_PARAMETER = -pvalue+$(1)=$(2)
+
+# on one thread, for a long run beside other jobs; $(1) file list, $(2) cache folder, $(3) plusargs
+SIM_RUN_SINGLE = $(SIMULATOR) sim -f $(1) --top $(BENCH_TOP) --timescale 1ns/1ps --cache $(2) --threads 1 --build-threads 1 $(3)
