@@ -63,13 +63,12 @@
       "+test=stress +seed=1",
       "+test=stress +case=wide +seed=7",
       "+test=wide",
-      "+test=edges",
+      "+test=frames +case=edges+saturate+votes+stripes+slots",
       "+test=small",
       "+test=odd_rows",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=config",
-      "+test=saturate"
+      "+test=config"
     ]
   },
   "spec": "doc/specification.rst",

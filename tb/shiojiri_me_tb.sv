@@ -281,13 +281,35 @@ module shiojiri_me_tb;
     endfunction
 
     // case loading
+    // A case name of the form a+b runs the frames of folder a, then those of folder b.
+    string case_root = "tests/cases";
+    string case_folders [$];
+    int frame_folder [MAX_FRAMES];
+
+    function automatic void split_case_name();
+        string part;
+        part = "";
+        case_folders.delete();
+        for (int i = 0; i < case_name.len(); i++) begin
+            if (case_name[i] == "+") begin
+                case_folders.push_back(part);
+                part = "";
+            end else begin
+                part = {part, case_name.substr(i, i)};
+            end
+        end
+        case_folders.push_back(part);
+    endfunction
+
+    function automatic logic case_has_folder(input string name);
+        foreach (case_folders[i]) if (case_folders[i] == name) return 1'b1;
+        return 1'b0;
+    endfunction
+
     task automatic load_case();
-        string folder;
         int ref_position;
         int block_position;
-        folder = {"tests/cases/", case_name, "/"};
 
-        for (int i = 0; i < MAX_CONFIG_WORDS; i++) config_words[i] = {4'hF, 32'h0};
         for (int i = 0; i < MAX_REF_BEATS; i++) ref_beats[i] = {4'hF, 256'h0};
         for (int i = 0; i < MAX_CUR_ROWS; i++) cur_rows[i] = {4'hF, 128'h0};
         for (int i = 0; i < MAX_BLOCKS; i++) begin
@@ -295,84 +317,108 @@ module shiojiri_me_tb;
             res_words[i] = {4'hF, 64'h0};
         end
 
-        $readmemh({folder, "config.hex"}, config_words);
-        if (config_words[0][35:32] != 4'h0 || config_words[1][35:32] != 4'h0) fail({"case ", case_name, ": config.hex is missing or short"});
-        case_positions = int'(config_words[0][31:0]);
-        frame_count = int'(config_words[1][31:0]);
-        if (frame_count < 1 || frame_count > MAX_FRAMES) begin
-            fail($sformatf("case %s: %0d frames, the bench takes 1 to %0d", case_name, frame_count, MAX_FRAMES));
-        end
-        if (config_words[2 + 8 * frame_count - 1][35:32] != 4'h0) fail({"case ", case_name, ": config.hex is shorter than its frame count"});
-        if (config_words[2 + 8 * frame_count][35:32] == 4'h0) fail({"case ", case_name, ": config.hex is longer than its frame count"});
-
+        split_case_name();
+        frame_count = 0;
         ref_position = 0;
         block_position = 0;
-        for (int frame = 0; frame < frame_count; frame++) begin
-            logic [31:0] size;
-            int beats;
-            int blocks;
-            for (int i = 0; i < 6; i++) frame_register[frame][i] = config_words[2 + 8 * frame + i][31:0];
-            size = clamped(ADDRESS_FRAME_SIZE, frame_register[frame][0]);
-            frame_width[frame] = int'(size[8:0]);
-            frame_height[frame] = int'(size[24:16]);
-            beats = int'(config_words[2 + 8 * frame + 6][31:0]);
-            blocks = int'(config_words[2 + 8 * frame + 7][31:0]);
-            if (blocks != frame_width[frame] * frame_height[frame]) begin
-                fail($sformatf("case %s frame %0d: %0d blocks listed for a %0d x %0d frame", case_name, frame, blocks,
-                               frame_width[frame], frame_height[frame]));
-            end
-            if (beats != frame_reference_beats(frame_width[frame], frame_height[frame])) begin
-                fail($sformatf("case %s frame %0d: %0d reference beats listed, the group layout gives %0d", case_name, frame, beats,
-                               frame_reference_beats(frame_width[frame], frame_height[frame])));
-            end
-            frame_ref_first[frame] = ref_position;
-            frame_block_first[frame] = block_position;
-            if (ref_position + beats >= MAX_REF_BEATS
-                || block_position + blocks >= MAX_BLOCKS) begin
-                fail($sformatf("case %s: more items than the bench holds", case_name));
-            end
+        foreach (case_folders[index]) begin
+            string folder;
+            string name;
+            int first_frame;
+            int folder_frames;
+            int folder_positions;
+            int ref_start;
+            int block_start;
+            name = case_folders[index];
+            folder = {case_root, "/", name, "/"};
 
-            // processing order of the frame's blocks
-            for (int step = 0; step < row_pairs(frame_height[frame]) * frame_width[frame] + 2; step++) begin
-                for (int lower = 0; lower < 2; lower++) begin
-                    int number;
-                    int pair;
-                    number = step - 2 * lower;
-                    pair = number / max_of(frame_width[frame], 1);
-                    if (number >= 0 && pair < row_pairs(frame_height[frame]) && 2 * pair + lower < frame_height[frame]) begin
-                        block_column[block_position] = number % frame_width[frame];
-                        block_row[block_position] = 2 * pair + lower;
-                        block_frame[block_position] = frame;
-                        block_position++;
+            for (int i = 0; i < MAX_CONFIG_WORDS; i++) config_words[i] = {4'hF, 32'h0};
+            $readmemh({folder, "config.hex"}, config_words);
+            if (config_words[0][35:32] != 4'h0 || config_words[1][35:32] != 4'h0) fail({"case ", name, ": config.hex is missing or short"});
+            folder_positions = int'(config_words[0][31:0]);
+            folder_frames = int'(config_words[1][31:0]);
+            if (index == 0) case_positions = folder_positions;
+            if (folder_positions != case_positions) fail($sformatf("case %s is for POSITIONS %0d, the run for %0d", name, folder_positions, case_positions));
+            if (folder_frames < 1 || frame_count + folder_frames > MAX_FRAMES) begin
+                fail($sformatf("case %s: %0d frames, the bench takes 1 to %0d in a run", name, folder_frames, MAX_FRAMES));
+            end
+            if (config_words[2 + 8 * folder_frames - 1][35:32] != 4'h0) fail({"case ", name, ": config.hex is shorter than its frame count"});
+            if (config_words[2 + 8 * folder_frames][35:32] == 4'h0) fail({"case ", name, ": config.hex is longer than its frame count"});
+
+            first_frame = frame_count;
+            ref_start = ref_position;
+            block_start = block_position;
+            for (int frame = first_frame; frame < first_frame + folder_frames; frame++) begin
+                logic [31:0] size;
+                int beats;
+                int blocks;
+                int word;
+                word = 2 + 8 * (frame - first_frame);
+                for (int i = 0; i < 6; i++) frame_register[frame][i] = config_words[word + i][31:0];
+                frame_folder[frame] = index;
+                size = clamped(ADDRESS_FRAME_SIZE, frame_register[frame][0]);
+                frame_width[frame] = int'(size[8:0]);
+                frame_height[frame] = int'(size[24:16]);
+                beats = int'(config_words[word + 6][31:0]);
+                blocks = int'(config_words[word + 7][31:0]);
+                if (blocks != frame_width[frame] * frame_height[frame]) begin
+                    fail($sformatf("case %s frame %0d: %0d blocks listed for a %0d x %0d frame", name, frame - first_frame, blocks,
+                                   frame_width[frame], frame_height[frame]));
+                end
+                if (beats != frame_reference_beats(frame_width[frame], frame_height[frame])) begin
+                    fail($sformatf("case %s frame %0d: %0d reference beats listed, the group layout gives %0d", name, frame - first_frame,
+                                   beats, frame_reference_beats(frame_width[frame], frame_height[frame])));
+                end
+                frame_ref_first[frame] = ref_position;
+                frame_block_first[frame] = block_position;
+                if (ref_position + beats >= MAX_REF_BEATS || block_position + blocks >= MAX_BLOCKS
+                    || 16 * (block_position + blocks) >= MAX_CUR_ROWS) begin
+                    fail($sformatf("case %s: more items than the bench holds", case_name));
+                end
+
+                // processing order of the frame's blocks
+                for (int step = 0; step < row_pairs(frame_height[frame]) * frame_width[frame] + 2; step++) begin
+                    for (int lower = 0; lower < 2; lower++) begin
+                        int number;
+                        int pair;
+                        number = step - 2 * lower;
+                        pair = number / max_of(frame_width[frame], 1);
+                        if (number >= 0 && pair < row_pairs(frame_height[frame]) && 2 * pair + lower < frame_height[frame]) begin
+                            block_column[block_position] = number % frame_width[frame];
+                            block_row[block_position] = 2 * pair + lower;
+                            block_frame[block_position] = frame;
+                            block_position++;
+                        end
                     end
                 end
+                ref_position += beats;
+                if (block_position != frame_block_first[frame] + blocks) fail("block order does not cover the frame");
             end
-            ref_position += beats;
-            if (block_position != frame_block_first[frame] + blocks) fail("block order does not cover the frame");
+            frame_count += folder_frames;
+
+            // each file must end exactly where the folder's listed items end
+            $readmemh({folder, "ref.hex"}, ref_beats, ref_start);
+            $readmemh({folder, "cur.hex"}, cur_rows, 16 * block_start);
+            $readmemh({folder, "col.hex"}, col_words, block_start);
+            $readmemh({folder, "res.hex"}, res_words, block_start);
+            if (ref_beats[ref_position - 1][259:257] != 3'd0 || ref_beats[ref_position][259:256] != 4'hF) begin
+                fail({"case ", name, ": ref.hex does not hold the listed beats"});
+            end
+            if (cur_rows[16 * block_position - 1][131:129] != 3'd0 || cur_rows[16 * block_position][131:128] != 4'hF) begin
+                fail({"case ", name, ": cur.hex does not hold 16 rows a block"});
+            end
+            if (col_words[block_position - 1][67:64] != 4'h0 || col_words[block_position][67:64] != 4'hF) begin
+                fail({"case ", name, ": col.hex does not hold one word a block"});
+            end
+            if (res_words[block_position - 1][67:64] != 4'h0 || res_words[block_position][67:64] != 4'hF) begin
+                fail({"case ", name, ": res.hex does not hold one word a block"});
+            end
         end
         frame_ref_first[frame_count] = ref_position;
         frame_block_first[frame_count] = block_position;
         ref_total = ref_position;
         block_total = block_position;
         cur_total = 16 * block_total;
-        if (cur_total >= MAX_CUR_ROWS) fail($sformatf("case %s: more current rows than the bench holds", case_name));
-
-        $readmemh({folder, "ref.hex"}, ref_beats);
-        $readmemh({folder, "cur.hex"}, cur_rows);
-        $readmemh({folder, "col.hex"}, col_words);
-        $readmemh({folder, "res.hex"}, res_words);
-        if (ref_beats[ref_total - 1][259:257] != 3'd0 || ref_beats[ref_total][259:256] != 4'hF) begin
-            fail({"case ", case_name, ": ref.hex does not hold the listed beats"});
-        end
-        if (cur_rows[cur_total - 1][131:129] != 3'd0 || cur_rows[cur_total][131:128] != 4'hF) begin
-            fail({"case ", case_name, ": cur.hex does not hold 16 rows a block"});
-        end
-        if (col_words[block_total - 1][67:64] != 4'h0 || col_words[block_total][67:64] != 4'hF) begin
-            fail({"case ", case_name, ": col.hex does not hold one word a block"});
-        end
-        if (res_words[block_total - 1][67:64] != 4'h0 || res_words[block_total][67:64] != 4'hF) begin
-            fail({"case ", case_name, ": res.hex does not hold one word a block"});
-        end
 
         // stream framing
         for (int frame = 0; frame < frame_count; frame++) begin
@@ -419,6 +465,7 @@ module shiojiri_me_tb;
         blocks = frame_block_first[1];
         if (2 * beats >= MAX_REF_BEATS || 32 * blocks >= MAX_CUR_ROWS) fail("the repeated frame does not fit the bench");
         for (int i = 0; i < 6; i++) frame_register[1][i] = frame_register[0][i];
+        frame_folder[1] = frame_folder[0];
         frame_width[1] = frame_width[0];
         frame_height[1] = frame_height[0];
         for (int i = 0; i <= beats; i++) ref_beats[beats + i] = ref_beats[i];
@@ -531,10 +578,19 @@ module shiojiri_me_tb;
     logic previous_waiting = 1'b0;
     logic [63:0] previous_data = 64'h0;
 
+    // In a swept frame the sink takes a result only after it has waited SWEEP_HOLD cycles plus its index in the frame.
+    // Two results a step add four cycles to each step's wait, so step ends fall on every slot phase in turn.
+    localparam int SWEEP_HOLD = 150;
+    logic frame_swept [MAX_FRAMES];
+    int sweep_wait = 0;
+
+    initial foreach (frame_swept[i]) frame_swept[i] = 1'b0;
+
     always @(posedge clk_core) begin
         logic [31:0] draw;
         logic ready_next;
         int taken;
+        int waited;
 
         core_cycle <= core_cycle + 1;
         draw = sink_random ^ (sink_random << 13);
@@ -569,13 +625,20 @@ module shiojiri_me_tb;
             taken = res_next + 1;
         end
 
-        // back-pressure: random stalls, long holds, and the limit that a configuration change sets
+        waited = (rst_core_n === 1'b1 && res_valid === 1'b1 && res_ready !== 1'b1) ? sweep_wait + 1 : 0;
+        sweep_wait <= waited;
+
+        // back-pressure: random stalls, long holds, swept holds, and the limit that a configuration change sets
         if (sink_hold > 0) begin
             sink_hold <= sink_hold - 1;
         end else if (res_stall_percent > 0 && draw[31:23] < 9'd2) begin
             sink_hold <= 20 + int'(draw[7:0]);
         end
         ready_next = sink_hold == 0 && (res_stall_percent == 0 || int'(draw[20:8] % 13'd100) >= res_stall_percent);
+        if (taken < block_total && frame_swept[block_frame[taken]]
+            && waited < SWEEP_HOLD + taken - frame_block_first[block_frame[taken]]) begin
+            ready_next = 1'b0;
+        end
         if (rst_core_n === 1'b1 && taken >= res_limit) begin
             ready_next = 1'b0;
             if (res_valid === 1'b1) barrier_cycles <= barrier_cycles + 1;
@@ -1332,8 +1395,9 @@ module shiojiri_me_tb;
                 run_frames(0, frame_count - 1, 1'b1);
                 finish_run(frame_count);
             end
-            "stress", "edges", "saturate": begin
-                if (test_name == "saturate") begin
+            "stress", "edges", "saturate", "frames": begin
+                for (int frame = 0; frame < frame_count; frame++) frame_swept[frame] = case_folders[frame_folder[frame]] == "slots";
+                if (case_has_folder("saturate")) begin
                     logic saturating;
                     saturating = 1'b0;
                     for (int frame = 0; frame < frame_count; frame++) begin

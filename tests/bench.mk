@@ -9,9 +9,10 @@ BENCH_PROGRAM := $(BENCH_DIR)/obj/bench
 BENCH_SOURCES = $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard models/*.sv)) tb/stream_source.sv tb/shiojiri_me_tb.sv
 
 # one entry a run, in the order of design.json, with +test=NAME unless it has arguments of its own
-BENCH_RUNS := workload natural stress stress_wide wide edges small odd_rows core_reset fabric_reset config saturate
+BENCH_RUNS := workload natural stress stress_wide wide frames small odd_rows core_reset fabric_reset config
 BENCH_ARGS_stress := +test=stress +seed=1
 BENCH_ARGS_stress_wide := +test=stress +case=wide +seed=7
+BENCH_ARGS_frames := +test=frames +case=edges+saturate+votes+stripes+slots
 bench_args = $(or $(BENCH_ARGS_$(1)),+test=$(1)) +period_ns=$(BENCH_PERIOD)
 
 # verdict of a run from its log $(1), name $(2) and exit status $(3)

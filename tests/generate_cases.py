@@ -286,6 +286,101 @@ def case_saturate(rng, positions):
     return [heavy, partial, flat, gentle]
 
 
+def scattered_frame(rng, positions, writes, marks=0, **texture_options):
+    # every block has a vector of its own and co-located vectors that point at it, so neighbors rarely merge
+    config = model.Config.from_writes(*writes)
+    width, height = config.width, config.height
+    h = model.half_width(positions)
+    reference = reference_picture(rng, width, height, **texture_options)
+    current = np.zeros((16 * height, 16 * width), dtype=np.uint8)
+    colocated = {}
+    final = {}
+    marked = []
+    for row, column in model.processing_order(width, height):
+        (x_low, x_high), (y_low, y_high) = model.legal_range(width, height, row, column)
+        truth = (int(rng.integers(x_low, x_high + 1)), int(rng.integers(y_low, y_high + 1)))
+        pointer = tuple(4 * value for value in truth + truth)
+
+        # A marked block lies at (0, 0), away from its four neighbor predictors and its co-located vector
+        if len(marked) < marks and row > 0 and 0 < column < width - 1:
+            raw = model.predictors(final, width, height, row, column, pointer)
+            centers = {model.clip_center(vector, width, height, row, column, h) for vector in raw[:5]}
+            clear = all(abs(x) > h + 1 or abs(y) > 2 for x, y in centers)
+            apart = all(abs(row - other[0]) + abs(column - other[1]) > 1
+                        and (row - 1, column + 1) != other for other in marked)
+            if len(centers) == 5 and clear and apart:
+                marked.append((row, column))
+                truth = (0, 0)
+
+        place_block(current, reference, row, column, truth)
+        colocated[(row, column)] = pointer
+        pixels = current[16 * row:16 * row + 16, 16 * column:16 * column + 16]
+        result = model.search_block(positions, config, reference, final, row, column, pixels, pointer)
+        final[(row, column)] = (result.vector, result.cost)
+    return FrameSpec(writes, reference, current, colocated), marked
+
+
+def case_votes(rng, positions):
+    # In a marked block the two co-located predictors agree on a far vector and lead with two votes, the four
+    # neighbor predictors follow with one vote each, and the zero predictor comes sixth. The block lies at (0, 0) in
+    # a rough picture, so only the sixth candidate's cluster finds it.
+    writes = (frame_size(8, 4), 2, 12, 0, 16, ENABLE)
+    frame, marked = scattered_frame(rng, positions, writes, marks=4, radius=1, noise=40)
+    h = model.half_width(positions)
+    for result in frame.run(positions):
+        if (result.row, result.column) not in marked:
+            continue
+        order = [candidate.predictors for candidate in result.candidates]
+        sixth = result.trace[5] if len(result.trace) > 5 else None
+        found = sixth and sixth.replaced and sixth.winner == (0, 0) and result.vector == (0, 0)
+        if order != [[4, 5], [0], [1], [2], [3], [6]] or not found:
+            raise SystemExit(f"votes: block ({result.row}, {result.column}) has candidates {order} and result {result}")
+    if len(marked) < 4:
+        raise SystemExit(f"votes: only {len(marked)} blocks could be marked")
+    return [frame]
+
+
+def case_stripes(rng, positions):
+    # The picture is constant along (-1, 2), so every shift (d, -2d) of a block matches it exactly. A cluster
+    # centered one row below the true vector then finds two exact matches, at (0, -1) and at (-1, 1), and at
+    # LAMBDA 0 their costs tie and the earlier in raster order must win.
+    width, height = 6, 4
+    writes = (frame_size(width, height), 0, 12, 0, 16, ENABLE)
+    h = model.half_width(positions)
+    line = rng.integers(0, 256, 2 * padded_width(width) + 16 * height).astype(np.uint8)
+    columns, rows = np.meshgrid(np.arange(padded_width(width)), np.arange(16 * height))
+    reference = line[2 * columns + rows]
+    current = np.zeros((16 * height, 16 * width), dtype=np.uint8)
+    colocated = {}
+    for row, column in model.processing_order(width, height):
+        (x_low, x_high), (y_low, y_high) = model.legal_range(width, height, row, column)
+        truth = (int(rng.integers(x_low + h, x_high - h + 1)), int(rng.integers(y_low + 1, y_high - 1)))
+        place_block(current, reference, row, column, truth)
+        colocated[(row, column)] = tuple(4 * value for value in (truth[0], truth[1] + 1) * 2)
+    frame = FrameSpec(writes, reference, current, colocated)
+
+    ties = 0
+    config = frame.config
+    for result in frame.run(positions):
+        pixels = current[16 * result.row:16 * result.row + 16, 16 * result.column:16 * result.column + 16]
+        for cluster in result.trace:
+            costs = {}
+            for dx, dy in ((0, -1), (-1, 1)):
+                vector = (cluster.center[0] + dx, cluster.center[1] + dy)
+                sad = model.block_sad(reference, pixels.astype(np.int32), 16 * result.column + vector[0], 16 * result.row + vector[1])
+                costs[(dx, dy)] = model.cost(sad, config.lambda_, vector, result.median)
+            if cluster.replaced and costs[(0, -1)] == costs[(-1, 1)] == cluster.cost:
+                ties += 1
+    if ties < 8:
+        raise SystemExit(f"stripes: only {ties} clusters tie at (0, -1) and (-1, 1)")
+    return [frame]
+
+
+def case_slots(rng, positions):
+    writes = (frame_size(10, 4), 3, 12, 0, 16, ENABLE)
+    return [scattered_frame(rng, positions, writes, radius=1, noise=30)[0] for _ in range(2)]
+
+
 CASES = {
     "workload": (case_workload, 101),
     "natural": (case_natural, 202),
@@ -296,6 +391,9 @@ CASES = {
     "config": (case_config, 707),
     "wide": (case_wide, 808),
     "saturate": (case_saturate, 909),
+    "votes": (case_votes, 1010),
+    "stripes": (case_stripes, 1414),
+    "slots": (case_slots, 1111),
 }
 
 
@@ -363,7 +461,7 @@ def main():
         frames = builder(np.random.default_rng(seed), positions)
         summary = write_case(arguments.output / name, positions, frames)
         clusters = summary["clusters"]
-        print(f"{name:9s} P={positions} frames {summary['frames']} blocks {summary['blocks']:3d} "
+        print(f"{name:10s} P={positions} frames {summary['frames']} blocks {summary['blocks']:3d} "
               f"beats {summary['beats']:5d} clusters min {min(clusters)} mean {np.mean(clusters):.2f} "
               f"max {max(clusters)} early {summary['early']} saturated ties {summary['ties']}")
 
