@@ -172,7 +172,7 @@ floorplan-check: $(PLACE_DB)
 	$(FLOORPLAN_CHECK) tests/cases/floorplan_bad.def; test $$? -eq 1
 
 # unit tests, testbench runs and own checks
-include tests/cases.mk tests/bench.mk tests/pixel_path.mk tests/fabric.mk tests/reset_check.mk tests/own_checks.mk tests/scan_shift.mk
+include tests/cases.mk tests/bench.mk tests/long_run.mk tests/pixel_path.mk tests/fabric.mk tests/reset_check.mk tests/own_checks.mk tests/scan_shift.mk
 
 model-test:
 	cd model && python3 -m unittest -q

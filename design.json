@@ -68,7 +68,8 @@
       "+test=odd_rows",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=config"
+      "+test=config",
+      "+test=full_width"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,10 +1,11 @@
-module shiojiri_me_tb;
+module shiojiri_me_tb #(
+    parameter int MAX_REF_BEATS = 32768,
+    parameter int MAX_CUR_ROWS = 32768,
+    parameter int MAX_BLOCKS = 4096
+);
 
     localparam int MAX_FRAMES = 16;
     localparam int MAX_CONFIG_WORDS = 2 + 8 * MAX_FRAMES + 1;
-    localparam int MAX_REF_BEATS = 32768;
-    localparam int MAX_CUR_ROWS = 32768;
-    localparam int MAX_BLOCKS = 4096;
     localparam int MAX_TRANSFERS = 64;
 
     localparam logic [11:0] ADDRESS_CONTROL = 12'h000;
@@ -1050,6 +1051,107 @@ module shiojiri_me_tb;
         finish_run(frame_count);
     endtask
 
+    // step of a block in its frame's processing order
+    function automatic int step_of(input int index);
+        int frame;
+        frame = block_frame[index];
+        return (block_row[index] / 2) * frame_width[frame] + block_column[index] + 2 * (block_row[index] % 2);
+    endfunction
+
+    function automatic int result_of_block(input int frame, input int row, input int column);
+        for (int index = frame_block_first[frame]; index < frame_block_first[frame + 1]; index++) begin
+            if (block_row[index] == row && block_column[index] == column) return index;
+        end
+        fail($sformatf("frame %0d has no block (%0d, %0d)", frame, row, column));
+        return 0;
+    endfunction
+
+    // Every block at the 12-cluster limit over the full width. Each step's results leave together, so the sink's
+    // handshakes time the steps, and a row pair's period runs from one pair's first result to the next one's.
+    task automatic test_full_width();
+        int first;
+        int last;
+        int width;
+        int pairs;
+        int full_pairs;
+        int start_cycle;
+        longint period_sum;
+        int period_low;
+        int period_high;
+        int step_high;
+        int change_high;
+        int single_first;
+        int single_last;
+        int previous;
+        real per_block;
+        real single_per_step;
+        require(frame_cluster_limit(0) == 12 && !frame_register[0][5][1], "the full-width run needs CLUSTER_LIMIT 12 and early stop off");
+        require(frame_height[0] % 2 == 1 && row_pairs(frame_height[0]) >= 2, "the full-width run needs an odd row count and two row pairs");
+        first = frame_block_first[0];
+        last = frame_block_first[1] - 1;
+        for (int index = first; index <= last; index++) begin
+            require(res_words[index][37:34] == 4'd12, $sformatf("result %0d does not use all 12 clusters", index));
+        end
+
+        fork
+            run_frames(0, frame_count - 1, 1'b1);
+            begin
+                while (ref_index == frame_ref_first[0]) @(posedge clk_core);
+                start_cycle = core_cycle;
+            end
+        join
+        if (barrier_cycles != 0) fail("the sink held a result in the full-width run");
+
+        // row pairs with both rows, each up to the first result of the next pair
+        width = frame_width[0];
+        pairs = row_pairs(frame_height[0]);
+        full_pairs = pairs - 1;
+        period_sum = 0;
+        period_low = 1 << 30;
+        period_high = 0;
+        for (int pair = 0; pair < full_pairs; pair++) begin
+            int period;
+            period = handshake_cycle[result_of_block(0, 2 * pair + 2, 0)] - handshake_cycle[result_of_block(0, 2 * pair, 0)];
+            $display("full width: row pair %0d takes %0d cycles", pair, period);
+            period_sum += period;
+            period_low = min_of(period_low, period);
+            period_high = max_of(period_high, period);
+        end
+        per_block = real'(period_sum) / real'(2 * width * full_pairs);
+
+        // step lengths, from the first result of one step to the first of the next
+        step_high = 0;
+        change_high = 0;
+        previous = first;
+        for (int index = first + 1; index <= last; index++) begin
+            if (step_of(index) != step_of(previous)) begin
+                int length;
+                length = handshake_cycle[index] - handshake_cycle[previous];
+                if (block_row[index] % 2 == 0 && block_column[index] == 0) begin
+                    change_high = max_of(change_high, length);
+                end else begin
+                    step_high = max_of(step_high, length);
+                end
+                previous = index;
+            end
+        end
+
+        // the last row pair holds only its upper row, and from its third step on only one block a step
+        single_first = result_of_block(0, 2 * full_pairs, 1);
+        single_last = result_of_block(0, 2 * full_pairs, width - 1);
+        single_per_step = real'(handshake_cycle[single_last] - handshake_cycle[single_first]) / real'(width - 2);
+
+        $display("full width: %0d x %0d blocks in %0d clk_core cycles from the first reference beat to the last result, the first result after %0d",
+                 width, frame_height[0], handshake_cycle[last] - start_cycle, handshake_cycle[first] - start_cycle);
+        $display("full width: %0d row pairs of two rows, %0d to %0d cycles each, %0d in all", full_pairs, period_low, period_high, period_sum);
+        $display("full width: longest step %0d cycles, longest first step of a row pair %0d cycles", step_high, change_high);
+        $display("full width: %0.2f cycles a step in the single-row pair", single_per_step);
+        $display("FIGURE cycles_per_block %0.2f", per_block);
+        if (per_block > 144.0) fail($sformatf("%0.2f clk_core cycles a block over full row pairs, over the 144 budget", per_block));
+        if (period_high > 288 * width) fail($sformatf("a row pair took %0d cycles, over the %0d of its blocks at 144", period_high, 288 * width));
+        finish_run(frame_count);
+    endtask
+
     task automatic test_small();
         logic [31:0] sizes [5];
         logic [31:0] limits [6];
@@ -1365,6 +1467,7 @@ module shiojiri_me_tb;
             default: case_name = test_name;
         endcase
         void'($value$plusargs("case=%s", case_name));
+        void'($value$plusargs("cases=%s", case_root));
         $display("run %s on case %s, seed %0d, clk_core %0.3f ns", test_name, case_name, seed, core_period_ns);
         load_case();
         if (test_name == "odd_rows" && frame_count == 1) repeat_first_frame();
@@ -1427,6 +1530,7 @@ module shiojiri_me_tb;
                 run_frames(0, frame_count - 1, 1'b1);
                 finish_run(frame_count);
             end
+            "full_width": test_full_width();
             "small": test_small();
             "core_reset": test_core_reset();
             "fabric_reset": test_fabric_reset();

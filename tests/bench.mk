@@ -9,7 +9,7 @@ BENCH_PROGRAM := $(BENCH_DIR)/obj/bench
 BENCH_SOURCES = $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard models/*.sv)) tb/stream_source.sv tb/shiojiri_me_tb.sv
 
 # one entry a run, in the order of design.json, with +test=NAME unless it has arguments of its own
-BENCH_RUNS := workload natural stress stress_wide wide frames small odd_rows core_reset fabric_reset config
+BENCH_RUNS := workload natural stress stress_wide wide frames small odd_rows core_reset fabric_reset config full_width
 BENCH_ARGS_stress := +test=stress +seed=1
 BENCH_ARGS_stress_wide := +test=stress +case=wide +seed=7
 BENCH_ARGS_frames := +test=frames +case=edges+saturate+votes+stripes+slots

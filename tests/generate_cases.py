@@ -139,15 +139,14 @@ def moving_frame(rng, writes, motion, jitter, block_noise, colocated_spread=6, *
 
 # cases
 
-def case_workload(rng, positions):
-    width, height = 12, 6
+def ramp_frame(rng, positions, width, height):
     writes = (frame_size(width, height), 0, 12, 0, 16, ENABLE)
     config = model.Config.from_writes(*writes)
     h = model.half_width(positions)
 
     # a horizontal ramp makes the cost 256 * |dx - true dx| for every dy, so each refinement
     # cluster gains one step toward a true vector that lies beyond the cluster limit's reach
-    reference = np.tile(np.arange(16 * width, dtype=np.uint8), (16 * height, 1))
+    reference = np.tile((np.arange(16 * width) % 256).astype(np.uint8), (16 * height, 1))
     current = np.zeros((16 * height, 16 * width), dtype=np.uint8)
     colocated = {}
     final = {}
@@ -158,23 +157,45 @@ def case_workload(rng, positions):
                    for index in (0, 1, 2, 3, 6) if raw[index] is not None]
         distance = {x: min(abs(x - center) for center in centers) for x in range(x_low, x_high + 1)}
         farthest = max(distance.values())
-        truth_x = int(rng.choice([x for x, value in distance.items() if value == farthest]))
-        far_x = x_low if truth_x - x_low > x_high - truth_x else x_high
-        first = (quarter(far_x, rng, 1), quarter(int(rng.integers(y_low, y_high + 1)), rng, 1))
-        second = (quarter(far_x, rng, 1), quarter(int(rng.integers(y_low, y_high + 1)), rng, 1))
-        colocated[(row, column)] = first + second
-        place_block(current, reference, row, column, (truth_x, 0))
-        pixels = current[16 * row:16 * row + 16, 16 * column:16 * column + 16]
-        result = model.search_block(positions, config, reference, final, row, column, pixels,
-                                    colocated[(row, column)])
+
+        def search(truth_x):
+            far_x = x_low if truth_x - x_low > x_high - truth_x else x_high
+            first = (quarter(far_x, rng, 1), quarter(int(rng.integers(y_low, y_high + 1)), rng, 1))
+            second = (quarter(far_x, rng, 1), quarter(int(rng.integers(y_low, y_high + 1)), rng, 1))
+            colocated[(row, column)] = first + second
+            place_block(current, reference, row, column, (truth_x, 0))
+            pixels = current[16 * row:16 * row + 16, 16 * column:16 * column + 16]
+            return model.search_block(positions, config, reference, final, row, column, pixels,
+                                      colocated[(row, column)])
+
+        # Past 256 pixels the ramp wraps, and a wrap inside the path to the true vector can end the
+        # refinement early. Such a block takes the next farthest vector that keeps all 12 clusters.
+        result = search(int(rng.choice([x for x, value in distance.items() if value == farthest])))
+        if result.clusters != 12:
+            for truth_x in sorted(distance, key=lambda x: (-distance[x], x)):
+                result = search(truth_x)
+                if result.clusters == 12:
+                    break
         final[(row, column)] = (result.vector, result.cost)
 
     frame = FrameSpec(writes, reference, current, colocated)
     short = [(result.row, result.column, result.clusters) for result in frame.run(positions)
              if result.clusters != 12]
     if short:
-        raise SystemExit(f"workload: blocks below the 12-cluster limit at POSITIONS {positions}: {short}")
-    return [frame]
+        raise SystemExit(f"{width} x {height} ramp: blocks below the 12-cluster limit at POSITIONS {positions}: {short}")
+    return frame
+
+
+def case_workload(rng, positions):
+    return [ramp_frame(rng, positions, 12, 6)]
+
+
+def case_full_width(rng, positions):
+    return [ramp_frame(rng, positions, 480, 3)]
+
+
+def case_long_run(rng, positions):
+    return [ramp_frame(rng, positions, 480, 35)]
 
 
 def case_natural(rng, positions):
@@ -394,10 +415,19 @@ CASES = {
     "votes": (case_votes, 1010),
     "stripes": (case_stripes, 1414),
     "slots": (case_slots, 1111),
+    "full_width": (case_full_width, 1212),
+}
+
+# too large to keep, so written at run time by the long run
+LARGE_CASES = {
+    "long_run": (case_long_run, 1313),
 }
 
 
 # files
+
+KEPT = ROOT / "tests" / "cases"
+
 
 def write_lines(path, lines):
     path.write_text("".join(line + "\n" for line in lines))
@@ -442,10 +472,11 @@ def write_case(directory, positions, frames):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--positions", type=int, default=None)
-    parser.add_argument("--output", type=pathlib.Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("--output", type=pathlib.Path, default=KEPT)
     parser.add_argument("cases", nargs="*")
     arguments = parser.parse_args()
-    unknown = set(arguments.cases) - set(CASES)
+    known = {**CASES, **LARGE_CASES}
+    unknown = set(arguments.cases) - set(known)
     if unknown:
         parser.error(f"unknown cases: {', '.join(sorted(unknown))}")
     positions = arguments.positions or positions_from_rtl()
@@ -453,11 +484,12 @@ def main():
         parser.error(f"POSITIONS {positions} outside 5 to 15")
 
     arguments.output.mkdir(parents=True, exist_ok=True)
-    names = ", ".join(list(CASES)[:-1]) + " and " + list(CASES)[-1]
-    (arguments.output / "GENERATED").write_text(
-        f"The folders {names} are written by tests/generate_cases.py from seeded synthetic content.\n")
+    if arguments.output.resolve() == KEPT.resolve():
+        names = ", ".join(list(CASES)[:-1]) + " and " + list(CASES)[-1]
+        (arguments.output / "GENERATED").write_text(
+            f"The folders {names} are written by tests/generate_cases.py from seeded synthetic content.\n")
     for name in arguments.cases or CASES:
-        builder, seed = CASES[name]
+        builder, seed = known[name]
         frames = builder(np.random.default_rng(seed), positions)
         summary = write_case(arguments.output / name, positions, frames)
         clusters = summary["clusters"]
