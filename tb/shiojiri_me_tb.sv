@@ -951,13 +951,17 @@ module shiojiri_me_tb #(
     endtask
 
     // After the last frame no port may take anything, and STATUS must settle.
-    task automatic finish_run(input int frames_since_reset);
+    task automatic settle_run(input int frames_since_reset);
         int quiet_start;
         quiet_start = res_next;
         repeat (400) @(posedge clk_core);
         if (res_next != quiet_start) fail("a result arrived after the last frame");
         wait_status(STATUS_BUSY | STATUS_FRAMES | STATUS_PENDING, {16'(frames_since_reset), 16'h0}, 400,
                     $sformatf("idle with %0d frames", frames_since_reset));
+    endtask
+
+    task automatic finish_run(input int frames_since_reset);
+        settle_run(frames_since_reset);
         $display("BENCH PASS");
         $finish;
     endtask
@@ -1230,7 +1234,40 @@ module shiojiri_me_tb #(
         read_back_registers("after the core reset");
 
         run_frames(1, frame_count - 1, 1'b0);
-        finish_run(frame_count - 1);
+        settle_run(frame_count - 1);
+        core_reset_sweep(frame_count - 1);
+        finish_run(1);
+    endtask
+
+    // A pass of the SAD array left over from before a core reset would count as a cluster of the first block. Each reset
+    // comes just after the exact matches of the frame's early blocks, and the frame restarts on a first block that nothing
+    // matches. The resets last 8 to 23 cycles and start 0 to 17 cycles after the fourth result, so a leftover pass would
+    // land on every cycle around the first step's start and carry the tag of either block.
+    task automatic core_reset_sweep(input int frame);
+        ref_restart = frame_ref_first[frame];
+        cur_restart = 16 * frame_block_first[frame];
+        col_restart = frame_block_first[frame];
+        res_restart = frame_block_first[frame];
+        set_run_end(frame + 1);
+        for (int round = 0; round < 36; round++) begin
+            if (round > 0) begin
+                wait_results(frame_block_first[frame] + 4);
+                repeat (round % 18) @(posedge clk_core);
+            end
+            @(posedge clk_core);
+            #(core_period_ns * 0.37);
+            rst_core_n = 1'b0;
+
+            // the engine stopped after the last frame, so the first reset also sets enable again
+            if (round == 0) write_configuration(frame, 1'b0);
+            repeat (8 + round % 16) @(posedge clk_core);
+            #(core_period_ns * 0.55);
+            rst_core_n = 1'b1;
+        end
+        wait_frame_started(frame);
+        prepare_next_frame(frame, frame, 1'b0);
+        wait_results(frame_block_first[frame + 1]);
+        $display("core reset sweep: 36 resets into frame %0d, whose results then match", frame);
     endtask
 
     task automatic core_reset_pulse();

@@ -397,6 +397,18 @@ def case_stripes(rng, positions):
     return [frame]
 
 
+def case_phantom(rng, positions):
+    # block (0, 0) is noise that nothing in the reference matches well, and every other block an exact copy
+    writes = (frame_size(6, 4), 0, 12, 0, 16, ENABLE)
+    frame, _ = scattered_frame(rng, positions, writes, radius=1, noise=40)
+    frame.current[:16, :16] = rng.integers(0, 256, (16, 16))
+    results = {(result.row, result.column): result for result in frame.run(positions)}
+    exact = [block for block in ((0, 1), (0, 2), (1, 0)) if results[block].cost != 0]
+    if results[(0, 0)].cost < 10000 or exact:
+        raise SystemExit(f"phantom: block (0, 0) costs {results[(0, 0)].cost}, and {exact} are no exact copies")
+    return [frame]
+
+
 def case_slots(rng, positions):
     writes = (frame_size(10, 4), 3, 12, 0, 16, ENABLE)
     return [scattered_frame(rng, positions, writes, radius=1, noise=30)[0] for _ in range(2)]
@@ -415,6 +427,7 @@ CASES = {
     "votes": (case_votes, 1010),
     "stripes": (case_stripes, 1414),
     "slots": (case_slots, 1111),
+    "phantom": (case_phantom, 1515),
     "full_width": (case_full_width, 1212),
 }
 
