@@ -140,7 +140,9 @@ The above-row entry of column ``c`` holds the final vector and cost of the last 
 Throughput
 ----------
 
-A step with both blocks at the 12-cluster limit takes 24 slots of 9 cycles (216), a drain of 7 cycles from the last read to the last decision, at most 16 cycles of candidate build before the first slot, and refill stalls. The refill brings 48 beats a step, one a cycle, in the 23 cycles without reads and in stalls, so stalls add at most 26. The worst step is therefore 265 cycles against the 288 of two blocks at 144. At a row-pair change the first step of the next row pair waits for its first three groups (288 beats), once a row pair. An 8K frame (480 by 270 blocks) takes at most 64,802 steps of 265 cycles and 135 such waits, 17.2 million cycles, under the 18.67 million that one sixtieth of a second gives at 1.12 GHz. The sustained rate over a row of 480 steps is thus at most 133 cycles a block.
+A step with both blocks at the 12-cluster limit takes 24 slots of 9 cycles (216), a drain of 7 cycles from the last read to the last decision, at most 16 cycles of candidate build before the first slot, and refill stalls. Refill writes only in cycles without reads. Where the groups of a row pair hold 96 rows, the refill brings 48 beats a step on average, so the refill sets the pace and a step averages 264 cycles (216 reads and 48 writes, with build and drain under the writes). A new group of 96 beats is needed every second step, so single steps vary about that average, up to 297 cycles in the full-width run. At a row-pair change the first step of the next row pair waits for its first three groups, once a row pair.
+
+The 8K frame time is derived from the full-width run of 480 by 35 blocks, every block at the 12-cluster limit (run record r07, full-width frames). A row pair of 480 steps takes 126,720 cycles where its groups hold 96 rows and 118,929 cycles for the first row pair, whose groups hold 64 rows. An 8K frame (480 by 270 blocks) has 133 row pairs of the first kind and two of the second, the first and the last, so it takes about 133 × 126,720 + 2 × 118,929 cycles, with about a thousand cycles more for the fill before the first step and for the last two steps. That is about 17.1 million cycles, under the 18.67 million that one sixtieth of a second gives at 1.12 GHz. The sustained rate over a row pair of 96-row groups is 132 cycles a block.
 
 Refine loop
 ~~~~~~~~~~~
