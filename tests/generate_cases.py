@@ -322,7 +322,7 @@ def scattered_frame(rng, positions, writes, marks=0, **texture_options):
         truth = (int(rng.integers(x_low, x_high + 1)), int(rng.integers(y_low, y_high + 1)))
         pointer = tuple(4 * value for value in truth + truth)
 
-        # A marked block lies at (0, 0), away from its four neighbor predictors and its co-located vector
+        # a marked block lies at (0, 0), away from its four neighbor predictors and its co-located vector
         if len(marked) < marks and row > 0 and 0 < column < width - 1:
             raw = model.predictors(final, width, height, row, column, pointer)
             centers = {model.clip_center(vector, width, height, row, column, h) for vector in raw[:5]}
