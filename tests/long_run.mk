@@ -6,8 +6,8 @@ LONG_RUN_CASE := $(LONG_RUN_DIR)/long_run
 LONG_RUN_FILES := $(LONG_RUN_DIR)/files.f
 LONG_RUN_ARGS := +test=full_width +case=long_run +cases=$(LONG_RUN_DIR) +period_ns=$(BENCH_PERIOD)
 
-# 395,520 reference beats, 268,800 current rows and 16,800 blocks, each with one entry to spare
-LONG_RUN_SIZES := MAX_REF_BEATS=395521 MAX_CUR_ROWS=268801 MAX_BLOCKS=16801
+# 391,680 reference beats, 268,800 current rows and 16,800 blocks, each with one entry to spare
+LONG_RUN_SIZES := MAX_REF_BEATS=391681 MAX_CUR_ROWS=268801 MAX_BLOCKS=16801
 
 .PHONY: long-run
 
