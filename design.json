@@ -66,7 +66,7 @@
       "+test=frames +case=edges+saturate+votes+stripes+slots",
       "+test=small",
       "+test=odd_rows",
-      "+test=core_reset +case=reset+phantom",
+      "+test=core_reset +case=reset+phantom+large +partial=large",
       "+test=fabric_reset",
       "+test=config",
       "+test=full_width"

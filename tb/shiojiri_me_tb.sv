@@ -273,7 +273,7 @@ module shiojiri_me_tb #(
         if (int'(word[48:40]) != block_column[index] || int'(word[57:49]) != block_row[index]) begin
             return $sformatf("block order gives block (%0d, %0d) here", block_column[index], block_row[index]);
         end
-        if (word[58] !== (index == frame_block_first[frame + 1] - 1)) return "last bit does not mark the frame's last result";
+        if (word[58] !== (index == frame_block_first[frame + 1] - 1 && !frame_partial[frame])) return "last bit does not mark the frame's last result";
         if (word[37:34] == 4'd0 || int'(word[37:34]) > frame_cluster_limit(frame)) return "cluster count outside 1 to CLUSTER_LIMIT";
         if (word[38] && !frame_register[frame][5][1]) return "early stop reported with early_stop clear";
         if (vector_x < max_of(-64, -x0) || vector_x > min_of(63, 16 * frame_width[frame] - 16 - x0)) return "mv_x outside the search range";
@@ -286,6 +286,10 @@ module shiojiri_me_tb #(
     string case_root = "tests/cases";
     string case_folders [$];
     int frame_folder [MAX_FRAMES];
+
+    // The frames of the folder named by +partial= list only their first items, and a core reset abandons them.
+    string partial_folder = "";
+    logic frame_partial [MAX_FRAMES];
 
     function automatic void split_case_name();
         string part;
@@ -362,11 +366,13 @@ module shiojiri_me_tb #(
                 frame_height[frame] = int'(size[24:16]);
                 beats = int'(config_words[word + 6][31:0]);
                 blocks = int'(config_words[word + 7][31:0]);
-                if (blocks != frame_width[frame] * frame_height[frame]) begin
+                frame_partial[frame] = name == partial_folder;
+                if (frame_partial[frame] ? blocks >= frame_width[frame] * frame_height[frame] : blocks != frame_width[frame] * frame_height[frame]) begin
                     fail($sformatf("case %s frame %0d: %0d blocks listed for a %0d x %0d frame", name, frame - first_frame, blocks,
                                    frame_width[frame], frame_height[frame]));
                 end
-                if (beats != frame_reference_beats(frame_width[frame], frame_height[frame])) begin
+                if (frame_partial[frame] ? beats >= frame_reference_beats(frame_width[frame], frame_height[frame])
+                    : beats != frame_reference_beats(frame_width[frame], frame_height[frame])) begin
                     fail($sformatf("case %s frame %0d: %0d reference beats listed, the group layout gives %0d", name, frame - first_frame,
                                    beats, frame_reference_beats(frame_width[frame], frame_height[frame])));
                 end
@@ -384,7 +390,8 @@ module shiojiri_me_tb #(
                         int pair;
                         number = step - 2 * lower;
                         pair = number / max_of(frame_width[frame], 1);
-                        if (number >= 0 && pair < row_pairs(frame_height[frame]) && 2 * pair + lower < frame_height[frame]) begin
+                        if (number >= 0 && pair < row_pairs(frame_height[frame]) && 2 * pair + lower < frame_height[frame]
+                            && block_position < frame_block_first[frame] + blocks) begin
                             block_column[block_position] = number % frame_width[frame];
                             block_row[block_position] = 2 * pair + lower;
                             block_frame[block_position] = frame;
@@ -427,7 +434,7 @@ module shiojiri_me_tb #(
             beat = frame_ref_first[frame];
             for (int pair = 0; pair < row_pairs(frame_height[frame]); pair++) begin
                 for (int group = 0; group < groups_of(frame_width[frame]); group++) begin
-                    for (int row = 0; row < rows_of_pair(pair, frame_height[frame]); row++) begin
+                    for (int row = 0; row < rows_of_pair(pair, frame_height[frame]) && beat < frame_ref_first[frame + 1]; row++) begin
                         if (ref_beats[beat][256] != (row == rows_of_pair(pair, frame_height[frame]) - 1)) begin
                             fail($sformatf("case %s: ref.hex line %0d has the wrong tlast", case_name, beat + 1));
                         end
@@ -467,6 +474,7 @@ module shiojiri_me_tb #(
         if (2 * beats >= MAX_REF_BEATS || 32 * blocks >= MAX_CUR_ROWS) fail("the repeated frame does not fit the bench");
         for (int i = 0; i < 6; i++) frame_register[1][i] = frame_register[0][i];
         frame_folder[1] = frame_folder[0];
+        frame_partial[1] = frame_partial[0];
         frame_width[1] = frame_width[0];
         frame_height[1] = frame_height[0];
         for (int i = 0; i <= beats; i++) ref_beats[beats + i] = ref_beats[i];
@@ -1191,6 +1199,7 @@ module shiojiri_me_tb #(
     task automatic test_core_reset();
         int blocks;
         int quiet;
+        int complete;
         require(frame_count >= 2, "the reset case needs two frames");
         blocks = frame_block_first[1] - frame_block_first[0];
 
@@ -1233,10 +1242,48 @@ module shiojiri_me_tb #(
         rst_core_n = 1'b1;
         read_back_registers("after the core reset");
 
-        run_frames(1, frame_count - 1, 1'b0);
-        settle_run(frame_count - 1);
-        core_reset_sweep(frame_count - 1);
-        finish_run(1);
+        complete = frame_partial[frame_count - 1] ? frame_count - 1 : frame_count;
+        run_frames(1, complete - 1, 1'b0);
+        settle_run(complete - 1);
+        core_reset_sweep(complete - 1);
+        if (complete < frame_count) begin
+            settle_run(1);
+            abandon_partial_frame(complete);
+            finish_run(0);
+        end else begin
+            finish_run(1);
+        end
+    endtask
+
+    // The current store counts the frame's blocks down from W * H. A frame of more than 16,383 blocks starts, its
+    // listed results must arrive, and a core reset abandons it. A step's results leave only when the next step has its
+    // co-located pairs, so the last listed step gives none. Enable is cleared before the reset, so that the image that
+    // the engine asks for after it does not start the frame again.
+    task automatic abandon_partial_frame(input int frame);
+        int expected;
+        expected = frame_block_first[frame + 1] - 1;
+        while (step_of(expected - 1) == step_of(frame_block_first[frame + 1] - 1)) expected--;
+        set_run_end(frame + 1);
+        ref_limit = ref_end;
+        cur_limit = cur_end;
+        col_limit = col_end;
+        ref_restart = ref_end;
+        cur_restart = cur_end;
+        col_restart = col_end;
+        res_restart = col_end;
+        write_configuration(frame, 1'b0);
+        wait_results(expected);
+        $display("partial frame: the first %0d results of a %0d x %0d frame match at %0t", expected - frame_block_first[frame],
+                 frame_width[frame], frame_height[frame], $realtime);
+
+        write_stop(frame);
+        wait_acknowledged();
+        @(posedge clk_core);
+        #(core_period_ns * 0.37);
+        rst_core_n = 1'b0;
+        repeat (8) @(posedge clk_core);
+        #(core_period_ns * 0.55);
+        rst_core_n = 1'b1;
     endtask
 
     // A pass of the SAD array left over from before a core reset would count as a cluster of the first block. Each reset
@@ -1505,6 +1552,7 @@ module shiojiri_me_tb #(
         endcase
         void'($value$plusargs("case=%s", case_name));
         void'($value$plusargs("cases=%s", case_root));
+        void'($value$plusargs("partial=%s", partial_folder));
         $display("run %s on case %s, seed %0d, clk_core %0.3f ns", test_name, case_name, seed, core_period_ns);
         load_case();
         if (test_name == "odd_rows" && frame_count == 1) repeat_first_frame();

@@ -13,7 +13,7 @@ BENCH_RUNS := workload natural stress stress_wide wide frames small odd_rows cor
 BENCH_ARGS_stress := +test=stress +seed=1
 BENCH_ARGS_stress_wide := +test=stress +case=wide +seed=7
 BENCH_ARGS_frames := +test=frames +case=edges+saturate+votes+stripes+slots
-BENCH_ARGS_core_reset := +test=core_reset +case=reset+phantom
+BENCH_ARGS_core_reset := +test=core_reset +case=reset+phantom+large +partial=large
 bench_args = $(or $(BENCH_ARGS_$(1)),+test=$(1)) +period_ns=$(BENCH_PERIOD)
 
 # verdict of a run from its log $(1), name $(2) and exit status $(3)

@@ -409,6 +409,18 @@ def case_phantom(rng, positions):
     return [frame]
 
 
+def case_large(rng, positions):
+    # The first 600 blocks of a 480 x 35 frame, which the bench abandons with a core reset. Blocks of rows 0 and 1
+    # have the same search range at every height from 4 rows on, and the groups of row pair 0 the same rows, so a
+    # 480 x 4 frame gives their results.
+    frame = ramp_frame(rng, positions, 480, 4)
+    order = model.processing_order(480, 35)[:600]
+    if order != model.processing_order(480, 4)[:600] \
+            or any(model.legal_range(480, 4, *block) != model.legal_range(480, 35, *block) for block in order):
+        raise SystemExit("large: the first blocks differ between the two heights")
+    return [frame]
+
+
 def case_slots(rng, positions):
     writes = (frame_size(10, 4), 3, 12, 0, 16, ENABLE)
     return [scattered_frame(rng, positions, writes, radius=1, noise=30)[0] for _ in range(2)]
@@ -428,7 +440,13 @@ CASES = {
     "stripes": (case_stripes, 1414),
     "slots": (case_slots, 1111),
     "phantom": (case_phantom, 1515),
+    "large": (case_large, 1616),
     "full_width": (case_full_width, 1212),
+}
+
+# listed only in part: frame height, blocks and groups of row pair 0
+PARTIAL_CASES = {
+    "large": (35, 600, 160),
 }
 
 # too large to keep, so written at run time by the long run
@@ -444,6 +462,24 @@ KEPT = ROOT / "tests" / "cases"
 
 def write_lines(path, lines):
     path.write_text("".join(line + "\n" for line in lines))
+
+
+def write_partial_case(directory, positions, frame, height, blocks, groups):
+    directory.mkdir(parents=True, exist_ok=True)
+    config = frame.config
+    width = config.width
+    results = frame.run(positions)[:blocks]
+    beats = model.reference_beats(frame.reference, width, config.height)[:64 * groups]
+    current = model.current_beats(frame.current, width, config.height)[:16 * blocks]
+    colocated = model.colocated_words(frame.colocated, width, config.height)[:blocks]
+    writes = (frame_size(width, height),) + tuple(frame.writes[1:])
+    write_lines(directory / "config.hex", [f"{word:08x}" for word in [positions, 1, *writes, len(beats), len(results)]])
+    write_lines(directory / "ref.hex", [f"{last:x}{data:064x}" for last, data in beats])
+    write_lines(directory / "cur.hex", [f"{last:x}{data:032x}" for last, data in current])
+    write_lines(directory / "col.hex", [f"{word:016x}" for word in colocated])
+    write_lines(directory / "res.hex", [f"{model.result_word(result, False):016x}" for result in results])
+    return {"frames": 1, "blocks": len(results), "beats": len(beats), "clusters": [result.clusters for result in results],
+            "early": sum(result.early for result in results), "ties": 0}
 
 
 def write_case(directory, positions, frames):
@@ -504,7 +540,10 @@ def main():
     for name in arguments.cases or CASES:
         builder, seed = known[name]
         frames = builder(np.random.default_rng(seed), positions)
-        summary = write_case(arguments.output / name, positions, frames)
+        if name in PARTIAL_CASES:
+            summary = write_partial_case(arguments.output / name, positions, frames[0], *PARTIAL_CASES[name])
+        else:
+            summary = write_case(arguments.output / name, positions, frames)
         clusters = summary["clusters"]
         print(f"{name:10s} P={positions} frames {summary['frames']} blocks {summary['blocks']:3d} "
               f"beats {summary['beats']:5d} clusters min {min(clusters)} mean {np.mean(clusters):.2f} "
