@@ -15,7 +15,7 @@ The sign-off command draws 30 mutants over all modules and 20 more in control lo
      - 29 of 30
      - 19 of 20
    * - default (seed 0)
-     - after (b20da56)
+     - after (fe0f937)
      - 29 of 30
      - 19 of 20
    * - seed 1
@@ -23,7 +23,7 @@ The sign-off command draws 30 mutants over all modules and 20 more in control lo
      - 29 of 30
      - 20 of 20
    * - seed 1
-     - after (b20da56)
+     - after (fe0f937)
      - 30 of 30
      - 20 of 20
    * - seed 2
@@ -31,14 +31,14 @@ The sign-off command draws 30 mutants over all modules and 20 more in control lo
      - 28 of 30
      - 17 of 20
    * - seed 2
-     - after (b20da56)
-     - 29 of 30
+     - after (fe0f937)
+     - 30 of 30
      - 19 of 20
 
 Tests added
 -----------
 
-Four survivors that change a port now fail a run. The votes, stripes and slots cases run in ``test=frames``, which plays the folders edges, saturate, votes, stripes and slots back to back, and the phantom case runs in ``test=core_reset`` after the reset case.
+Five survivors that change a port now fail a run. The votes, stripes and slots cases run in ``test=frames``, which plays the folders edges, saturate, votes, stripes and slots back to back, and the phantom and large cases run in ``test=core_reset`` after the reset case.
 
 .. list-table::
    :header-rows: 1
@@ -55,6 +55,9 @@ Four survivors that change a port now fail a run. The votes, stripes and slots c
    * - seed 2, 94: ``stage1_active`` reset to 1 (sad)
      - phantom: a 6 by 4 frame at LAMBDA 0 whose first block is noise and whose other blocks are exact copies, restarted after 36 core resets of 8 to 23 cycles
      - ``result 0 of frame 2 (block 0, 0) does not match``, expected mv (9, 10) cost 16443 clusters 4, received mv (1, 0) cost 9960 clusters 3
+   * - seed 2, 7: ``blocks_left`` bit 14 stuck at 0 in the decrement (current_store)
+     - large: the first 600 blocks of a 480 by 35 frame, abandoned with a core reset
+     - ``BENCH FAIL watchdog: no stream handshake for 20000 clk_core cycles``, with 416 of the frame's results taken
    * - seed 1, 4: ``cost[i] < cost[j]`` stuck at 1 in the cluster winner (decision)
      - stripes: a 6 by 4 frame on a picture that is constant along (-1, 2), at LAMBDA 0
      - ``result 0 of frame 8 (block 0, 0) does not match``, expected mv (48, 4) cost 0, received mv (47, 4) cost 0
@@ -67,6 +70,8 @@ The winner compare is the one of position (-1, 1) against the earlier position (
 
 With ``stage1_active`` reset to 1, the SAD array runs one pass of nine row pairs after every core reset on the data that its registers still hold, and raises ``sad_valid`` once. ``stage1_count`` has no reset and counts on through the reset, so the pass ends up to about 20 cycles after ``rst_core_n`` rises, depending on the reset's length. The decision unit takes it as a cluster of the block named by the last command before the reset. If the first step has not started yet, the step start clears the block's state and only ``res_data`` differs while ``res_valid`` is low. If the image request is already waiting when the reset ends, the first step starts about 17 cycles after ``rst_core_n`` rises, and a later pass sets the first block's running best to the cost of the stale data, which no real cluster of a poorly matching block beats. The sweep therefore resets the core just after clusters with exact matches, at 36 combinations of length and start, and restarts on a first block of pure noise. In the failing round the leftover pass arrived one cycle after the first step had started.
 
+``blocks_left`` is loaded with the frame's block count and counts down at each block's last row, and the current store stops taking rows when it reaches 1. With bit 14 of the decrement's operand stuck at 0, a frame of 16,384 blocks or more loses 16,384 at the first block, so a 480 by 35 frame (16,800 blocks) stops after 416. The whole frame takes 2.2 million cycles, too long for the bench, so the large case lists only its first 600 blocks and 160 groups of row pair 0. Their results come from a 480 by 4 frame of the same content, because rows 0 and 1 have the same search range and row pair 0 the same groups at every height from 4 rows on, which the generator checks. The run checks the 598 results that leave before the listed items run out, clears enable and abandons the frame with a core reset.
+
 Earlier answers stay in the bench: the 4 by 4 frame (``test=small``), the early-stop threshold set by the top neighbor alone (``test=natural``), the fabric resets after core resets (``test=fabric_reset``), the held streams (``test=wide``), the rate of the first three groups (``test=workload``), late AHB-Lite write data (``test=config``), the sink check that every result follows its co-located pair and its last current row, and the flat frames with cost ties (saturate, now in ``test=frames``).
 
 Survivors
@@ -74,5 +79,4 @@ Survivors
 
 - Default draw, 10: ``~status_acknowledge_synced`` stuck at 1 in ``status_start`` (``config_sync``). No output changes at the specified clock periods. The term is false only while the synchronized status acknowledge is high. The request falls on a ``clk_core`` edge, by the handshake or by a core reset, and the same edge sets the hold-off to 12, so the next ``status_start`` is decided on the acknowledge registered 12 cycles later, 10.7 ns after the fall. The fabric side registers the low request in the first stage at its next edge, passes it through the second stage one edge later, and clears the acknowledge on the third edge, at most 7.5 ns after the fall. Two more ``clk_core`` edges bring the low acknowledge to the core side, at most 9.3 ns after the fall. A fabric reset only clears the acknowledge sooner. The removed term is therefore always true when it is read, as long as three ``clk_fabric`` periods and two ``clk_core`` periods stay under twelve ``clk_core`` periods, that is for ``clk_fabric`` periods below 2.98 ns. The command cannot use the clock ratio and leaves it undecided.
 - Default draw, 111: the load condition of ``cmd_slot`` inverted (``current_store``). No output changes. ``cmd_slot`` is read only when ``cmd_delay[1]`` is high, two cycles after a cycle ``t`` with ``cmd_valid``, and the design reads ``cmd_block`` of cycle ``t`` there. The mutant loads in every cycle without ``cmd_valid`` and reads ``cmd_block`` of cycle ``t+1``. ``cmd_valid`` is high in ``t+1`` only after ``prepare`` in ``t``, and ``prepare`` is never high in two cycles running: after a prepare, ``slots_running`` is high and ``phase`` is 0, or a step advance in the same cycle sets ``build_wait`` to 4 and clears ``slots_running``, and either blocks both terms of ``prepare`` for the next cycle. So the mutant loads in ``t+1``. ``cmd_block`` is ``cmd_current_slot``, which changes only on ``prepare``, so the value of ``t+1`` is the value of ``t``.
-- Seed 2, 7: ``blocks_left`` bit 14 stuck at 0 in the decrement (``current_store``). It changes nothing below 16,384 blocks a frame. In the 480 by 35 frame of the long run (16,800 blocks, ``make long-run``, see r07) the count restarts from 415 after the first block, so the current store stops taking rows after 416 blocks. The long run is outside the bench, because the frame takes 2.2 million cycles alone, so the command still counts the mutant as a survivor.
 - Seed 2, 101: ``~status_acknowledge_synced`` inverted in the hold term of ``status_request`` (``config_sync``). The status request becomes a one-cycle pulse that repeats every second cycle until the acknowledge returns, and the held status is renewed with each pulse. ``STATUS`` then follows the engine more closely than before. The RTL has no metastability, so every value that the fabric side takes is one that the engine held, and the interface gives only an upper bound on the lag (11 ``clk_fabric`` cycles). No test written from the interface can tell the mutant from the design.

@@ -15,13 +15,13 @@ The engine is built for frames of 480 by 270 blocks, but the largest frame of th
    * - ``test=full_width``
      - 480 by 3 blocks (7680 by 48 pixels), 1,440 blocks
      - bench, in CI
-     - 3.7 to 4.9 s in Verilator, as sign-off builds the bench; 9.8 s in the simulator on one thread
+     - 3.6 to 6.1 s in Verilator, as sign-off builds the bench; 9.8 to 12.1 s in the simulator on one thread
      - 119.87
      - 115,071 cycles
    * - ``make long-run``
      - 480 by 35 blocks (7680 by 560 pixels), 16,800 blocks
      - outside CI, stimulus and expected results written into ``build/long_run`` at run time
-     - 253 to 293 s to generate, 64 to 73 s to simulate (the simulator on one thread); 47 s in Verilator
+     - 253 to 293 s to generate, 64 to 103 s to simulate (the simulator on one thread, beside other jobs); 47 s in Verilator
      - 131.28
      - 118,929 cycles for the first, 126,720 for row pairs 1 to 14
 
@@ -36,21 +36,23 @@ The long run failed its first time, on the bench as it stood just before commit 
     FIGURE cycles_per_block 131.28
     BENCH FAIL a step took 297 cycles, over the specification's worst step of 265
 
-All 16,800 results matched the model. The check came from the specification's throughput section, which spread the 48 beats of refill evenly over the steps and gave 265 cycles as the worst step. A group of 96 beats is needed every second step, so single steps vary about their average of 264 cycles, and the frame arithmetic, which used 265 for every step, still holds. The RTL was not changed. The specification now gives the average, the longest step measured, and an 8K frame time derived from the measured row pairs: 133 row pairs of 126,720 cycles and two of about 118,929 (the first and the last, whose groups hold 64 rows), about 17.1 million cycles against 18.67 million at 60 frames a second. The former bound was 17.2 million. The bench now checks the row pairs instead of single steps and prints the longest step. The long run then passed at 948dbc6 and again at b20da56, with the same figures.
+All 16,800 results matched the model. The check came from the specification's throughput section, which spread the 48 beats of refill evenly over the steps and gave 265 cycles as the worst step. A group of 96 beats is needed every second step, so single steps vary about their average of 264 cycles, and the frame arithmetic, which used 265 for every step, still holds. The RTL was not changed. The specification now gives the average, the longest step measured, and an 8K frame time derived from the measured row pairs: 133 row pairs of 126,720 cycles and two of about 118,929 (the first and the last, whose groups hold 64 rows), about 17.1 million cycles against 18.67 million at 60 frames a second. The former bound was 17.2 million. The bench now checks the row pairs instead of single steps and prints the longest step. The long run then passed at 948dbc6, b20da56 and fe0f937, with the same figures.
 
-The long run also answers the ``blocks_left`` survivor of the seed 2 draw (see r04), which matters only past 16,383 blocks. Built with the sign-off command's mutated RTL and run with that mutant on, it fails after 416 blocks::
+The long run also reaches the ``blocks_left`` survivor of the seed 2 draw (see r04), which matters only past 16,383 blocks. Built with the sign-off command's mutated RTL and run with that mutant on, it fails after 416 blocks::
 
     BENCH FAIL watchdog: no stream handshake for 20000 clk_core cycles; reference beats 6976 of 391680,
     current rows 6656 of 268800, co-located 674 of 16800, results 416 of 16800
 
-To make room for ``test=full_width`` in the twelve runs, the edges and saturate cases now run in one run, ``test=frames``, together with the new votes, stripes and slots cases of r04. Sign-off reports 7.3 s of processor time for the twelve runs together in Verilator, 4.4 s of them in ``test=full_width``.
+Because the long run is outside the bench, the mutant is now also caught in ``test=core_reset``, which starts a 480 by 35 frame, checks its first 598 results and abandons it with a core reset (see r04).
 
-CI's sign-off step, ``signoff run signoff/shiojiri_me.toml --only lock,design,bench,coverage,mutants``, was timed on the final bench with ``-j 4`` instead of CI's ``-j 8``, on a machine shared with two other jobs. It took 6 min 23 s, with the bench, coverage and mutant checks running side by side (6 min 52 s in a first measurement, before the core reset sweep of r04 was added)::
+To make room for ``test=full_width`` in the twelve runs, the edges and saturate cases now run in one run, ``test=frames``, together with the new votes, stripes and slots cases of r04. Sign-off reports 11.8 s of processor time for the twelve runs together in Verilator on the loaded machine, 6.1 s of them in ``test=full_width`` and 2.8 s in ``test=core_reset`` (7.3 s and 4.4 s before the large case was added, with less load).
+
+CI's sign-off step, ``signoff run signoff/shiojiri_me.toml --only lock,design,bench,coverage,mutants``, was timed on the final bench with ``-j 4`` instead of CI's ``-j 8``, on a machine busy with two other jobs. It took 7 min 49 s at fe0f937, with the bench, coverage and mutant checks running side by side. Two earlier measurements, at 948dbc6 and b20da56, took 6 min 52 s and 6 min 23 s::
 
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  design       14 of 14 items passed, 8 s
-    PASS  bench        16 of 16 items passed, 86 s
-    PASS  coverage     3 of 3 items passed, 96 s
-    PASS  mutants      2 of 2 items passed, 382 s
+    PASS  design       14 of 14 items passed, 11 s
+    PASS  bench        16 of 16 items passed, 107 s
+    PASS  coverage     3 of 3 items passed, 120 s
+    PASS  mutants      2 of 2 items passed, 466 s
 
 Not run: an 8K frame itself, the full-width frames on the netlist, at other ``POSITIONS`` values, with early stop, or with back-pressure and dry streams. The long run was run on the RTL only, and with one mutant.
