@@ -63,13 +63,13 @@
       "+test=stress +seed=1",
       "+test=stress +case=wide +seed=7",
       "+test=wide",
-      "+test=edges",
+      "+test=frames +case=edges+saturate+votes+stripes+slots",
       "+test=small",
       "+test=odd_rows",
-      "+test=core_reset",
+      "+test=core_reset +case=reset+phantom+large +partial=large",
       "+test=fabric_reset",
       "+test=config",
-      "+test=saturate"
+      "+test=full_width"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,10 +1,11 @@
-module shiojiri_me_tb;
+module shiojiri_me_tb #(
+    parameter int MAX_REF_BEATS = 32768,
+    parameter int MAX_CUR_ROWS = 32768,
+    parameter int MAX_BLOCKS = 4096
+);
 
     localparam int MAX_FRAMES = 16;
     localparam int MAX_CONFIG_WORDS = 2 + 8 * MAX_FRAMES + 1;
-    localparam int MAX_REF_BEATS = 32768;
-    localparam int MAX_CUR_ROWS = 32768;
-    localparam int MAX_BLOCKS = 4096;
     localparam int MAX_TRANSFERS = 64;
 
     localparam logic [11:0] ADDRESS_CONTROL = 12'h000;
@@ -272,7 +273,7 @@ module shiojiri_me_tb;
         if (int'(word[48:40]) != block_column[index] || int'(word[57:49]) != block_row[index]) begin
             return $sformatf("block order gives block (%0d, %0d) here", block_column[index], block_row[index]);
         end
-        if (word[58] !== (index == frame_block_first[frame + 1] - 1)) return "last bit does not mark the frame's last result";
+        if (word[58] !== (index == frame_block_first[frame + 1] - 1 && !frame_partial[frame])) return "last bit does not mark the frame's last result";
         if (word[37:34] == 4'd0 || int'(word[37:34]) > frame_cluster_limit(frame)) return "cluster count outside 1 to CLUSTER_LIMIT";
         if (word[38] && !frame_register[frame][5][1]) return "early stop reported with early_stop clear";
         if (vector_x < max_of(-64, -x0) || vector_x > min_of(63, 16 * frame_width[frame] - 16 - x0)) return "mv_x outside the search range";
@@ -281,13 +282,39 @@ module shiojiri_me_tb;
     endfunction
 
     // case loading
+    // A case name of the form a+b runs the frames of folder a, then those of folder b.
+    string case_root = "tests/cases";
+    string case_folders [$];
+    int frame_folder [MAX_FRAMES];
+
+    // The frames of the folder named by +partial= list only their first items, and a core reset abandons them.
+    string partial_folder = "";
+    logic frame_partial [MAX_FRAMES];
+
+    function automatic void split_case_name();
+        string part;
+        part = "";
+        case_folders.delete();
+        for (int i = 0; i < case_name.len(); i++) begin
+            if (case_name[i] == "+") begin
+                case_folders.push_back(part);
+                part = "";
+            end else begin
+                part = {part, case_name.substr(i, i)};
+            end
+        end
+        case_folders.push_back(part);
+    endfunction
+
+    function automatic logic case_has_folder(input string name);
+        foreach (case_folders[i]) if (case_folders[i] == name) return 1'b1;
+        return 1'b0;
+    endfunction
+
     task automatic load_case();
-        string folder;
         int ref_position;
         int block_position;
-        folder = {"tests/cases/", case_name, "/"};
 
-        for (int i = 0; i < MAX_CONFIG_WORDS; i++) config_words[i] = {4'hF, 32'h0};
         for (int i = 0; i < MAX_REF_BEATS; i++) ref_beats[i] = {4'hF, 256'h0};
         for (int i = 0; i < MAX_CUR_ROWS; i++) cur_rows[i] = {4'hF, 128'h0};
         for (int i = 0; i < MAX_BLOCKS; i++) begin
@@ -295,84 +322,111 @@ module shiojiri_me_tb;
             res_words[i] = {4'hF, 64'h0};
         end
 
-        $readmemh({folder, "config.hex"}, config_words);
-        if (config_words[0][35:32] != 4'h0 || config_words[1][35:32] != 4'h0) fail({"case ", case_name, ": config.hex is missing or short"});
-        case_positions = int'(config_words[0][31:0]);
-        frame_count = int'(config_words[1][31:0]);
-        if (frame_count < 1 || frame_count > MAX_FRAMES) begin
-            fail($sformatf("case %s: %0d frames, the bench takes 1 to %0d", case_name, frame_count, MAX_FRAMES));
-        end
-        if (config_words[2 + 8 * frame_count - 1][35:32] != 4'h0) fail({"case ", case_name, ": config.hex is shorter than its frame count"});
-        if (config_words[2 + 8 * frame_count][35:32] == 4'h0) fail({"case ", case_name, ": config.hex is longer than its frame count"});
-
+        split_case_name();
+        frame_count = 0;
         ref_position = 0;
         block_position = 0;
-        for (int frame = 0; frame < frame_count; frame++) begin
-            logic [31:0] size;
-            int beats;
-            int blocks;
-            for (int i = 0; i < 6; i++) frame_register[frame][i] = config_words[2 + 8 * frame + i][31:0];
-            size = clamped(ADDRESS_FRAME_SIZE, frame_register[frame][0]);
-            frame_width[frame] = int'(size[8:0]);
-            frame_height[frame] = int'(size[24:16]);
-            beats = int'(config_words[2 + 8 * frame + 6][31:0]);
-            blocks = int'(config_words[2 + 8 * frame + 7][31:0]);
-            if (blocks != frame_width[frame] * frame_height[frame]) begin
-                fail($sformatf("case %s frame %0d: %0d blocks listed for a %0d x %0d frame", case_name, frame, blocks,
-                               frame_width[frame], frame_height[frame]));
-            end
-            if (beats != frame_reference_beats(frame_width[frame], frame_height[frame])) begin
-                fail($sformatf("case %s frame %0d: %0d reference beats listed, the group layout gives %0d", case_name, frame, beats,
-                               frame_reference_beats(frame_width[frame], frame_height[frame])));
-            end
-            frame_ref_first[frame] = ref_position;
-            frame_block_first[frame] = block_position;
-            if (ref_position + beats >= MAX_REF_BEATS
-                || block_position + blocks >= MAX_BLOCKS) begin
-                fail($sformatf("case %s: more items than the bench holds", case_name));
-            end
+        foreach (case_folders[index]) begin
+            string folder;
+            string name;
+            int first_frame;
+            int folder_frames;
+            int folder_positions;
+            int ref_start;
+            int block_start;
+            name = case_folders[index];
+            folder = {case_root, "/", name, "/"};
 
-            // processing order of the frame's blocks
-            for (int step = 0; step < row_pairs(frame_height[frame]) * frame_width[frame] + 2; step++) begin
-                for (int lower = 0; lower < 2; lower++) begin
-                    int number;
-                    int pair;
-                    number = step - 2 * lower;
-                    pair = number / max_of(frame_width[frame], 1);
-                    if (number >= 0 && pair < row_pairs(frame_height[frame]) && 2 * pair + lower < frame_height[frame]) begin
-                        block_column[block_position] = number % frame_width[frame];
-                        block_row[block_position] = 2 * pair + lower;
-                        block_frame[block_position] = frame;
-                        block_position++;
+            for (int i = 0; i < MAX_CONFIG_WORDS; i++) config_words[i] = {4'hF, 32'h0};
+            $readmemh({folder, "config.hex"}, config_words);
+            if (config_words[0][35:32] != 4'h0 || config_words[1][35:32] != 4'h0) fail({"case ", name, ": config.hex is missing or short"});
+            folder_positions = int'(config_words[0][31:0]);
+            folder_frames = int'(config_words[1][31:0]);
+            if (index == 0) case_positions = folder_positions;
+            if (folder_positions != case_positions) fail($sformatf("case %s is for POSITIONS %0d, the run for %0d", name, folder_positions, case_positions));
+            if (folder_frames < 1 || frame_count + folder_frames > MAX_FRAMES) begin
+                fail($sformatf("case %s: %0d frames, the bench takes 1 to %0d in a run", name, folder_frames, MAX_FRAMES));
+            end
+            if (config_words[2 + 8 * folder_frames - 1][35:32] != 4'h0) fail({"case ", name, ": config.hex is shorter than its frame count"});
+            if (config_words[2 + 8 * folder_frames][35:32] == 4'h0) fail({"case ", name, ": config.hex is longer than its frame count"});
+
+            first_frame = frame_count;
+            ref_start = ref_position;
+            block_start = block_position;
+            for (int frame = first_frame; frame < first_frame + folder_frames; frame++) begin
+                logic [31:0] size;
+                int beats;
+                int blocks;
+                int word;
+                word = 2 + 8 * (frame - first_frame);
+                for (int i = 0; i < 6; i++) frame_register[frame][i] = config_words[word + i][31:0];
+                frame_folder[frame] = index;
+                size = clamped(ADDRESS_FRAME_SIZE, frame_register[frame][0]);
+                frame_width[frame] = int'(size[8:0]);
+                frame_height[frame] = int'(size[24:16]);
+                beats = int'(config_words[word + 6][31:0]);
+                blocks = int'(config_words[word + 7][31:0]);
+                frame_partial[frame] = name == partial_folder;
+                if (frame_partial[frame] ? blocks >= frame_width[frame] * frame_height[frame] : blocks != frame_width[frame] * frame_height[frame]) begin
+                    fail($sformatf("case %s frame %0d: %0d blocks listed for a %0d x %0d frame", name, frame - first_frame, blocks,
+                                   frame_width[frame], frame_height[frame]));
+                end
+                if (frame_partial[frame] ? beats >= frame_reference_beats(frame_width[frame], frame_height[frame])
+                    : beats != frame_reference_beats(frame_width[frame], frame_height[frame])) begin
+                    fail($sformatf("case %s frame %0d: %0d reference beats listed, the group layout gives %0d", name, frame - first_frame,
+                                   beats, frame_reference_beats(frame_width[frame], frame_height[frame])));
+                end
+                frame_ref_first[frame] = ref_position;
+                frame_block_first[frame] = block_position;
+                if (ref_position + beats >= MAX_REF_BEATS || block_position + blocks >= MAX_BLOCKS
+                    || 16 * (block_position + blocks) >= MAX_CUR_ROWS) begin
+                    fail($sformatf("case %s: more items than the bench holds", case_name));
+                end
+
+                // processing order of the frame's blocks
+                for (int step = 0; step < row_pairs(frame_height[frame]) * frame_width[frame] + 2; step++) begin
+                    for (int lower = 0; lower < 2; lower++) begin
+                        int number;
+                        int pair;
+                        number = step - 2 * lower;
+                        pair = number / max_of(frame_width[frame], 1);
+                        if (number >= 0 && pair < row_pairs(frame_height[frame]) && 2 * pair + lower < frame_height[frame]
+                            && block_position < frame_block_first[frame] + blocks) begin
+                            block_column[block_position] = number % frame_width[frame];
+                            block_row[block_position] = 2 * pair + lower;
+                            block_frame[block_position] = frame;
+                            block_position++;
+                        end
                     end
                 end
+                ref_position += beats;
+                if (block_position != frame_block_first[frame] + blocks) fail("block order does not cover the frame");
             end
-            ref_position += beats;
-            if (block_position != frame_block_first[frame] + blocks) fail("block order does not cover the frame");
+            frame_count += folder_frames;
+
+            // each file must end exactly where the folder's listed items end
+            $readmemh({folder, "ref.hex"}, ref_beats, ref_start);
+            $readmemh({folder, "cur.hex"}, cur_rows, 16 * block_start);
+            $readmemh({folder, "col.hex"}, col_words, block_start);
+            $readmemh({folder, "res.hex"}, res_words, block_start);
+            if (ref_beats[ref_position - 1][259:257] != 3'd0 || ref_beats[ref_position][259:256] != 4'hF) begin
+                fail({"case ", name, ": ref.hex does not hold the listed beats"});
+            end
+            if (cur_rows[16 * block_position - 1][131:129] != 3'd0 || cur_rows[16 * block_position][131:128] != 4'hF) begin
+                fail({"case ", name, ": cur.hex does not hold 16 rows a block"});
+            end
+            if (col_words[block_position - 1][67:64] != 4'h0 || col_words[block_position][67:64] != 4'hF) begin
+                fail({"case ", name, ": col.hex does not hold one word a block"});
+            end
+            if (res_words[block_position - 1][67:64] != 4'h0 || res_words[block_position][67:64] != 4'hF) begin
+                fail({"case ", name, ": res.hex does not hold one word a block"});
+            end
         end
         frame_ref_first[frame_count] = ref_position;
         frame_block_first[frame_count] = block_position;
         ref_total = ref_position;
         block_total = block_position;
         cur_total = 16 * block_total;
-        if (cur_total >= MAX_CUR_ROWS) fail($sformatf("case %s: more current rows than the bench holds", case_name));
-
-        $readmemh({folder, "ref.hex"}, ref_beats);
-        $readmemh({folder, "cur.hex"}, cur_rows);
-        $readmemh({folder, "col.hex"}, col_words);
-        $readmemh({folder, "res.hex"}, res_words);
-        if (ref_beats[ref_total - 1][259:257] != 3'd0 || ref_beats[ref_total][259:256] != 4'hF) begin
-            fail({"case ", case_name, ": ref.hex does not hold the listed beats"});
-        end
-        if (cur_rows[cur_total - 1][131:129] != 3'd0 || cur_rows[cur_total][131:128] != 4'hF) begin
-            fail({"case ", case_name, ": cur.hex does not hold 16 rows a block"});
-        end
-        if (col_words[block_total - 1][67:64] != 4'h0 || col_words[block_total][67:64] != 4'hF) begin
-            fail({"case ", case_name, ": col.hex does not hold one word a block"});
-        end
-        if (res_words[block_total - 1][67:64] != 4'h0 || res_words[block_total][67:64] != 4'hF) begin
-            fail({"case ", case_name, ": res.hex does not hold one word a block"});
-        end
 
         // stream framing
         for (int frame = 0; frame < frame_count; frame++) begin
@@ -380,7 +434,7 @@ module shiojiri_me_tb;
             beat = frame_ref_first[frame];
             for (int pair = 0; pair < row_pairs(frame_height[frame]); pair++) begin
                 for (int group = 0; group < groups_of(frame_width[frame]); group++) begin
-                    for (int row = 0; row < rows_of_pair(pair, frame_height[frame]); row++) begin
+                    for (int row = 0; row < rows_of_pair(pair, frame_height[frame]) && beat < frame_ref_first[frame + 1]; row++) begin
                         if (ref_beats[beat][256] != (row == rows_of_pair(pair, frame_height[frame]) - 1)) begin
                             fail($sformatf("case %s: ref.hex line %0d has the wrong tlast", case_name, beat + 1));
                         end
@@ -419,6 +473,8 @@ module shiojiri_me_tb;
         blocks = frame_block_first[1];
         if (2 * beats >= MAX_REF_BEATS || 32 * blocks >= MAX_CUR_ROWS) fail("the repeated frame does not fit the bench");
         for (int i = 0; i < 6; i++) frame_register[1][i] = frame_register[0][i];
+        frame_folder[1] = frame_folder[0];
+        frame_partial[1] = frame_partial[0];
         frame_width[1] = frame_width[0];
         frame_height[1] = frame_height[0];
         for (int i = 0; i <= beats; i++) ref_beats[beats + i] = ref_beats[i];
@@ -531,10 +587,19 @@ module shiojiri_me_tb;
     logic previous_waiting = 1'b0;
     logic [63:0] previous_data = 64'h0;
 
+    // In a swept frame the sink takes a result only after it has waited SWEEP_HOLD cycles plus its index in the frame.
+    // Two results a step add four cycles to each step's wait, so step ends fall on every slot phase in turn.
+    localparam int SWEEP_HOLD = 150;
+    logic frame_swept [MAX_FRAMES];
+    int sweep_wait = 0;
+
+    initial foreach (frame_swept[i]) frame_swept[i] = 1'b0;
+
     always @(posedge clk_core) begin
         logic [31:0] draw;
         logic ready_next;
         int taken;
+        int waited;
 
         core_cycle <= core_cycle + 1;
         draw = sink_random ^ (sink_random << 13);
@@ -569,13 +634,20 @@ module shiojiri_me_tb;
             taken = res_next + 1;
         end
 
-        // back-pressure: random stalls, long holds, and the limit that a configuration change sets
+        waited = (rst_core_n === 1'b1 && res_valid === 1'b1 && res_ready !== 1'b1) ? sweep_wait + 1 : 0;
+        sweep_wait <= waited;
+
+        // back-pressure: random stalls, long holds, swept holds, and the limit that a configuration change sets
         if (sink_hold > 0) begin
             sink_hold <= sink_hold - 1;
         end else if (res_stall_percent > 0 && draw[31:23] < 9'd2) begin
             sink_hold <= 20 + int'(draw[7:0]);
         end
         ready_next = sink_hold == 0 && (res_stall_percent == 0 || int'(draw[20:8] % 13'd100) >= res_stall_percent);
+        if (taken < block_total && frame_swept[block_frame[taken]]
+            && waited < SWEEP_HOLD + taken - frame_block_first[block_frame[taken]]) begin
+            ready_next = 1'b0;
+        end
         if (rst_core_n === 1'b1 && taken >= res_limit) begin
             ready_next = 1'b0;
             if (res_valid === 1'b1) barrier_cycles <= barrier_cycles + 1;
@@ -887,13 +959,17 @@ module shiojiri_me_tb;
     endtask
 
     // After the last frame no port may take anything, and STATUS must settle.
-    task automatic finish_run(input int frames_since_reset);
+    task automatic settle_run(input int frames_since_reset);
         int quiet_start;
         quiet_start = res_next;
         repeat (400) @(posedge clk_core);
         if (res_next != quiet_start) fail("a result arrived after the last frame");
         wait_status(STATUS_BUSY | STATUS_FRAMES | STATUS_PENDING, {16'(frames_since_reset), 16'h0}, 400,
                     $sformatf("idle with %0d frames", frames_since_reset));
+    endtask
+
+    task automatic finish_run(input int frames_since_reset);
+        settle_run(frames_since_reset);
         $display("BENCH PASS");
         $finish;
     endtask
@@ -987,6 +1063,107 @@ module shiojiri_me_tb;
         finish_run(frame_count);
     endtask
 
+    // step of a block in its frame's processing order
+    function automatic int step_of(input int index);
+        int frame;
+        frame = block_frame[index];
+        return (block_row[index] / 2) * frame_width[frame] + block_column[index] + 2 * (block_row[index] % 2);
+    endfunction
+
+    function automatic int result_of_block(input int frame, input int row, input int column);
+        for (int index = frame_block_first[frame]; index < frame_block_first[frame + 1]; index++) begin
+            if (block_row[index] == row && block_column[index] == column) return index;
+        end
+        fail($sformatf("frame %0d has no block (%0d, %0d)", frame, row, column));
+        return 0;
+    endfunction
+
+    // Every block at the 12-cluster limit over the full width. Each step's results leave together, so the sink's
+    // handshakes time the steps, and a row pair's period runs from one pair's first result to the next one's.
+    task automatic test_full_width();
+        int first;
+        int last;
+        int width;
+        int pairs;
+        int full_pairs;
+        int start_cycle;
+        longint period_sum;
+        int period_low;
+        int period_high;
+        int step_high;
+        int change_high;
+        int single_first;
+        int single_last;
+        int previous;
+        real per_block;
+        real single_per_step;
+        require(frame_cluster_limit(0) == 12 && !frame_register[0][5][1], "the full-width run needs CLUSTER_LIMIT 12 and early stop off");
+        require(frame_height[0] % 2 == 1 && row_pairs(frame_height[0]) >= 2, "the full-width run needs an odd row count and two row pairs");
+        first = frame_block_first[0];
+        last = frame_block_first[1] - 1;
+        for (int index = first; index <= last; index++) begin
+            require(res_words[index][37:34] == 4'd12, $sformatf("result %0d does not use all 12 clusters", index));
+        end
+
+        fork
+            run_frames(0, frame_count - 1, 1'b1);
+            begin
+                while (ref_index == frame_ref_first[0]) @(posedge clk_core);
+                start_cycle = core_cycle;
+            end
+        join
+        if (barrier_cycles != 0) fail("the sink held a result in the full-width run");
+
+        // row pairs with both rows, each up to the first result of the next pair
+        width = frame_width[0];
+        pairs = row_pairs(frame_height[0]);
+        full_pairs = pairs - 1;
+        period_sum = 0;
+        period_low = 1 << 30;
+        period_high = 0;
+        for (int pair = 0; pair < full_pairs; pair++) begin
+            int period;
+            period = handshake_cycle[result_of_block(0, 2 * pair + 2, 0)] - handshake_cycle[result_of_block(0, 2 * pair, 0)];
+            $display("full width: row pair %0d takes %0d cycles", pair, period);
+            period_sum += period;
+            period_low = min_of(period_low, period);
+            period_high = max_of(period_high, period);
+        end
+        per_block = real'(period_sum) / real'(2 * width * full_pairs);
+
+        // step lengths, from the first result of one step to the first of the next
+        step_high = 0;
+        change_high = 0;
+        previous = first;
+        for (int index = first + 1; index <= last; index++) begin
+            if (step_of(index) != step_of(previous)) begin
+                int length;
+                length = handshake_cycle[index] - handshake_cycle[previous];
+                if (block_row[index] % 2 == 0 && block_column[index] == 0) begin
+                    change_high = max_of(change_high, length);
+                end else begin
+                    step_high = max_of(step_high, length);
+                end
+                previous = index;
+            end
+        end
+
+        // the last row pair holds only its upper row, and from its third step on only one block a step
+        single_first = result_of_block(0, 2 * full_pairs, 1);
+        single_last = result_of_block(0, 2 * full_pairs, width - 1);
+        single_per_step = real'(handshake_cycle[single_last] - handshake_cycle[single_first]) / real'(width - 2);
+
+        $display("full width: %0d x %0d blocks in %0d clk_core cycles from the first reference beat to the last result, the first result after %0d",
+                 width, frame_height[0], handshake_cycle[last] - start_cycle, handshake_cycle[first] - start_cycle);
+        $display("full width: %0d row pairs of two rows, %0d to %0d cycles each, %0d in all", full_pairs, period_low, period_high, period_sum);
+        $display("full width: longest step %0d cycles, longest first step of a row pair %0d cycles", step_high, change_high);
+        $display("full width: %0.2f cycles a step in the single-row pair", single_per_step);
+        $display("FIGURE cycles_per_block %0.2f", per_block);
+        if (per_block > 144.0) fail($sformatf("%0.2f clk_core cycles a block over full row pairs, over the 144 budget", per_block));
+        if (period_high > 288 * width) fail($sformatf("a row pair took %0d cycles, over the %0d of its blocks at 144", period_high, 288 * width));
+        finish_run(frame_count);
+    endtask
+
     task automatic test_small();
         logic [31:0] sizes [5];
         logic [31:0] limits [6];
@@ -1022,6 +1199,7 @@ module shiojiri_me_tb;
     task automatic test_core_reset();
         int blocks;
         int quiet;
+        int complete;
         require(frame_count >= 2, "the reset case needs two frames");
         blocks = frame_block_first[1] - frame_block_first[0];
 
@@ -1064,8 +1242,79 @@ module shiojiri_me_tb;
         rst_core_n = 1'b1;
         read_back_registers("after the core reset");
 
-        run_frames(1, frame_count - 1, 1'b0);
-        finish_run(frame_count - 1);
+        complete = frame_partial[frame_count - 1] ? frame_count - 1 : frame_count;
+        run_frames(1, complete - 1, 1'b0);
+        settle_run(complete - 1);
+        core_reset_sweep(complete - 1);
+        if (complete < frame_count) begin
+            settle_run(1);
+            abandon_partial_frame(complete);
+            finish_run(0);
+        end else begin
+            finish_run(1);
+        end
+    endtask
+
+    // The current store counts the frame's blocks down from W * H. A frame of more than 16,383 blocks starts, its
+    // listed results must arrive, and a core reset abandons it. A step's results leave only when the next step has its
+    // co-located pairs, so the last listed step gives none. Enable is cleared before the reset, so that the image that
+    // the engine asks for after it does not start the frame again.
+    task automatic abandon_partial_frame(input int frame);
+        int expected;
+        expected = frame_block_first[frame + 1] - 1;
+        while (step_of(expected - 1) == step_of(frame_block_first[frame + 1] - 1)) expected--;
+        set_run_end(frame + 1);
+        ref_limit = ref_end;
+        cur_limit = cur_end;
+        col_limit = col_end;
+        ref_restart = ref_end;
+        cur_restart = cur_end;
+        col_restart = col_end;
+        res_restart = col_end;
+        write_configuration(frame, 1'b0);
+        wait_results(expected);
+        $display("partial frame: the first %0d results of a %0d x %0d frame match at %0t", expected - frame_block_first[frame],
+                 frame_width[frame], frame_height[frame], $realtime);
+
+        write_stop(frame);
+        wait_acknowledged();
+        @(posedge clk_core);
+        #(core_period_ns * 0.37);
+        rst_core_n = 1'b0;
+        repeat (8) @(posedge clk_core);
+        #(core_period_ns * 0.55);
+        rst_core_n = 1'b1;
+    endtask
+
+    // A pass of the SAD array left over from before a core reset would count as a cluster of the first block. Each reset
+    // comes just after the exact matches of the frame's early blocks, and the frame restarts on a first block that nothing
+    // matches. The resets last 8 to 23 cycles and start 0 to 17 cycles after the fourth result, so a leftover pass would
+    // land on every cycle around the first step's start and carry the tag of either block.
+    task automatic core_reset_sweep(input int frame);
+        ref_restart = frame_ref_first[frame];
+        cur_restart = 16 * frame_block_first[frame];
+        col_restart = frame_block_first[frame];
+        res_restart = frame_block_first[frame];
+        set_run_end(frame + 1);
+        for (int round = 0; round < 36; round++) begin
+            if (round > 0) begin
+                wait_results(frame_block_first[frame] + 4);
+                repeat (round % 18) @(posedge clk_core);
+            end
+            @(posedge clk_core);
+            #(core_period_ns * 0.37);
+            rst_core_n = 1'b0;
+
+            // the engine stopped after the last frame, so the first reset also sets enable again
+            if (round == 0) write_configuration(frame, 1'b0);
+            repeat (8 + round % 16) @(posedge clk_core);
+            #(core_period_ns * 0.55);
+            rst_core_n = 1'b1;
+        end
+        wait_frame_started(frame);
+        prepare_next_frame(frame, frame, 1'b0);
+        wait_results(frame_block_first[frame + 1]);
+        $display("core reset sweep: 36 resets into frame %0d, whose results then match", frame);
     endtask
 
     task automatic core_reset_pulse();
@@ -1302,6 +1551,8 @@ module shiojiri_me_tb;
             default: case_name = test_name;
         endcase
         void'($value$plusargs("case=%s", case_name));
+        void'($value$plusargs("cases=%s", case_root));
+        void'($value$plusargs("partial=%s", partial_folder));
         $display("run %s on case %s, seed %0d, clk_core %0.3f ns", test_name, case_name, seed, core_period_ns);
         load_case();
         if (test_name == "odd_rows" && frame_count == 1) repeat_first_frame();
@@ -1332,8 +1583,9 @@ module shiojiri_me_tb;
                 run_frames(0, frame_count - 1, 1'b1);
                 finish_run(frame_count);
             end
-            "stress", "edges", "saturate": begin
-                if (test_name == "saturate") begin
+            "stress", "edges", "saturate", "frames": begin
+                for (int frame = 0; frame < frame_count; frame++) frame_swept[frame] = case_folders[frame_folder[frame]] == "slots";
+                if (case_has_folder("saturate")) begin
                     logic saturating;
                     saturating = 1'b0;
                     for (int frame = 0; frame < frame_count; frame++) begin
@@ -1363,6 +1615,7 @@ module shiojiri_me_tb;
                 run_frames(0, frame_count - 1, 1'b1);
                 finish_run(frame_count);
             end
+            "full_width": test_full_width();
             "small": test_small();
             "core_reset": test_core_reset();
             "fabric_reset": test_fabric_reset();
