@@ -18,7 +18,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - A still block in column 0 at P = 9 refines around (0, 0) and reads column -1, or repeats the clipped center until the cluster limit.
      - major
      - Every cluster center is clipped by the candidates' rule, and refinement ends when a cluster leaves the running best unchanged.
-     - Bench ``test=edges`` against the model, with the sequencer's assertion that every cluster strip lies in the block's search range and the frame.
+     - Bench ``test=frames`` (its ``edges`` case) against the model, with the sequencer's assertion that every cluster strip lies in the block's search range and the frame.
    * - At P = 5, 6, 11 and 12 the strip of 15 + ceil(P/3) pixels is one short of the cluster's columns.
      - major
      - Band of S = 3 columns up to P = 9 and 5 above, strips of 15 + S pixels, positions by distance then raster order.
@@ -45,8 +45,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Placed timing at the slow corner, recorded in ``runs/`` with the worst ``u_sad`` paths.
    * - The step budget left out the 7-cycle drain and the single-beat refill writes, so the worst step is 265 cycles (274 at a row-pair change), not 256.
      - minor
-     - The budget is corrected, and it still holds against 288.
-     - Bench ``test=workload``: ``FIGURE cycles_per_block`` with every block at the 12-cluster limit over three row pairs.
+     - The budget is corrected, and it still holds against 288. The full-width runs later showed single steps of up to 297 cycles where 96-row groups make the refill set the pace, and a row pair's first step of up to 429 cycles. Those steps average 264 cycles, so the budget is held over a row pair, not for every step, and the specification says so.
+     - Bench ``test=workload``: ``FIGURE cycles_per_block`` with every block at the 12-cluster limit over three row pairs. Bench ``test=full_width`` (480 x 3 blocks) and the long run (``make long-run``, 480 x 35 blocks), each against the model, with the cycles of every row pair held to 144 a block.
    * - An RVT clock tree over the 296 um from the clock pin to the far corners reaches the 350 ps insertion cap.
      - minor
      - LVT clock buffers on a trunk and H-tree on M5 and above.
@@ -66,4 +66,4 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - A frame with an odd number of block rows (3840 x 2160 is 240 x 135 blocks) has no lower row in its last row pair, and the engine would wait for 240 blocks that never come.
      - major
      - The last row pair of an odd-height frame runs upper blocks only, with no current block, co-located pair or result for the missing row.
-     - Bench ``test=odd_rows`` (6 x 5 blocks) against the model, followed by a second frame.
+     - Bench ``test=odd_rows`` (7 x 5 blocks) against the model, followed by a second frame.

@@ -2,6 +2,9 @@ run,commit,stage reached,positions,cells,setup WNS ps (SS),setup TNS ps (SS),hol
 r01,4de1381,synthesis,9,35788,,,,,,18711,r01_sizing.rst
 r02,6242295,placement,15,50385,-31.6,-59.8,-8.8,,,22218,r02_first_placement.rst
 r03,2f3b1ea,placement with scan chains,15,50385,-37.0,-152.1,-8.5,,,,r03_scan_stitching.rst
-r04,278a024,mutants (seeds 1 and 2),15,,,,,,,,r04_mutants.rst
+r04,fe0f937,mutants (default draw and seeds 1 and 2),15,,,,,,,,r04_mutants.rst
 r05,e260935,final and whole sign-off,15,50375,+39.8,0,+11.3,0,0,22898,r05_clock_tree_and_routing.rst
 r06,e260935,sign-off from a clean checkout (SIGNOFF PASS),15,50375,+39.8,0,+11.3,0,0,22898,r06_signoff.rst
+r07,fe0f937,full-width frames on the RTL (480 x 3 in the bench and 480 x 35 long run),15,,,,,,,,r07_full_width_frames.rst
+r08,17e54c5,decap before routing (fills 0.6 and 0.9 judged at global route and routed),15,50564,+34.9,0,+17.0,0,0,22914,r08_decap.rst
+r09,ccce86f,equivalence of the placed netlist with golden_x free,15,,,,,,,,r09_equivalence_x.rst
