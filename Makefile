@@ -317,7 +317,7 @@ $(VIEW_CORNERS:%=views-timing-%): views-timing-%:
 	  status=$$?; cat $(VIEW_READBACK)/slack_$*.txt; exit $$status
 
 # Planted faults, each in a copy: a pin of the abstract moved 2 um north, the clock-to-output arcs of res_valid made
-# 40 ps later in the slow model, and a constraint file that sources a helper. Each check must fail on its own fault.
+# 40 ps later in the slow model, and a constraint file that sources another file. Each check must fail on its own fault.
 VIEW_BAD := $(VIEW_READBACK)/bad
 
 views-bad:
