@@ -156,6 +156,14 @@ IMAGES := $(FLOORPLAN_DIR)/$(DESIGN).png $(PLACE_DIR)/$(DESIGN).png
 
 image: $(IMAGES)
 
+# the routed design at 640 pixels for the README, written into doc/ and committed
+.PHONY: picture
+picture: $(FINAL_DB)
+	mkdir -p $(BUILD)/picture
+	IMAGE_DEF=$(FINAL_DIR)/$(DESIGN).def IMAGE_FILE=$(abspath doc/layout.png) IMAGE_WIDTH=640 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl > $(BUILD)/picture/log.txt 2>&1 \
+	  || { tail -20 $(BUILD)/picture/log.txt; exit 1; }
+
 # CI: synthesis through placement, failing on gaps in the constraints, bad macros or supplies
 CHECK_DIR := $(BUILD)/checks
 

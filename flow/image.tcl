@@ -12,4 +12,8 @@ foreach net [[ord::get_db_block] getNets] {
         odb::dbSWire_destroy $wire
     }
 }
-save_image -resolution 0.25 $::env(IMAGE_FILE)
+if {[info exists ::env(IMAGE_WIDTH)]} {
+    save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)
+} else {
+    save_image -resolution 0.25 $::env(IMAGE_FILE)
+}
