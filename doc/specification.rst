@@ -352,3 +352,37 @@ Signal pins lie on M4 (east and west edges) and M5 (north and south). Signals ro
 Decap cells are placed after the clock tree and before routing, where the switching current is highest: in the SAD array, in the decision unit and beside the cells of the clock tree. A stretch of free sites in a row is filled with decaps over 90% of its length times its weight, one site being left free at each end. The weight is the share of the registers in the stretch's 10 um bin that belong to the SAD array or the decision unit (only registers keep their unit's name after synthesis), or 1 within 10 um of a clock tree cell in the same row. What is left of each stretch stays free for the repair buffers of routing and for an ECO. Only the static drop is analysed. The dynamic drop, and with it the effect of the decaps, is not analysed.
 
 ``clk_core`` enters at the middle of the south edge. A trunk of BUFx16f buffers on M5 to M7, at double spacing, runs to the center of the core and splits into an H-tree of four taps whose arms lie in the two bank channels. The layers' width tables have no double width, so the trunk is drawn 0.12 um wide on M5 and 0.16 um on M6 and M7. Below the taps the tree builder balances the registers and the clock gates. Each SRAM takes its clock from the nearest tap through a buffer of its own, so the SRAMs are clocked 60 to 80 ps ahead of the registers, which covers their 50 ps input hold without hold buffers. The tree uses LVT buffers, because an RVT tree over the 296 um from the clock pin to the far corners comes close to the 350 ps insertion cap. The plan is 300 ps of insertion at the slow corner. ``clk_fabric`` enters on the west edge beside the AHB-Lite pins and drives only the register file and the crossings.
+
+Power
+-----
+
+Power is taken at the typical corner (TT, 0.7 V, 25 C) with the activity of the testbench's sustained workload (``test=workload``) on the final netlist, over its 8,884 ns, and the extracted parasitics. Run r10 gave 96.5 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - power
+     - source
+   * - SRAMs, from their Liberty views
+     - 43.6 mW (four 256x256 macros 12.6, two 256x64 macros 6.3, four two-port macros 24.7)
+     - the kit's typical-only views at the workload's activity, an estimate
+   * - SRAMs, the specification's figures
+     - 38.0 mW (6 mW for each 256x256 macro, 3 mW for each 256x64 and 2 mW for each two-port macro)
+     - assumed, added to each instance by the sign-off command
+   * - clock tree and clock gates
+     - 4.2 mW
+     - cells and wires
+   * - registers
+     - 6.2 mW
+     - cells and wires
+   * - other logic
+     - 4.5 mW
+     - cells and wires
+   * - leakage, within the groups above
+     - 1.41 mW (1.29 mW in the SRAM views, 0.12 mW in the standard cells)
+     - Liberty at TT
+
+Each SRAM thus counts with its view's power and with the assumed figure, so 81.6 mW of the 96.5 mW rest on SRAM figures that are estimates, and the standard cells take 14.9 mW.
+
+The static IR drop is analysed at that power, with each rail fed over its 14 M9 straps as ideal sources along their whole length. The figure is therefore the block's own drop from its M9 straps to the pins of its cells and macros. In run r10 it is 2.69% of the supply on VDD (18.8 mV) and 2.61% on VSS (18.3 mV), both at the pins of the four current-block RAMs, and at most 1.01% (7.1 mV) at the standard cells. The chip's drop up to the M9 straps comes on top of it, since the drops of the two levels add. The specification limits the static drop to 3% of the supply on each rail and does not set how the chip and the block share it. The dynamic drop is not analysed.
