@@ -87,7 +87,7 @@ The cost of a position with vector ``v`` is ``SAD + LAMBDA * bits(v - m)``, satu
 - 3 bits for a magnitude of 1, and
 - 3 + ``EG1(a - 2)`` bits for a magnitude ``a`` of 2 or more, where ``EG1(n)`` is ``2k + 2`` for the largest ``k`` with ``2^(k+1) - 2 <= n``.
 
-Integer-pel differences ``d`` are 4d in quarter pel, so a component costs 1 bit at 0 and 3 + EG1(4|d| - 2) otherwise (7 bits at |d| = 1, 9 at 2 to 3, 11 at 4 to 7).
+Integer-pel differences ``d`` are ``4d`` in quarter pel, so a component costs 1 bit at 0 and ``3 + EG1(4|d| - 2)`` otherwise (7 bits at ``|d| = 1``, 9 at 2 to 3, 11 at 4 to 7).
 
 The winner of a cluster is its lowest cost; among equal costs the position that comes first in raster order (lowest ``dy``, then lowest ``dx``) wins. The block keeps a running best, which the first cluster sets and a later cluster replaces only with a strictly lower cost. Equal costs thus go to the earlier cluster, which gives candidates their order of precedence.
 
