@@ -3,7 +3,7 @@ Integration notes
 
 Shiojiri-ME is delivered as one hard macro, ``shiojiri_me``, of 300.78 by 152.55 um on ASAP7. Each encoder pipe holds one copy. It is clocked by ``clk_core`` at 1.12 GHz and by ``clk_fabric`` at 400 MHz for its AHB-Lite port, and it is fed from the chip's power mesh at its M9 pins. Ports, stream formats, registers and reset outcomes are given in the interface description, and the floorplan and clock tree in the specification, section "Floorplan and clocking".
 
-The figures below come from run r10, in which ``make signoff`` on a clean checkout of commit ``0046f2b`` gave SIGNOFF PASS and the project's own checks passed on the same layout. ``make views`` then wrote the views from that build and read them back. Four of the five read-back checks passed. The comparison of the slow model with the block failed on one port, which is explained in section "Timing models".
+The figures below come from run r10, in which ``make signoff`` on a clean checkout of commit ``0046f2b`` gave SIGNOFF PASS and the project's own checks passed on the same layout. The release run of release 1.0 (r11, commit ``0d89cce``) built the same final layout, byte for byte, and its views read back with the same results. ``make views`` then wrote the views from that build and read them back. Four of the five read-back checks passed. The comparison of the slow model with the block failed on one port, which is explained in section "Timing models".
 
 Views
 -----

@@ -9,3 +9,4 @@ r07,fe0f937,full-width frames on the RTL (480 x 3 in the bench and 480 x 35 long
 r08,17e54c5,decap before routing (fills 0.6 and 0.9 judged at global route and routed),15,50564,+34.9,0,+17.0,0,0,22914,r08_decap.rst
 r09,ccce86f,equivalence of the placed netlist with golden_x free,15,,,,,,,,r09_equivalence_x.rst
 r10,0046f2b,sign-off from a clean checkout (SIGNOFF PASS; views read back 4 of 5),15,50564,+40.7,0,+13.9,0,0,22904,r10_closure_signoff.rst
+r11,0d89cce,release 1.0 from a clean checkout (SIGNOFF PASS with --release; views read back 4 of 5),15,50564,+40.7,0,+13.9,0,0,22904,r11_release.rst
