@@ -288,4 +288,4 @@ The two resets are independent, and either can be asserted alone at any time.
 Scan
 ----
 
-In scan shift (``scan_en`` high) every register but the two stages of the reset synchronizer lies on one of eight chains. Chains 0 to 6 hold ``clk_core`` registers and chain 7 the ``clk_fabric`` registers. ``scan_out`` is low while scan is not stitched.
+In scan shift (``scan_en`` high) every register but the two stages of the reset synchronizer lies on one of eight chains. Chains 0 to 6 hold ``clk_core`` registers and chain 7 the ``clk_fabric`` registers. ``scan_out`` is low while scan is not stitched, as in the RTL. In the stitched netlist every chain ends on a register with a synchronous reset, so in functional mode each ``scan_out`` bit follows that register and is known once the reset of its clock's domain has acted. Its value outside a shift carries no meaning.
