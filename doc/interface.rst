@@ -121,12 +121,12 @@ A port accepts the items of the running frame only. It accepts nothing before th
 Reference stream
 ~~~~~~~~~~~~~~~~
 
-The reference frame is delivered as column groups of 32 pixels. Row pair ``p`` (block rows ``2p`` and ``2p+1``) has ``G = ceil(W/2)`` groups, and group ``g`` of row pair ``p`` carries frame rows ``max(0, 32p-32)`` to ``min(16H-1, 32p+63)`` of pixel columns ``32g`` to ``32g+31``, one row a beat, top row first. Groups are sent in order of row pair, then group index. Where ``W`` is odd, pixels 16 to 31 of the last group's beats lie outside the frame and are ignored. ``ref_tlast`` must be high on the last beat of every group. The engine counts beats itself and does not check ``ref_tlast``.
+The reference frame is delivered as column groups of 32 pixels. Row pair ``p`` (block rows ``2p`` and ``2p+1``) has ``G = ceil(W/2)`` groups, and group ``g`` of row pair ``p`` carries frame rows ``max(0, 32p-32)`` to ``min(16H-1, 32p+63)`` of pixel columns ``32g`` to ``32g+31``, one row a beat, top row first. Groups are sent in order of row pair, then group index. Where ``W`` is odd, pixels 16 to 31 of the last group's beats lie outside the frame and are ignored. ``ref_tlast`` must be high on the last beat of every group and low on every other beat. The engine counts beats itself and takes every beat by that count. It compares ``ref_tlast`` of each accepted beat with the count, and a beat on which they differ sets ``STATUS.ref_framing``. The beat is stored all the same, and the engine neither stalls nor drops data on a framing error.
 
 Current-block stream
 ~~~~~~~~~~~~~~~~~~~~
 
-A block is 16 beats, one row each, top row first. ``cur_tlast`` must be high on the last row. The engine counts rows itself and does not check ``cur_tlast``.
+A block is 16 beats, one row each, top row first. ``cur_tlast`` must be high on the 16th row of each block and low on the others. The engine counts rows itself and takes every row by that count. A row whose ``cur_tlast`` differs from the count sets ``STATUS.cur_framing``, and is stored all the same.
 
 Co-located vectors
 ~~~~~~~~~~~~~~~~~~
@@ -242,11 +242,13 @@ The register file sits on ``clk_fabric``. It answers every transfer with zero wa
    * - 0x018
      - ``STATUS``
      - RO
-     - 0 ``pending``, 1 ``configured``, 2 ``busy``, 31:16 ``frames``
+     - 0 ``pending``, 1 ``configured``, 2 ``busy``, 3 ``ref_framing``, 4 ``cur_framing``, 31:16 ``frames``
      - 0
      - see below
 
-``STATUS.pending`` is high from a write to any RW register until the engine has acknowledged an image that contains it. ``configured``, ``busy`` and ``frames`` are the engine's own status as last received over the crossing: the engine holds an image, a frame is running, and the number of frames completed since the engine's reset, modulo 65536. They lag the engine by up to 11 ``clk_fabric`` cycles, and read as zero after ``ahb_hresetn`` until the next status transfer arrives.
+``STATUS.pending`` is high from a write to any RW register until the engine has acknowledged an image that contains it. ``configured``, ``busy``, ``ref_framing``, ``cur_framing`` and ``frames`` are the engine's own status as last received over the crossing: the engine holds an image, a frame is running, a beat of the reference stream or a row of the current-block stream has had the wrong ``tlast`` since the engine's reset, and the number of frames completed since the engine's reset, modulo 65536. They lag the engine by up to 11 ``clk_fabric`` cycles, and read as zero after ``ahb_hresetn`` until the next status transfer arrives.
+
+A framing flag is sticky. It stays set until ``rst_core_n`` resets the engine, because a stream that has lost its alignment can only be brought back by resetting the engine and the stream sources together. Release 1.0 does not check ``tlast``, and there bits 3 and 4 read as zero.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -281,7 +283,7 @@ Resets
 
 The two resets are independent, and either can be asserted alone at any time.
 
-``rst_core_n`` low resets the engine. Its assertion is taken through a two-stage synchronizer with asynchronous assertion and then a plain register, so ``ref_tready``, ``col_ready``, ``cur_tready`` and ``res_valid`` fall just after the first rising edge of ``clk_core`` after ``rst_core_n`` falls (the second, when it falls within a setup time of the first), together with the internal reset. A transfer on that edge is the last one taken, and it is dropped with the frame. No transfer is accepted after it. The engine leaves reset at the third or fourth rising edge of ``clk_core`` after ``rst_core_n`` rises. The frame in progress is abandoned with every stored pixel, vector and result. The register file is unchanged. On leaving reset the engine asks for an image, and once it holds one it starts a new frame if ``enable`` is set. Because every partial frame is lost, the stream sources, the co-located source and the result sink must also drop held beats and partial frames while ``rst_core_n`` is low, and all three input streams must restart at the first item of a frame.
+``rst_core_n`` low resets the engine. Its assertion is taken through a two-stage synchronizer with asynchronous assertion and then a plain register, so ``ref_tready``, ``col_ready``, ``cur_tready`` and ``res_valid`` fall just after the first rising edge of ``clk_core`` after ``rst_core_n`` falls (the second, when it falls within a setup time of the first), together with the internal reset. A transfer on that edge is the last one taken, and it is dropped with the frame. No transfer is accepted after it. The engine leaves reset at the third or fourth rising edge of ``clk_core`` after ``rst_core_n`` rises. The frame in progress is abandoned with every stored pixel, vector and result, and both framing flags are cleared. The register file is unchanged. On leaving reset the engine asks for an image, and once it holds one it starts a new frame if ``enable`` is set. Because every partial frame is lost, the stream sources, the co-located source and the result sink must also drop held beats and partial frames while ``rst_core_n`` is low, and all three input streams must restart at the first item of a frame.
 
 ``ahb_hresetn`` low resets the register file to its reset values, as a synchronous input on ``clk_fabric``. The transfer in the first cycle after ``ahb_hresetn`` rises is taken. The engine keeps its pending and applied images and keeps running. The holding register is not reset, so an image already in flight still arrives with the values from before the reset. No new image is sent until the engine's acknowledge of the last one has returned low and four more ``clk_fabric`` cycles have passed. After this reset the register file no longer matches the engine's image, and the next write sends the whole file, reset values included.
 
