@@ -11,6 +11,7 @@ include tools/bench_tools.mk
 include tools/checks_tools.mk
 include tools/scan_tools.mk
 include tools/views_tools.mk
+include tools/eco_tools.mk
 
 RTL_FILES := $(shell python3 flow/design.py files $(DESIGN_JSON))
 RTL_INCLUDES := $(shell python3 flow/design.py inc $(DESIGN_JSON))
@@ -26,7 +27,7 @@ export PLACE_SITE MACRO_HALO CURRENT_COLUMN_X CURRENT_COLUMN_GAP TAP_DISTANCE TA
 export PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL SCAN_STITCH PLACE_DENSITY UNTIMED_PORTS
 export DECAP_CELLS DECAP_UNITS DECAP_BIN DECAP_FILL DECAP_MARGIN
 
-.PHONY: all signoff views synth floorplan place cts decap route final image flow-checks ci-flow equivalence early floorplan-check ci-signoff ci model-test FORCE
+.PHONY: all signoff signoff-release-1.0 views synth floorplan place cts decap route final image flow-checks ci-flow equivalence early floorplan-check ci-signoff ci model-test FORCE
 all: final
 
 # synthesis
@@ -148,6 +149,9 @@ $(FINAL_GDS): $(FINAL_DB)
 
 final: $(FINAL_GDS)
 
+# release 1.1, an ECO on the routed database of release 1.0
+include eco/eco.mk
+
 # pictures of the floorplan and the placement
 IMAGES := $(FLOORPLAN_DIR)/$(DESIGN).png $(PLACE_DIR)/$(DESIGN).png
 
@@ -158,9 +162,9 @@ image: $(IMAGES)
 
 # the routed design at 640 pixels for the README, written into doc/ and committed
 .PHONY: picture
-picture: $(FINAL_DB)
+picture: $(ECO_FINAL_DB)
 	mkdir -p $(BUILD)/picture
-	IMAGE_DEF=$(FINAL_DIR)/$(DESIGN).def IMAGE_FILE=$(abspath doc/layout.png) IMAGE_WIDTH=640 \
+	IMAGE_DEF=$(ECO_FINAL_DIR)/$(DESIGN).def IMAGE_FILE=$(abspath doc/layout.png) IMAGE_WIDTH=640 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl > $(BUILD)/picture/log.txt 2>&1 \
 	  || { tail -20 $(BUILD)/picture/log.txt; exit 1; }
 
@@ -202,7 +206,8 @@ model-test:
 	cd model && python3 -m unittest -q
 
 # every step runs, so that one report shows all that fails
-CI_STEPS := model-test pixel-test fabric-test reset-check own-checks-bad ci-signoff ci-flow scan-shift equivalence early floorplan-check
+CI_STEPS := model-test pixel-test fabric-test reset-check own-checks-bad ci-signoff ci-flow scan-shift equivalence early floorplan-check \
+  eco-ci-signoff eco-equivalence
 
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
@@ -220,8 +225,16 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := build/signoff/full
 FINAL_CHECKS := insertion-delay vt-mix scan-shift
 
-signoff: $(FINAL_GDS)
-	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+# Release 1.1 is the ECO's layout; release 1.0 keeps a target of its own.
+signoff: $(ECO_FINAL_GDS)
+	signoff run signoff/$(DESIGN)_eco.toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory $(FINAL_CHECKS) OWN_CHECK_DEF=$(ECO_FINAL_DIR)/$(DESIGN).def \
+	  OWN_CHECK_SPEF=$(ECO_FINAL_DIR)/$(DESIGN).spef OWN_CHECK_DIR=$(ECO_BUILD)/checks/final \
+	  SCAN_NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v SCAN_CHAIN_REPORT=$(ECO_FINAL_DIR)/scan_chains.txt \
+	  SCAN_SHIFT_DIR=$(ECO_BUILD)/checks/scan_final
+
+signoff-release-1.0: $(FINAL_GDS)
+	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --out build/signoff/release_1_0 $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory $(FINAL_CHECKS) OWN_CHECK_DEF=$(FINAL_DIR)/$(DESIGN).def \
 	  OWN_CHECK_SPEF=$(FINAL_DIR)/$(DESIGN).spef OWN_CHECK_DIR=$(BUILD)/checks/final \
 	  SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v SCAN_CHAIN_REPORT=$(PLACE_DIR)/scan_chains.txt \
@@ -236,7 +249,11 @@ VIEW_LIBS_slow = $(SLOW_LIB_FILES)
 VIEW_LIBS_fast = $(FAST_LIB_FILES)
 VIEW_MODE_SDC_func = $(FUNC_SDC)
 VIEW_MODE_SDC_shift = $(SHIFT_SDC)
-FINAL_SPEF := $(FINAL_DIR)/$(DESIGN).spef
+# the views of release 1.1 come from the ECO's layout
+VIEW_SOURCE_DIR := $(ECO_FINAL_DIR)
+VIEW_SOURCE_DB := $(VIEW_SOURCE_DIR)/$(DESIGN).odb
+VIEW_SOURCE_GDS := $(VIEW_SOURCE_DIR)/$(DESIGN).gds
+VIEW_SOURCE_SPEF := $(VIEW_SOURCE_DIR)/$(DESIGN).spef
 VIEW_RUN ?= development
 VIEW_COMMIT := $(shell git rev-parse --short=12 HEAD 2>/dev/null)$(shell git diff --quiet HEAD 2>/dev/null || echo -dirty)
 VIEW_STAMP = python3 scripts/view_stamp.py header --commit '$(VIEW_COMMIT)' --run '$(VIEW_RUN)'
@@ -244,40 +261,40 @@ VIEW_CHECK := python3 scripts/view_check.py
 VIEW_FILES := $(DESIGN).gds $(DESIGN).lef $(VIEW_CORNERS:%=$(DESIGN)_%.lib) $(DESIGN).v $(DESIGN).spef \
   $(VIEW_MODES:%=$(DESIGN)_%.sdc)
 
-$(FINAL_SPEF): $(FINAL_DB) ;
+$(VIEW_SOURCE_SPEF): $(VIEW_SOURCE_DB) ;
 
 # The model is written from the constraints without the outside drivers.
 $(VIEW_WORK)/model.sdc: $(FUNC_SDC)
 	mkdir -p $(dir $@)
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $@
 
-$(VIEW_WORK)/$(DESIGN)_%.lib: $(FINAL_DB) $(VIEW_WORK)/model.sdc flow/views.tcl $(VIEW_TIMER_SETTINGS)
+$(VIEW_WORK)/$(DESIGN)_%.lib: $(VIEW_SOURCE_DB) $(VIEW_WORK)/model.sdc flow/views.tcl $(VIEW_TIMER_SETTINGS)
 	mkdir -p $(VIEW_WORK)/$*
-	VIEW_CORNER=$* VIEW_LIB_FILES="$(VIEW_LIBS_$*)" VIEW_SDC=$(VIEW_WORK)/model.sdc VIEW_OUT=$@ FINAL_DB=$(FINAL_DB) \
-	  FINAL_SPEF=$(FINAL_SPEF) $(call run_layout,$(VIEW_WORK)/$*,flow/views.tcl)
+	VIEW_CORNER=$* VIEW_LIB_FILES="$(VIEW_LIBS_$*)" VIEW_SDC=$(VIEW_WORK)/model.sdc VIEW_OUT=$@ FINAL_DB=$(VIEW_SOURCE_DB) \
+	  FINAL_SPEF=$(VIEW_SOURCE_SPEF) $(call run_layout,$(VIEW_WORK)/$*,flow/views.tcl)
 
-$(VIEW_WORK)/$(DESIGN).lef: $(FINAL_DB) flow/view_abstract.tcl
+$(VIEW_WORK)/$(DESIGN).lef: $(VIEW_SOURCE_DB) flow/view_abstract.tcl
 	mkdir -p $(VIEW_WORK)/abstract
-	VIEW_OUT=$@ FINAL_DB=$(FINAL_DB) $(call run_layout,$(VIEW_WORK)/abstract,flow/view_abstract.tcl)
+	VIEW_OUT=$@ FINAL_DB=$(VIEW_SOURCE_DB) $(call run_layout,$(VIEW_WORK)/abstract,flow/view_abstract.tcl)
 
 # The driving cell loses its library name, which is the slow corner's, so that the file serves both corners.
-$(VIEW_WORK)/$(DESIGN)_%.sdc: $(FINAL_DB) $(FINAL_SPEF) $(FUNC_SDC) $(SHIFT_SDC) flow/view_constraints.tcl
+$(VIEW_WORK)/$(DESIGN)_%.sdc: $(VIEW_SOURCE_DB) $(VIEW_SOURCE_SPEF) $(FUNC_SDC) $(SHIFT_SDC) flow/view_constraints.tcl
 	mkdir -p $(VIEW_WORK)/$*
-	VIEW_MODE_SDC=$(VIEW_MODE_SDC_$*) VIEW_OUT=$@.written FINAL_DB=$(FINAL_DB) FINAL_SPEF=$(FINAL_SPEF) \
+	VIEW_MODE_SDC=$(VIEW_MODE_SDC_$*) VIEW_OUT=$@.written FINAL_DB=$(VIEW_SOURCE_DB) FINAL_SPEF=$(VIEW_SOURCE_SPEF) \
 	  $(call run_layout,$(VIEW_WORK)/$*,flow/view_constraints.tcl)
 	sed -e 's/ -library [^ ]*//' $@.written > $@
 	$(VIEW_CHECK) sdc $@ > $(VIEW_WORK)/$*/sdc_check.txt || { cat $(VIEW_WORK)/$*/sdc_check.txt; rm -f $@; exit 1; }
 
 views: $(VIEW_CORNERS:%=$(VIEW_WORK)/$(DESIGN)_%.lib) $(VIEW_MODES:%=$(VIEW_WORK)/$(DESIGN)_%.sdc) \
-  $(VIEW_WORK)/$(DESIGN).lef $(FINAL_GDS)
-	cp $(FINAL_GDS) $(VIEW_DIR)/
+  $(VIEW_WORK)/$(DESIGN).lef $(VIEW_SOURCE_GDS)
+	cp $(VIEW_SOURCE_GDS) $(VIEW_DIR)/
 	$(VIEW_STAMP) --format lef $(VIEW_WORK)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).lef
 	$(foreach corner,$(VIEW_CORNERS),$(VIEW_STAMP) --format liberty $(VIEW_WORK)/$(DESIGN)_$(corner).lib \
 	  $(VIEW_DIR)/$(DESIGN)_$(corner).lib &&) true
 	$(foreach mode,$(VIEW_MODES),$(VIEW_STAMP) --format sdc $(VIEW_WORK)/$(DESIGN)_$(mode).sdc \
 	  $(VIEW_DIR)/$(DESIGN)_$(mode).sdc &&) true
-	$(VIEW_STAMP) --format verilog $(FINAL_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).v
-	$(VIEW_STAMP) --format spef $(FINAL_SPEF) $(VIEW_DIR)/$(DESIGN).spef
+	$(VIEW_STAMP) --format verilog $(VIEW_SOURCE_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).v
+	$(VIEW_STAMP) --format spef $(VIEW_SOURCE_SPEF) $(VIEW_DIR)/$(DESIGN).spef
 	python3 scripts/view_stamp.py manifest --commit '$(VIEW_COMMIT)' --run '$(VIEW_RUN)' --out $(VIEW_DIR)/MANIFEST \
 	  $(VIEW_FILES:%=$(VIEW_DIR)/%)
 	$(VIEW_CHECK) sdc $(VIEW_MODES:%=$(VIEW_DIR)/$(DESIGN)_%.sdc)
@@ -309,7 +326,7 @@ views-check:
 	echo "views: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 views-abstract:
-	$(VIEW_CHECK) lef --lef $(VIEW_DIR)/$(DESIGN).lef --def $(FINAL_DIR)/$(DESIGN).def
+	$(VIEW_CHECK) lef --lef $(VIEW_DIR)/$(DESIGN).lef --def $(VIEW_SOURCE_DIR)/$(DESIGN).def
 
 $(VIEW_CORNERS:%=views-timing-%): views-timing-%:
 	mkdir -p $(VIEW_READBACK)/block_$* $(VIEW_READBACK)/model_$*
@@ -332,7 +349,7 @@ views-bad:
 	mkdir -p $(VIEW_BAD)/model_slow
 	awk '/^  PIN res_valid$$/ { inside = 1 } inside && $$1 == "RECT" { $$3 += 2; $$5 += 2; $$0 = "        " $$0 } \
 	  /^  END res_valid$$/ { inside = 0 } { print }' $(VIEW_DIR)/$(DESIGN).lef > $(VIEW_BAD)/$(DESIGN).lef
-	@if $(VIEW_CHECK) lef --lef $(VIEW_BAD)/$(DESIGN).lef --def $(FINAL_DIR)/$(DESIGN).def > $(VIEW_BAD)/abstract.txt; then \
+	@if $(VIEW_CHECK) lef --lef $(VIEW_BAD)/$(DESIGN).lef --def $(VIEW_SOURCE_DIR)/$(DESIGN).def > $(VIEW_BAD)/abstract.txt; then \
 	  echo "abstract: the planted fault passed"; exit 1; fi
 	grep '^FAIL pin res_valid on M4 lies at' $(VIEW_BAD)/abstract.txt
 	awk '/^    (pin|bus)\(/ { inside = ($$0 ~ /pin\("res_valid"\)/) } inside && /cell_(rise|fall)/ { table = 1 } \

@@ -1,0 +1,129 @@
+# release 1.1: the framing check, made as an ECO on the routed database of release 1.0
+# The release's RTL, bench and flow stay as they are; the patches go onto a copy.
+
+ECO_BUILD := build/eco
+
+# The patched synthesis runs in a make of its own, which leaves the rules below out.
+ifndef ECO_SYNTHESIS
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCE := $(ECO_BUILD)/source
+ECO_DESIGN_JSON := $(ECO_SOURCE)/design.json
+ECO_COPIED := rtl tb tests/bench.mk design.json
+
+# cells of the stage: a buffer for each newly read input, and one beside the pin of an input whose wire to its
+# port buffer is longer than the limit (the timing model lumps that wire into one pin capacitance)
+ECO_PORT_BUFFER := BUFx2_ASAP7_75t_R
+ECO_PIN_BUFFER := BUFx4_ASAP7_75t_R
+ECO_PIN_WIRE_LIMIT := 40
+# new cells are placed by the nets of up to this many pins
+ECO_PLACE_FANOUT := 12
+export ECO_PORT_BUFFER ECO_PIN_BUFFER ECO_PIN_WIRE_LIMIT ECO_PLACE_FANOUT
+
+.PHONY: eco-source eco-synth eco-netlist eco-route eco-final eco
+
+# patched copy of the sources
+$(ECO_SOURCE)/inputs.sha256: FORCE
+	@$(STAMP) $@ $(ECO_PATCHES) eco/relocate.py $(shell find $(filter-out design.json tests/bench.mk,$(ECO_COPIED)) -type f | sort) \
+	  design.json tests/bench.mk
+
+$(ECO_DESIGN_JSON): $(ECO_SOURCE)/inputs.sha256
+	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/tests $(ECO_DESIGN_JSON)
+	mkdir -p $(ECO_SOURCE)/tests
+	cp -r rtl tb design.json $(ECO_SOURCE)/
+	cp tests/bench.mk $(ECO_SOURCE)/tests/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 eco/relocate.py $(ECO_DESIGN_JSON) $(ECO_SOURCE)
+
+eco-source: $(ECO_DESIGN_JSON)
+
+# synthesis of the patched RTL, as the release's was made
+ECO_SYNTH_NETLIST := $(ECO_BUILD)/patched/synth/$(DESIGN).v
+
+$(ECO_SYNTH_NETLIST): $(ECO_DESIGN_JSON) FORCE
+	@$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD)/patched DESIGN_JSON=$(ECO_DESIGN_JSON) ECO_SYNTHESIS=1
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+# the netlist step: the ports and registers whose function changed, the patch's cones for them, and the
+# release's synthesized netlist with those cones, which stands as the ECO's synthesized netlist
+ECO_COMPARE_DIR := $(ECO_BUILD)/compare
+ECO_NETLIST_DIR := $(ECO_BUILD)/netlist
+ECO_PLAN := $(ECO_NETLIST_DIR)/plan.tcl
+ECO_NETLIST := $(ECO_NETLIST_DIR)/$(DESIGN).v
+
+$(ECO_COMPARE_DIR)/points.txt: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST)
+	$(call run_eco_compare,$(SYNTH_NETLIST),$(ECO_SYNTH_NETLIST),$(ECO_COMPARE_DIR))
+
+$(ECO_PLAN): $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_COMPARE_DIR)/points.txt eco/cone.py eco/dump.tcl $(ECO_NETLIST_SCRIPT)
+	mkdir -p $(ECO_NETLIST_DIR)
+	ECO_DIR=eco ECO_OUT=$(ECO_NETLIST_DIR) ECO_BASE_NETLIST=$(SYNTH_NETLIST) ECO_NEW_NETLIST=$(ECO_SYNTH_NETLIST) \
+	  $(call run_layout,$(ECO_NETLIST_DIR),$(ECO_NETLIST_SCRIPT))
+	python3 eco/cone.py $(ECO_NETLIST_DIR)/base.txt $(ECO_NETLIST_DIR)/patched.txt $(ECO_COMPARE_DIR)/points.txt \
+	  $@ $(ECO_NETLIST_DIR)/summary.txt
+
+$(ECO_NETLIST): $(ECO_PLAN) eco/apply.tcl eco/netlist.tcl
+	mkdir -p $(ECO_NETLIST_DIR)/apply
+	ECO_DIR=eco ECO_OUT=$(ECO_NETLIST_DIR) ECO_BASE_NETLIST=$(SYNTH_NETLIST) ECO_BASE_CELLS=$(ECO_NETLIST_DIR)/base.txt \
+	  ECO_PLAN=$(ECO_PLAN) $(call run_layout,$(ECO_NETLIST_DIR)/apply,eco/netlist.tcl)
+
+eco-netlist: $(ECO_NETLIST)
+
+# the layout step on the routed database of release 1.0
+ECO_ROUTE_DIR := $(ECO_BUILD)/route
+ECO_ROUTE_DB := $(ECO_ROUTE_DIR)/$(DESIGN).odb
+ECO_ROUTE_SCRIPTS := eco/layout.tcl eco/apply.tcl eco/chains.tcl flow/load.tcl flow/modes.tcl $(ECO_REPAIR_SCRIPT)
+ECO_ROUTE_SETTINGS := LAYOUT_VERSION DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS ECO_PORT_BUFFER ECO_PIN_BUFFER ECO_PIN_WIRE_LIMIT \
+  ECO_PLACE_FANOUT SETUP_MARGIN HOLD_MARGIN
+
+$(ECO_ROUTE_DIR)/inputs.sha256: $(FINAL_DB) $(ECO_PLAN) $(ECO_NETLIST) FORCE
+	@$(STAMP) $@ $(FINAL_DB) $(ECO_PLAN) $(ECO_NETLIST_DIR)/base.txt $(FUNC_SDC) $(SHIFT_SDC) $(ECO_ROUTE_SCRIPTS) \
+	  -- $(foreach v,$(ECO_ROUTE_SETTINGS),$(v)="$(strip $($(v)))")
+
+$(ECO_ROUTE_DB): $(ECO_ROUTE_DIR)/inputs.sha256
+	STAGE_DIR=$(ECO_ROUTE_DIR) ECO_DIR=eco ECO_START_DB=$(FINAL_DB) ECO_BASE_CELLS=$(ECO_NETLIST_DIR)/base.txt \
+	  ECO_PLAN=$(ECO_PLAN) $(call run_layout,$(ECO_ROUTE_DIR),eco/layout.tcl)
+
+eco-route: $(ECO_ROUTE_DB)
+
+# fill, views and reports, by the release's final stage
+ECO_FINAL_DIR := $(ECO_BUILD)/final
+ECO_FINAL_DB := $(ECO_FINAL_DIR)/$(DESIGN).odb
+ECO_FINAL_GDS := $(ECO_FINAL_DIR)/$(DESIGN).gds
+
+$(ECO_FINAL_DIR)/inputs.sha256: $(ECO_ROUTE_DB) FORCE
+	@$(STAMP) $@ $(ECO_ROUTE_DB) $(FUNC_SDC) $(SHIFT_SDC) $(FINAL_SCRIPTS) -- $(foreach v,$(FINAL_SETTINGS),$(v)="$(strip $($(v)))")
+
+$(ECO_FINAL_DB): $(ECO_FINAL_DIR)/inputs.sha256
+	STAGE_DIR=$(ECO_FINAL_DIR) ROUTE_DB=$(ECO_ROUTE_DB) $(call run_layout,$(ECO_FINAL_DIR),flow/final.tcl)
+	cp $(ECO_ROUTE_DIR)/scan_chains.txt $(ECO_ROUTE_DIR)/eco_cells.txt $(ECO_FINAL_DIR)/
+	IMAGE_DEF=$(ECO_FINAL_DIR)/$(DESIGN).def IMAGE_FILE=$(abspath $(ECO_FINAL_DIR)/$(DESIGN).png) $(run_image)
+
+$(ECO_FINAL_GDS): $(ECO_FINAL_DB)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(ECO_FINAL_DIR)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(ECO_FINAL_DIR)
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(ECO_FINAL_DIR)/$(DESIGN).def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd layer_map="" -rd out_file=$@ -rd tech_file=$(ECO_FINAL_DIR)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_FINAL_DIR)/gds_log.txt 2>&1 || { tail -20 $(ECO_FINAL_DIR)/gds_log.txt; exit 1; }
+
+# CI: the netlist step alone on the placed release, proved equal to the patched RTL
+ECO_PLACED_DIR := $(ECO_BUILD)/placed
+
+$(ECO_PLACED_DIR)/$(DESIGN).v: $(PLACE_DB) $(ECO_PLAN) eco/apply.tcl eco/placed.tcl
+	mkdir -p $(ECO_PLACED_DIR)
+	STAGE_DIR=$(ECO_PLACED_DIR) ECO_DIR=eco ECO_START_DB=$(PLACE_DB) ECO_BASE_CELLS=$(ECO_NETLIST_DIR)/base.txt \
+	  ECO_PLAN=$(ECO_PLAN) $(call run_layout,$(ECO_PLACED_DIR),eco/placed.tcl)
+
+.PHONY: eco-equivalence eco-ci-signoff
+eco-equivalence: EQUIV_DIR := $(ECO_BUILD)/equivalence
+eco-equivalence: EQUIV_REAL = $(realpath $(ECO_BUILD))/equivalence
+eco-equivalence: PLACE_DIR := $(ECO_PLACED_DIR)
+eco-equivalence: RTL_FILES = $(shell python3 flow/design.py files $(ECO_DESIGN_JSON))
+eco-equivalence: $(ECO_PLACED_DIR)/$(DESIGN).v
+	$(run_equivalence)
+
+eco-ci-signoff: $(ECO_DESIGN_JSON)
+	signoff run signoff/$(DESIGN)_eco.toml -j $(FLOW_THREADS) --only lock,design,bench --out build/signoff/eco_ci
+
+eco-final: $(ECO_FINAL_GDS)
+eco: eco-final
+endif
