@@ -67,3 +67,23 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - major
      - The last row pair of an odd-height frame runs upper blocks only, with no current block, co-located pair or result for the missing row.
      - Bench ``test=odd_rows`` (7 x 5 blocks) against the model, followed by a second frame.
+   * - Release 1.1 ECO: a patch that brings in only the fan-in cones of the changed registers leaves ``ahb_hrdata[4:3]``, which the register file drives from its read multiplexer and not from a register, on the release's logic, so ``STATUS`` bits 3 and 4 read 0.
+     - major
+     - The netlist step takes every port and register whose function changed from an equivalence comparison of the release's synthesized netlist with the patched one, and brings in the cone of each.
+     - Sign-off ``equiv`` and ``rtl`` on the ECO's layout, CI's proof of the netlist step against the patched RTL, and the framing runs of the patched bench, which read bits 3 and 4.
+   * - Release 1.1 ECO: ``ref_tlast`` and ``cur_tlast`` were unread in release 1.0 and have no port buffer, so the new gates would hang on the pins and the port would have no buffer.
+     - major
+     - The netlist step gives each newly read input a buffer beside its pin, as the flow gives every other port.
+     - Sign-off ``electrical`` (every digital port has a buffer) on the ECO's layout.
+   * - Release 1.1 ECO: new ``clk_core`` registers stitched onto the nearest chain by place alone can land on chain 7, which holds the ``clk_fabric`` registers, and shift on the wrong clock.
+     - major
+     - Each new register takes the clock net of the nearest release register on its own synthesized clock net, and goes into that register's chain just ahead of it. The chain report is traced from the layout, and each chain must keep one clock.
+     - Scan shift simulation of all eight chains on the ECO's routed netlist, with the traced chain lengths.
+   * - Release 1.1 ECO: size goals taken from the patch's synthesis alone (22 cells) are missed by the pin and port buffers, the copies of drivers that repair had replaced, and the rerouted nets, so the goals fail a correct ECO or are loosened after the fact.
+     - minor
+     - Each goal is set from the synthesis plus every part that the stage adds, each part stated, and checked against the first ECO run before it was committed.
+     - The ``[frozen]`` figures and ``[[goal]]`` entries of the ECO's sign-off configuration.
+   * - Release 1.1 ECO: the ECO's equivalence job needs the routed release database, which CI does not build, so no landing proves the ECO's logic.
+     - major
+     - CI applies the netlist step to the placed release netlist that it already builds and proves that netlist equal to the patched RTL.
+     - CI step ``eco-equivalence``.

@@ -248,7 +248,7 @@ The register file sits on ``clk_fabric``. It answers every transfer with zero wa
 
 ``STATUS.pending`` is high from a write to any RW register until the engine has acknowledged an image that contains it. ``configured``, ``busy``, ``ref_framing``, ``cur_framing`` and ``frames`` are the engine's own status as last received over the crossing: the engine holds an image, a frame is running, a beat of the reference stream or a row of the current-block stream has had the wrong ``tlast`` since the engine's reset, and the number of frames completed since the engine's reset, modulo 65536. They lag the engine by up to 11 ``clk_fabric`` cycles, and read as zero after ``ahb_hresetn`` until the next status transfer arrives.
 
-A framing flag is sticky. It stays set until ``rst_core_n`` resets the engine, because a stream that has lost its alignment can only be brought back by resetting the engine and the stream sources together. Release 1.0 does not check ``tlast``, and there bits 3 and 4 read as zero.
+A framing flag is sticky. It stays set until ``rst_core_n`` resets the engine, because a stream that has lost its alignment can only be brought back by resetting the engine and the stream sources together. No status transfer runs while the engine is in reset, so ``STATUS`` shows the flags from before the reset until the first transfer after the engine leaves it, which arrives within the lag above counted from the end of the reset. Release 1.0 does not check ``tlast``, and there bits 3 and 4 read as zero.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~

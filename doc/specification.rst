@@ -113,6 +113,13 @@ Group ``g`` of row pair ``p`` takes slot ``(p*G + g) mod 8``, in delivery order,
 
 A group is free once no block of the current step or a later one can read it. The lowest group that the next step's lower block can read is ``max(0, 16c - 64) div 32`` of its row pair (its upper block when it has no lower block), and every group delivered before it is released when a step ends. A beat is written when its group has a slot, in a cycle in which the banks are not read. A step starts when every group that its blocks can read has been written. The first step of a row pair therefore waits for the first three groups of that row pair, which could not be written while the row before still held its slots.
 
+Framing check
+-------------
+
+From release 1.1 the engine checks the ``tlast`` of both pixel streams against its own count, and takes every beat by that count whatever ``tlast`` says. The window unit compares ``ref_tlast`` of each accepted beat with its end-of-group flag, which is high on the last beat of a column group (the group lengths follow from the row ranges above). The current-block store compares ``cur_tlast`` with its row counter, which is 15 on the last row of a block. A mismatch sets the stream's flag, ``ref_framing`` or ``cur_framing``. Each flag is one register with a synchronous reset, set and never cleared until the core reset, so a single wrong beat stays visible. Both flags join the status image on ``clk_core`` above the frame count (image bits 18 and 19), so that the release's status bits keep their places, and cross to ``clk_fabric`` with the rest of the image. The register file returns them as ``STATUS`` bits 3 and 4.
+
+The check adds six registers: the two flags and the two new bits of the status image on each side of the crossing. It changes no path of the search, and a framing error never stalls a stream or changes a result. Release 1.1 is made as an ECO on the routed database of release 1.0, as the integration notes describe.
+
 Memories
 --------
 
