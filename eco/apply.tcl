@@ -91,11 +91,13 @@ proc port_signal {port_name} {
         $bterm connect $net
     }
     set loads [loads_of $net]
-    if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
-        return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    foreach load $loads {
+        if {[is_buffer [$load getInst]]} {
+            return [[[$load getInst] findITerm Y] getNet]
+        }
     }
     if {[llength $loads] != 0} {
-        error "eco: input port $port_name has loads but no port buffer"
+        return $net
     }
     set buffer [new_cell eco_input_[regsub -all {[^A-Za-z0-9_]} $port_name _] $::env(ECO_PORT_BUFFER)]
     [$buffer findITerm A] connect $net

@@ -114,10 +114,14 @@ $(ECO_PLACED_DIR)/$(DESIGN).v: $(PLACE_DB) $(ECO_PLAN) eco/apply.tcl eco/placed.
 	  ECO_PLAN=$(ECO_PLAN) $(call run_layout,$(ECO_PLACED_DIR),eco/placed.tcl)
 
 .PHONY: eco-equivalence eco-ci-signoff
-eco-equivalence: EQUIV_DIR := $(ECO_BUILD)/equivalence
-eco-equivalence: EQUIV_REAL = $(realpath $(ECO_BUILD))/equivalence
-eco-equivalence: PLACE_DIR := $(ECO_PLACED_DIR)
-eco-equivalence: RTL_FILES = $(shell python3 flow/design.py files $(ECO_DESIGN_JSON))
+# private, so that the prerequisites keep the release's folders and sources
+# The patched synthesis guides the proof. With the release's synthesis as the guide, the proof had not ended after
+# 15 minutes; with the patched one it took under two.
+eco-equivalence: private EQUIV_DIR := $(ECO_BUILD)/equivalence
+eco-equivalence: private EQUIV_REAL = $(realpath $(ECO_BUILD))/equivalence
+eco-equivalence: private PLACE_DIR := $(ECO_PLACED_DIR)
+eco-equivalence: private SYNTH_DIR := $(ECO_BUILD)/patched/synth
+eco-equivalence: private RTL_FILES = $(shell python3 flow/design.py files $(ECO_DESIGN_JSON))
 eco-equivalence: $(ECO_PLACED_DIR)/$(DESIGN).v
 	$(run_equivalence)
 
