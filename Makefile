@@ -207,7 +207,7 @@ model-test:
 
 # every step runs, so that one report shows all that fails
 CI_STEPS := model-test pixel-test fabric-test reset-check own-checks-bad ci-signoff ci-flow scan-shift equivalence early floorplan-check \
-  eco-ci-signoff eco-equivalence
+  eco-ci-signoff eco-reset-check eco-equivalence
 
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci

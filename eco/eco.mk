@@ -113,7 +113,7 @@ $(ECO_PLACED_DIR)/$(DESIGN).v: $(PLACE_DB) $(ECO_PLAN) eco/apply.tcl eco/placed.
 	STAGE_DIR=$(ECO_PLACED_DIR) ECO_DIR=eco ECO_START_DB=$(PLACE_DB) ECO_BASE_CELLS=$(ECO_NETLIST_DIR)/base.txt \
 	  ECO_PLAN=$(ECO_PLAN) $(call run_layout,$(ECO_PLACED_DIR),eco/placed.tcl)
 
-.PHONY: eco-equivalence eco-ci-signoff
+.PHONY: eco-equivalence eco-ci-signoff eco-reset-check
 # private, so that the prerequisites keep the release's folders and sources
 # The patched synthesis guides the proof. With the release's synthesis as the guide, the proof had not ended after
 # 15 minutes; with the patched one it took under two.
@@ -124,6 +124,11 @@ eco-equivalence: private SYNTH_DIR := $(ECO_BUILD)/patched/synth
 eco-equivalence: private RTL_FILES = $(shell python3 flow/design.py files $(ECO_DESIGN_JSON))
 eco-equivalence: $(ECO_PLACED_DIR)/$(DESIGN).v
 	$(run_equivalence)
+
+# the four-state reset check on the patched RTL
+eco-reset-check: $(ECO_DESIGN_JSON)
+	@$(MAKE) --no-print-directory reset-check RESET_CHECK_DIR=$(ECO_BUILD)/checks/reset \
+	  RESET_CHECK_DESIGN="$(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv)) $(sort $(wildcard models/*.sv))"
 
 eco-ci-signoff: $(ECO_DESIGN_JSON)
 	signoff run signoff/$(DESIGN)_eco.toml -j $(FLOW_THREADS) --only lock,design,bench --out build/signoff/eco_ci
