@@ -3,14 +3,12 @@ Integration notes
 
 Shiojiri-ME is delivered as one hard macro, ``shiojiri_me``, of 300.78 by 152.55 um on ASAP7. Each encoder pipe holds one copy. It is clocked by ``clk_core`` at 1.12 GHz and by ``clk_fabric`` at 400 MHz for its AHB-Lite port, and it is fed from the chip's power mesh at its M9 pins. Ports, stream formats, registers and reset outcomes are given in the interface description, and the floorplan and clock tree in the specification, section "Floorplan and clocking".
 
-The figures below come from run r10, in which ``make signoff`` on a clean checkout of commit ``0046f2b`` gave SIGNOFF PASS and the project's own checks passed on the same layout. The release run of release 1.0 (r11, commit ``0d89cce``) built the same final layout, byte for byte, and its views read back with the same results. ``make views`` then wrote the views from that build and read them back. Four of the five read-back checks passed. The comparison of the slow model with the block failed on one port, which is explained in section "Timing models".
+These notes describe release 1.1, which is release 1.0 with the stream framing check of section "Release 1.1", made as an ECO on the routed database of release 1.0. The figures below come from the layout of release 1.1 as the clean checkout of run r13 built it, which is the same layout, byte for byte, as the development build of run r12. Its sign-off figures are those of r13, and the views and their read-back come from ``make views`` on the development build. Every read-back check passed.
 
 Views
 -----
 
-``make views`` writes the views into ``build/flow/views`` from the final layout. Each text view carries the commit and run that wrote it in a comment at its top. GDS has no comment, so its provenance is the file ``MANIFEST`` beside it, which gives the commit, the run and the SHA-256 checksum of every view.
-
-The views of run r10 name the commit ``0046f2b05a2f-dirty``. The one file that differed from the commit was the table of sign-off figures in ``runs/``, into which the sign-off command had written its figures before ``make views`` ran. No design file, script or constraint differed.
+``make views`` writes the views into ``build/flow/views`` from the final layout of the ECO, ``build/eco/final``. Each text view carries the commit and run that wrote it in a comment at its top. GDS has no comment, so its provenance is the file ``MANIFEST`` beside it, which gives the commit, the run and the SHA-256 checksum of every view.
 
 .. list-table::
    :header-rows: 1
@@ -34,14 +32,37 @@ The views of run r10 name the commit ``0046f2b05a2f-dirty``. The one file that d
 
 The constraints are those of sign-off, read on the final layout and written back by the timing tool, so they source no file. Each port budget is given against a named register clock pin inside the block (``-reference_pin``), which is the register nearest the mean clock arrival at both corners. They time the block alone from its netlist and SPEF. The driving cells carry no library name and so serve at either corner.
 
-The behaviour of the netlist is covered by the sign-off command's gate-level simulation of the testbench on the final netlist, and is not repeated here. It passed in run r10.
+The behaviour of the netlist is covered by the sign-off command's gate-level simulation of the patched testbench on the final netlist, and is not repeated here. It passed in run r13.
+
+Release 1.1
+-----------
+
+Release 1.1 checks ``ref_tlast`` and ``cur_tlast`` against the engine's beat count and reports a mismatch in ``STATUS`` bits 3 (``ref_framing``) and 4 (``cur_framing``), as the interface description gives. Every other port behaves as in release 1.0 while the framing is correct. The change was made as an ECO on the routed database of release 1.0, so the outline, the pins and their order, the placement of every cell of release 1.0 and the clock tree apart from its new sinks are those of release 1.0, as the sign-off command's ``[frozen]`` check confirms.
+
+.. list-table:: What the ECO changed, run r13
+   :header-rows: 1
+
+   * - change
+     - cells
+   * - the framing flags and the two new bits of the status image on each side of the crossing, with their logic and the ``STATUS`` read of ``ahb_hrdata[4:3]``
+     - 22 added, 7 of release 1.0 removed
+   * - copies of three drivers that repair had replaced in release 1.0
+     - 3 added
+   * - port buffers for ``ref_tlast`` and ``cur_tlast``, which release 1.0 did not read
+     - 2 added
+   * - buffers beside the pins of ``ahb_hwdata[2]``, ``ahb_hwdata[3]``, ``ahb_hwdata[5]``, ``ahb_hwdata[7]``, ``scan_in[6]`` and ``scan_in[7]``, whose port wires ran 72 to 94 um
+     - 6 added
+   * - repair of the ECO's nets: slew, setup and hold
+     - 13 added
+
+No cell of release 1.0 moved or changed size, and 98 nets were routed again. The abstract keeps its size and its pins, the timing models change where the section "Timing models" says, and the scan chains are longer by the six new registers. The chip that took release 1.0 can take release 1.1 in its place with the same floorplan and the same pins.
 
 Outline and pins
 ----------------
 
 The die is 300.78 by 152.55 um (45,884 um2) with its origin at the lower left corner. The core is 296.46 by 148.23 um, 2.16 um inside the die on every side. Signal pins are 24 nm by 84 nm, on M4 on the east and west edges and on M5 on the north and south edges. Positions are the pin centers, along the edge, in um from the die's lower left corner.
 
-.. list-table:: Signal pins, run r10 at ``0046f2b``
+.. list-table:: Signal pins, run r10 at ``0046f2b``, unchanged in release 1.1
    :header-rows: 1
 
    * - edge
@@ -119,7 +140,7 @@ Clocks
 
 The table gives the latency of the rising edge from the clock port to the clock pins, driven by the constraints' BUFx4 cell and timed with the extracted SPEF and the 5% on-chip variation (10% on the SRAMs). The minimum is the earliest early arrival, the maximum the latest late arrival, and the mean the mean of each register's midpoint, which is what the port budgets count from. Clock gates are not sinks. The SRAM clock pins are shown apart, and their figures are estimates, because the SRAMs have a single typical timing view.
 
-.. list-table:: Clock latency in ps, run r10 at ``0046f2b``
+.. list-table:: Clock latency in ps, release 1.1 (run r12)
    :header-rows: 1
 
    * - clock
@@ -131,38 +152,38 @@ The table gives the latency of the rising edge from the clock port to the clock 
      - SRAM clock pins
    * - ``clk_core``
      - SS
-     - 8,096
-     - 174.27
-     - 244.73
-     - 296.50
-     - 152.29 to 197.60
+     - 8,100
+     - 174.30
+     - 244.81
+     - 299.13
+     - 152.32 to 197.64
    * - ``clk_core``
      - FF
-     - 8,096
-     - 104.07
-     - 148.81
-     - 181.63
-     - 90.51 to 123.65
+     - 8,100
+     - 104.09
+     - 148.86
+     - 186.48
+     - 90.54 to 123.69
    * - ``clk_fabric``
      - SS
-     - 160
-     - 155.38
-     - 171.55
-     - 191.20
+     - 162
+     - 155.99
+     - 171.81
+     - 200.95
      - none
    * - ``clk_fabric``
      - FF
-     - 160
-     - 97.93
-     - 108.38
-     - 122.03
+     - 162
+     - 97.86
+     - 108.45
+     - 123.85
      - none
 
-The read-back's timing of the block, which gives these figures, counts only the SRAM clock pins that the timing tool takes as register clock pins, which are 10 of the 14. The insertion-delay check of the same run takes all 14 at their late arrival and gives 174.7 to 198.2 ps at SS, also an estimate. The largest ``clk_core`` insertion delay at SS is 296.50 ps, at a register, against the cap of 350 ps, and the insertion-delay check gives the same 296.5 ps. The sign-off command, which extracts the parasitics afresh, gave a mean ``clk_core`` latency of 249.7 ps and a skew of 85.0 ps on the same layout.
+The read-back's timing of the block, which gives these figures, counts only the SRAM clock pins that the timing tool takes as register clock pins, which are 10 of the 14. The insertion-delay check of the same layout takes all 14 at their late arrival and gives 174.7 to 198.2 ps at SS, also an estimate. The largest ``clk_core`` insertion delay at SS is 299.13 ps, at ``u_config_sync.status_held[19]``, a new register of release 1.1 behind the status clock gate, against the cap of 350 ps, and the insertion-delay check gives 299.1 ps. Release 1.0 had 296.50 ps. The new registers join leaf nets of their own clocks away from the register from which the sign-off constraints count the ``clk_core`` budgets, so that reference stays ``u_window.cluster_lower_bank`` in both releases when the constraints are read on the final layout with its SPEF. The sign-off command, which extracts the parasitics afresh, gave a mean ``clk_core`` latency of 249.8 ps and a skew of 99.1 ps on release 1.1 (run r13), against 249.7 ps and 85.0 ps on release 1.0.
 
 The Liberty models state the clock tree delay inside the block as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin, without on-chip variation. These are the latencies that the chip's tree balances against. Read by the timing tool with the BUFx4 driver on the clock port, they give the figures below, driver included.
 
-.. list-table:: Clock tree delay stated by the models in ps, run r10 at ``0046f2b``
+.. list-table:: Clock tree delay stated by the models in ps, release 1.1 (run r12)
    :header-rows: 1
 
    * - clock
@@ -171,15 +192,15 @@ The Liberty models state the clock tree delay inside the block as ``min_clock_tr
      - FF minimum
      - FF maximum
    * - ``clk_core``
-     - 160.34
-     - 282.93
-     - 95.31
-     - 173.31
+     - 160.37
+     - 285.44
+     - 95.35
+     - 177.93
    * - ``clk_fabric``
-     - 163.57
-     - 182.60
-     - 103.11
-     - 116.51
+     - 164.22
+     - 191.89
+     - 103.04
+     - 118.24
 
 The minimum of ``clk_core`` is an SRAM clock pin, so it is an estimate.
 
@@ -196,7 +217,7 @@ The block's own output slacks contain credit for clock reconvergence on the cloc
 
 The read-back of ``make views`` instantiates the block in a wrapper netlist, with the handed-off constraints at its ports. Each budget that counts from a register inside the block becomes a plain port delay, with the clock arrival of that register added, because the model's clock pin is where the block's tree starts. The wrapper is timed with the model at its corner and compared port by port with the block's own timing at the same corner from the handed-off netlist and SPEF with the sign-off constraints. The tolerance is 5 ps. The block is also timed without the arcs from one output of a cell to another, and the delay of each input's driving cell is taken on both sides, so that a port that misses the tolerance through one of the two faults below is named with its cause. It still fails.
 
-.. list-table:: Worst port slack in ps, block without reconvergence credit against model, run r10 at ``0046f2b``
+.. list-table:: Worst port slack in ps, block without reconvergence credit against model, release 1.1 (run r12)
    :header-rows: 1
 
    * - ports
@@ -207,93 +228,89 @@ The read-back of ``make views`` instantiates the block in a wrapper netlist, wit
      - FF hold
    * - ``ref_``
      - in
-     - 41.58 / 41.57
-     - 71.24 / 69.76
-     - 205.19 / 205.80
-     - 24.02 / 22.31
+     - 43.93 / 43.42
+     - 71.73 / 69.80
+     - 206.63 / 207.28
+     - 24.07 / 22.34
    * - ``col_``
      - in
-     - 90.42 / 90.40
-     - 104.07 / 102.61
-     - 256.19 / 256.79
-     - 30.65 / 28.95
+     - 90.89 / 90.39
+     - 104.56 / 102.63
+     - 256.12 / 256.77
+     - 30.70 / 28.97
    * - ``cur_``
      - in
-     - 96.31 / 96.25
-     - 77.54 / 76.06
-     - 276.02 / 276.61
-     - 22.65 / 20.95
+     - 94.57 / 94.02
+     - 72.25 / 70.34
+     - 274.85 / 275.50
+     - 22.68 / 20.94
    * - ``res_ready``
      - in
-     - 103.04 / 102.97
-     - 100.65 / 99.23
-     - 302.63 / 303.23
-     - 37.60 / 35.91
+     - 103.50 / 102.94
+     - 101.12 / 99.24
+     - 302.56 / 303.20
+     - 37.64 / 35.92
    * - ``ahb_``
      - in
-     - 741.19 / 740.99
-     - 63.24 / 63.07
-     - 990.89 / 990.88
-     - 21.03 / 20.92
+     - 736.51 / 736.34
+     - 63.39 / 63.31
+     - 987.30 / 987.28
+     - 21.17 / 21.05
    * - ``scan_in``
      - in
-     - 272.24 / 272.21
-     - 42.99 / 41.51
-     - 411.92 / 412.52
-     - 17.32 / 15.62
-   * - ready outputs
+     - 255.75 / 255.24
+     - 43.42 / 41.48
+     - 402.01 / 402.66
+     - 17.34 / 15.61
+   * - ``ref_tready``
      - out
-     - 77.61 / 75.88
-     - 103.56 / 103.54
-     - 208.89 / 207.03
-     - 49.06 / 49.50
+     - 50.59 / 48.40
+     - 104.01 / 103.50
+     - 196.12 / 194.24
+     - 48.98 / 49.47
+   * - ``col_ready``
+     - out
+     - 79.08 / 76.81
+     - 115.25 / 114.41
+     - 232.14 / 230.24
+     - 53.40 / 53.91
+   * - ``cur_tready``
+     - out
+     - 137.19 / 134.90
+     - 250.95 / 250.10
+     - 318.26 / 316.34
+     - 121.72 / 122.13
    * - ``res_``
      - out
-     - 128.85 / 127.13
-     - 123.10 / 122.62
-     - 301.42 / 299.64
-     - 50.86 / 51.20
+     - 102.13 / 99.95
+     - 123.20 / 122.23
+     - 287.43 / 285.62
+     - 50.62 / 51.00
    * - ``ahb_``
      - out
-     - 613.01 / 612.43
-     - 108.01 / 107.98
-     - 977.81 / 977.48
-     - 41.46 / 41.55
+     - 615.79 / 615.25
+     - 108.52 / 108.52
+     - 977.63 / 977.29
+     - 41.67 / 41.77
    * - ``scan_out``
      - out
-     - 182.06 / 180.23
-     - 182.53 / 181.92
-     - 347.11 / 345.23
-     - 76.09 / 76.55
+     - 181.65 / 179.36
+     - 183.01 / 181.91
+     - 346.71 / 344.80
+     - 76.03 / 76.54
 
-Every port agrees within 2.2 ps at both corners except the ``ahb_hwdata`` inputs. Of these, ``ahb_hwdata[3]`` misses the tolerance in setup at SS through the second fault below, and the comparison at SS fails on it. This is the one miss of the read-back of run r10. The constraints, the abstract, the comparison at FF and the reset check on the netlist passed.
+Every port agrees within 2.36 ps at SS and 1.97 ps at FF, against the tolerance of 5 ps, so both comparisons pass. In release 1.0 the slow model of ``ahb_hwdata[3]`` was 5.34 ps pessimistic in setup and missed the tolerance, through the second fault below. The ECO placed a buffer beside the pin of each input whose port wire ran over 40 um, and the ``ahb_`` inputs now agree within 0.17 ps at SS and 0.13 ps at FF. The constraints, the abstract and the reset check on the netlist passed as well.
 
-.. list-table:: Port that misses the tolerance, run r10 at ``0046f2b``
-   :header-rows: 1
-
-   * - port
-     - check
-     - block
-     - model
-     - difference
-     - due to the input driver
-   * - ``ahb_hwdata[3]``
-     - setup at SS
-     - 977.90 ps
-     - 972.56 ps
-     - 5.34 ps
-     - 5.10 ps
-
-The model is 5.34 ps pessimistic on this port against the tolerance of 5 ps, so the chip needs no setup margin on it. The hold side of the ``ahb_hwdata`` inputs is optimistic in the model, and the chip must keep the hold margin given below.
+The outputs that the core reset drives lost about 27 ps of setup at SS against release 1.0: ``res_valid`` 102.13 ps against 128.85 ps, and ``ref_tready``, which was the worst ready output at 77.61 ps, 50.59 ps. The gates that set the two framing flags take the core reset from the net of the reset register itself, where repair had left three loads, and the ECO adds four pins and their wires to it. The register's output slows from 59.4 ps to 78.5 ps. Sign-off's worst setup slack, which lies elsewhere, is unchanged, and these ports keep over 48 ps in the model. A later change can hang the new gates on the leaves of the reset's buffer tree instead.
 
 Faults of the models
 ~~~~~~~~~~~~~~~~~~~~
 
 No setting of the model writer avoids the two faults below.
 
-The writer leaves out the arcs from one output of a cell to another, which the kit has from ``CON`` to ``SN`` of ``FAx1`` and ``HAxp5``. A port whose worst path in the block runs through such an arc is optimistic in the model by the delay that the arc adds. On an earlier layout ``res_ready`` was 12.9 ps optimistic in setup at SS (126.3 ps in the block, 139.2 ps in the model). Its falling input reached ``u_result.count[1]`` through a full adder from ``A`` over ``CON`` to ``SN``, and the block's path gives a setup constraint of 123.1 ps at the clock pin (315.9 ps of data from the port, 219.3 ps of capture clock and 26.5 ps of library setup), where the model's ``setup_rising`` table gives 110.4 ps at zero slew. With those arcs disabled in the writing session the ``res_ready`` tables came out unchanged. The same port agreed at FF, where its worst path holds no full adder. In run r10 no budgeted port's slack moves at either corner when those arcs are disabled, so no port is affected. Should the read-back name this fault on a port, the chip must take the margin that it states off that port's slack.
+The writer leaves out the arcs from one output of a cell to another, which the kit has from ``CON`` to ``SN`` of ``FAx1`` and ``HAxp5``. A port whose worst path in the block runs through such an arc is optimistic in the model by the delay that the arc adds. On an earlier layout ``res_ready`` was 12.9 ps optimistic in setup at SS (126.3 ps in the block, 139.2 ps in the model). Its falling input reached ``u_result.count[1]`` through a full adder from ``A`` over ``CON`` to ``SN``, and the block's path gives a setup constraint of 123.1 ps at the clock pin (315.9 ps of data from the port, 219.3 ps of capture clock and 26.5 ps of library setup), where the model's ``setup_rising`` table gives 110.4 ps at zero slew. With those arcs disabled in the writing session the ``res_ready`` tables came out unchanged. The same port agreed at FF, where its worst path holds no full adder. In run r10 no budgeted port's slack moved at either corner when those arcs were disabled, and in the read-back of release 1.1 no port misses the tolerance. Should the read-back name this fault on a port, the chip must take the margin that it states off that port's slack.
 
-A Liberty pin has one lumped capacitance, while the block's port wire is resistive, so the port's driver takes longer into the model than into the block. The ``ahb_hwdata`` pins lie far from their first gates. On ``ahb_hwdata[3]``, with 16.4 fF behind the pin, the BUFx4 of the constraints takes 27.90 ps into the model and 22.80 ps into the block at SS. The model's setup slack is therefore 5.34 ps lower at SS and 4.76 ps lower at FF, which is pessimistic and needs no margin at the chip. In hold the same delay makes the model up to 4.56 ps optimistic on that port (4.21 ps at FF), so the chip must keep 5 ps of hold margin on the ``ahb_hwdata`` inputs.
+A Liberty pin has one lumped capacitance, while the block's port wire is resistive, so the port's driver takes longer into the model than into the block, the more so the longer the wire. In release 1.0 four ``ahb_hwdata`` pins and two ``scan_in`` pins lay 72 to 94 um from their first gates. On ``ahb_hwdata[3]``, with 16.4 fF behind the pin, the BUFx4 of the constraints took 27.90 ps into the model and 22.80 ps into the block at SS, so the model was 5.34 ps pessimistic in setup and up to 4.56 ps optimistic in hold. Release 1.1 has a buffer beside each of those six pins, and the ``ahb_`` and ``scan_in`` inputs now agree within 0.17 and 1.94 ps, so the chip needs no margin of its own on them.
 
 ``rst_core_n`` has no budget. It is bounded by a maximum delay of 893 ps from the port, which the model carries as a setup check against ``clk_core``.
 
@@ -302,7 +319,7 @@ Power
 
 The block has one supply pair, VDD and VSS, on M9 pins that run the full height of the core. The chip's M9 mesh must land on these straps at their pitch and offset.
 
-.. list-table:: Supply pins on M9, run r10 at ``0046f2b``
+.. list-table:: Supply pins on M9, run r10 at ``0046f2b``, unchanged in release 1.1
    :header-rows: 1
 
    * - net
@@ -331,29 +348,35 @@ The static IR drop was measured by the sign-off command at the typical corner (0
 
 The SRAMs have typical views only. Each SRAM is counted at the power of its Liberty view at the workload's activity (43.6 mW for the ten), and the command adds to each instance the power that the specification assumes (6 mW for each 256x256 macro, 3 mW for each 256x64 and 2 mW for each two-port macro, 38.0 mW in all). The SRAM currents are therefore above the specification's assumption, and every figure below is an estimate.
 
-.. list-table:: Static IR drop, run r10 at ``0046f2b``, estimates
+.. list-table:: Static IR drop, estimates
    :header-rows: 1
 
    * - figure
-     - value
+     - release 1.1 (r12)
+     - release 1.0 (r10)
      - at
    * - worst drop on VDD
+     - 2.69% (18.8 mV)
      - 2.69% (18.8 mV)
      - pins of ``u_current.u_ram1``
    * - worst rise on VSS
      - 2.61% (18.3 mV)
+     - 2.61% (18.3 mV)
      - pins of ``u_current.u_ram2``
    * - worst drop on VDD at a standard cell
+     - not read out
      - 1.01% (7.07 mV)
      - clock buffer of ``u_current.u_ram3``
    * - worst rise on VSS at a standard cell
+     - not read out
      - 0.96% (6.71 mV)
      - clock buffer of ``u_current.u_ram2``
    * - workload power at TT
-     - 96.5 mW
-     - 81.6 mW of it in the SRAMs
+     - 96.48 mW
+     - 96.48 mW
+     - 81.59 mW of it in the SRAMs
 
-The worst points of both rails are the pins of the four current-block RAMs (``u_current.u_ram0`` to ``u_ram3``), from 18.1 to 18.8 mV on VDD and from 17.1 to 18.3 mV on VSS. Each of them draws 6.16 to 6.19 mW by its Liberty view, to which the specification's 2 mW is added.
+The ECO left the grid, the macros and their power as they were, and its few cells change neither drop. The worst points of both rails are the pins of the four current-block RAMs (``u_current.u_ram0`` to ``u_ram3``), from 18.1 to 18.8 mV on VDD and from 17.1 to 18.3 mV on VSS. Each of them draws 6.16 to 6.19 mW by its Liberty view, to which the specification's 2 mW is added.
 
 The specification limits the static IR drop to 3% on each rail. In a hierarchy that limit is shared out between the levels, since their drops add, and the specification does not set the split. The chip's own drop from its supply to the block's M9 straps comes on top of the figures above, and the chip must hold the sum within 3% on each rail.
 
@@ -371,35 +394,46 @@ Scan
 
 Scan is full on eight chains. ``scan_en`` is active high, and the chains shift at 200 MHz on both clocks with budgets of 1 ns on ``scan_in`` and ``scan_out``. Every clock gate is open while ``scan_en`` is high, and the functional budgets of the other ports hold in shift too. The scan flops have only an inverted output, so each stage inverts and a chain of odd length inverts its data.
 
-.. list-table:: Scan chains, run r10 at ``0046f2b``
+.. list-table:: Scan chains, release 1.1 (runs r12 and r13)
    :header-rows: 1
 
    * - chain
      - clock
      - length
+     - release 1.0
      - from input to output
-   * - 0, 2, 4, 5
+   * - 0, 2, 5
      - ``clk_core``
+     - 1,156
      - 1,156
      - not inverted
    * - 1
      - ``clk_core``
      - 1,158
+     - 1,158
      - not inverted
    * - 3
      - ``clk_core``
+     - 1,156
      - 1,155
+     - not inverted
+   * - 4
+     - ``clk_core``
+     - 1,159
+     - 1,156
      - inverted
    * - 6
      - ``clk_core``
      - 1,157
+     - 1,157
      - inverted
    * - 7
      - ``clk_fabric``
+     - 162
      - 160
      - not inverted
 
-The chains are stitched at placement. In run r10 the scan shift test passed through every chain of the final netlist without a mismatch, with the lengths and inversions of the table.
+The chains are stitched at placement. The ECO put each of its six new registers into the chain of the nearest release register on the same clock net, just ahead of it, so the four new ``clk_core`` registers lengthen chains 3 and 4 by one and three, and the two new ``clk_fabric`` bits of the status image lengthen chain 7. The chain report of release 1.1 is traced from the layout, scan_in to scan_out, and every chain keeps one clock. The scan shift test passed through every chain of the final netlist of release 1.1 without a mismatch, with the lengths and inversions of the table.
 
 In functional operation ``scan_out`` shows the last register of each chain. Every chain ends on a register with a synchronous reset, so ``scan_out`` is known once the engine has been reset. The chip must still not use it outside test.
 

@@ -322,7 +322,7 @@ Register file and crossings
 Floorplan and clocking
 ----------------------
 
-The outline follows from the first synthesis at ``POSITIONS`` = 15: 7,555 um2 of standard cells and 13,513 um2 of macros, at the specification's starting utilization of 48%, give a core of 43,890 um2. At an aspect of 2:1, wide side north, and snapped to the rows (0.27 um) and sites (0.054 um), that is 296.46 by 148.23 um, inside a die of 300.78 by 152.55 um. These figures are frozen with the RTL, which is frozen at commit ``de69aee``: from there on an RTL change needs a reason from a sign-off report, a review finding or a failing test, and the outline stays as given here. One change followed, at ``5f6077e``, because the equivalence reference built from the RTL held an index past the end of the lambda table in the decision unit and x defaults in three registers of the crossings and one of the sequencer. The table now has four entries and those registers are written as plain next-state terms, with no change of behavior.
+The outline follows from the first synthesis at ``POSITIONS`` = 15: 7,555 um2 of standard cells and 13,513 um2 of macros, at the specification's starting utilization of 48%, give a core of 43,890 um2. At an aspect of 2:1, wide side north, and snapped to the rows (0.27 um) and sites (0.054 um), that is 296.46 by 148.23 um, inside a die of 300.78 by 152.55 um. These figures are frozen with the RTL, which is frozen at commit ``de69aee``: from there on an RTL change needs a reason from a sign-off report, a review finding or a failing test, and the outline stays as given here. One change followed, at ``5f6077e``, because the equivalence reference built from the RTL held an index past the end of the lambda table in the decision unit and x defaults in three registers of the crossings and one of the sequencer. The table now has four entries and those registers are written as plain next-state terms, with no change of behavior. Release 1.1 leaves the frozen RTL as it is: its framing check is a patch in ``eco/``, made as an ECO on the routed database of release 1.0 inside the same outline.
 
 .. list-table::
    :header-rows: 1
@@ -363,7 +363,7 @@ Decap cells are placed after the clock tree and before routing, where the switch
 Power
 -----
 
-Power is taken at the typical corner (TT, 0.7 V, 25 C) with the activity of the testbench's sustained workload (``test=workload``) on the final netlist, over its 8,884 ns, and the extracted parasitics. Run r10 gave 96.5 mW.
+Power is taken at the typical corner (TT, 0.7 V, 25 C) with the activity of the testbench's sustained workload (``test=workload``) on the final netlist, over its 8,884 ns, and the extracted parasitics. Run r10 gave 96.5 mW, and release 1.1, whose patched workload run takes 8,892 ns, 96.48 mW (run r13).
 
 .. list-table::
    :header-rows: 1
