@@ -3,7 +3,7 @@ Integration notes
 
 Shiojiri-ME is delivered as one hard macro, ``shiojiri_me``, of 300.78 by 152.55 um on ASAP7. Each encoder pipe holds one copy. It is clocked by ``clk_core`` at 1.12 GHz and by ``clk_fabric`` at 400 MHz for its AHB-Lite port, and it is fed from the chip's power mesh at its M9 pins. Ports, stream formats, registers and reset outcomes are given in the interface description, and the floorplan and clock tree in the specification, section "Floorplan and clocking".
 
-These notes describe release 1.1, which is release 1.0 with the stream framing check of section "Release 1.1", made as an ECO on the routed database of release 1.0. The figures below come from the layout of release 1.1 as the clean checkout of run r13 built it, which is the same layout, byte for byte, as the development build of run r12. Its sign-off figures are those of r13, and the views and their read-back come from ``make views`` on the development build. Every read-back check passed.
+These notes describe release 1.1, which is release 1.0 with the stream framing check of section "Release 1.1", made as an ECO on the routed database of release 1.0. The figures below come from the layout of release 1.1 as the clean checkout of run r13 built it, which is the same layout, byte for byte, as the development build of run r12. Its sign-off figures are those of r13, which the release run r14 on commit ``366eec9`` matched, and the views and their read-back come from ``make views`` in r14, whose read-back files equal those of the development build. Every read-back check passed.
 
 Views
 -----

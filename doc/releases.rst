@@ -1,6 +1,22 @@
 Releases
 ========
 
+Release 1.1
+-----------
+
+Release 1.1 is commit ``366eec9``. Run r14 built it in a clean checkout with an empty build folder: ``make signoff`` rebuilt the database of release 1.0 and the ECO on it, and with ``--release`` passed to the sign-off command gave SIGNOFF PASS on the ECO's configuration. The project's own checks passed on the same layout, and ``make views`` wrote the hand-off views and read every one of them back. Run r13 signed off the same layout and recorded its figures.
+
+Release 1.1 adds a check of the stream framing. The engine compares ``ref_tlast`` and ``cur_tlast`` with its own beat count and sets ``STATUS.ref_framing`` (bit 3) or ``STATUS.cur_framing`` (bit 4) on a mismatch, until the next core reset. It still takes every beat by its own count. With correct framing every port behaves as in release 1.0.
+
+The change is an ECO on the routed database of release 1.0, so the RTL, testbench, model and flow of release 1.0 stand unchanged and ``make final`` still builds release 1.0:
+
+- ``eco/framing_rtl.patch`` and ``eco/framing_bench.patch`` hold the RTL and testbench changes, which make applies to a copy in ``build/eco/source``.
+- The netlist step takes the changed ports and registers from an equivalence comparison of the two synthesized netlists and brings in their cones, 6 registers and 16 gates, with copies of 3 drivers that repair had replaced. Seven cells of release 1.0 that nothing reads any more are removed.
+- The layout step places the new cells in free sites with every cell of release 1.0 locked, gives the newly read ``ref_tlast`` and ``cur_tlast`` port buffers, puts a buffer beside the pins of the six inputs whose port wires ran over 40 um, clocks and scans each new register beside the nearest register of its own clock, routes the touched nets, and repairs the ECO's own nets on extracted wires.
+- Its sign-off configuration, ``signoff/shiojiri_me_eco.toml``, includes the specification's limits, the ``[frozen]`` table with its start at the routed release 1.0, and goals on the ECO's size.
+
+The pin buffers also close the one open item of release 1.0: every timing model now reads back within 2.4 ps of the block, and its row in ``signoff/pending`` is removed. Runs r12 to r14 record the ECO and its sign-off.
+
 Release 1.0
 -----------
 
