@@ -301,7 +301,7 @@ The read-back of ``make views`` instantiates the block in a wrapper netlist, wit
 
 Every port agrees within 2.36 ps at SS and 1.97 ps at FF, against the tolerance of 5 ps, so both comparisons pass. In release 1.0 the slow model of ``ahb_hwdata[3]`` was 5.34 ps pessimistic in setup and missed the tolerance, through the second fault below. The ECO placed a buffer beside the pin of each input whose port wire ran over 40 um, and the ``ahb_`` inputs now agree within 0.17 ps at SS and 0.13 ps at FF. The constraints, the abstract and the reset check on the netlist passed as well.
 
-The outputs that the core reset drives lost about 27 ps of setup at SS against release 1.0: ``res_valid`` 102.13 ps against 128.85 ps, and ``ref_tready``, which was the worst ready output at 77.61 ps, 50.59 ps. The gates that set the two framing flags take the core reset from the net of the reset register itself, where repair had left three loads, and the ECO adds four pins and their wires to it. The register's output slows from 59.4 ps to 78.5 ps. Sign-off's worst setup slack, which lies elsewhere, is unchanged, and these ports keep over 48 ps in the model. A later change can hang the new gates on the leaves of the reset's buffer tree instead.
+The outputs that the core reset drives lost about 27 ps of setup at SS against release 1.0: ``res_valid`` 102.13 ps against 128.85 ps, and ``ref_tready``, which was the worst ready output at 77.61 ps, 50.59 ps. The gates that set the two framing flags take the core reset from the net of the reset register itself, where repair had left three loads, and the ECO's gates and their wires take it to six loads and 9.58 fF from 2.56 fF. The register's output slows from 59.4 ps to 78.5 ps at SS. Sign-off's worst setup slack, which lies elsewhere, is unchanged, and these ports keep over 48 ps in the model. A later change can hang the new gates on the leaves of the reset's buffer tree instead.
 
 Faults of the models
 ~~~~~~~~~~~~~~~~~~~~
