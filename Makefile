@@ -27,7 +27,7 @@ export PLACE_SITE MACRO_HALO CURRENT_COLUMN_X CURRENT_COLUMN_GAP TAP_DISTANCE TA
 export PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL SCAN_STITCH PLACE_DENSITY UNTIMED_PORTS
 export DECAP_CELLS DECAP_UNITS DECAP_BIN DECAP_FILL DECAP_MARGIN
 
-.PHONY: all signoff signoff-release-1.0 views synth floorplan place cts decap route final image flow-checks ci-flow equivalence early floorplan-check ci-signoff ci model-test FORCE
+.PHONY: all signoff views synth floorplan place cts decap route final image flow-checks ci-flow equivalence early floorplan-check ci-signoff ci model-test FORCE
 all: final
 
 # synthesis
@@ -149,8 +149,12 @@ $(FINAL_GDS): $(FINAL_DB)
 
 final: $(FINAL_GDS)
 
-# release 1.1, an ECO on the routed database of release 1.0
+# the ECO stage, which runs only while eco/ holds a patch, and the layout and configuration that sign-off takes
 include eco/eco.mk
+RELEASE_DIR ?= $(FINAL_DIR)
+RELEASE_CONFIG ?= signoff/$(DESIGN).toml
+RELEASE_CHAINS ?= $(PLACE_DIR)/scan_chains.txt
+RELEASE_CHECK_DIR ?= $(BUILD)/checks
 
 # pictures of the floorplan and the placement
 IMAGES := $(FLOORPLAN_DIR)/$(DESIGN).png $(PLACE_DIR)/$(DESIGN).png
@@ -162,9 +166,9 @@ image: $(IMAGES)
 
 # the routed design at 640 pixels for the README, written into doc/ and committed
 .PHONY: picture
-picture: $(ECO_FINAL_DB)
+picture: $(RELEASE_DIR)/$(DESIGN).odb
 	mkdir -p $(BUILD)/picture
-	IMAGE_DEF=$(ECO_FINAL_DIR)/$(DESIGN).def IMAGE_FILE=$(abspath doc/layout.png) IMAGE_WIDTH=640 \
+	IMAGE_DEF=$(RELEASE_DIR)/$(DESIGN).def IMAGE_FILE=$(abspath doc/layout.png) IMAGE_WIDTH=640 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl > $(BUILD)/picture/log.txt 2>&1 \
 	  || { tail -20 $(BUILD)/picture/log.txt; exit 1; }
 
@@ -207,7 +211,7 @@ model-test:
 
 # every step runs, so that one report shows all that fails
 CI_STEPS := model-test pixel-test fabric-test reset-check own-checks-bad ci-signoff ci-flow scan-shift equivalence early floorplan-check \
-  eco-ci-signoff eco-reset-check eco-equivalence
+  $(ECO_CI_STEPS)
 
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
@@ -225,20 +229,12 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := build/signoff/full
 FINAL_CHECKS := insertion-delay vt-mix scan-shift
 
-# Release 1.1 is the ECO's layout; release 1.0 keeps a target of its own.
-signoff: $(ECO_FINAL_GDS)
-	signoff run signoff/$(DESIGN)_eco.toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory $(FINAL_CHECKS) OWN_CHECK_DEF=$(ECO_FINAL_DIR)/$(DESIGN).def \
-	  OWN_CHECK_SPEF=$(ECO_FINAL_DIR)/$(DESIGN).spef OWN_CHECK_DIR=$(ECO_BUILD)/checks/final \
-	  SCAN_NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v SCAN_CHAIN_REPORT=$(ECO_FINAL_DIR)/scan_chains.txt \
-	  SCAN_SHIFT_DIR=$(ECO_BUILD)/checks/scan_final
-
-signoff-release-1.0: $(FINAL_GDS)
-	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --out build/signoff/release_1_0 $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory $(FINAL_CHECKS) OWN_CHECK_DEF=$(FINAL_DIR)/$(DESIGN).def \
-	  OWN_CHECK_SPEF=$(FINAL_DIR)/$(DESIGN).spef OWN_CHECK_DIR=$(BUILD)/checks/final \
-	  SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v SCAN_CHAIN_REPORT=$(PLACE_DIR)/scan_chains.txt \
-	  SCAN_SHIFT_DIR=$(BUILD)/checks/scan_final
+signoff: $(RELEASE_DIR)/$(DESIGN).gds
+	signoff run $(RELEASE_CONFIG) -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory $(FINAL_CHECKS) OWN_CHECK_DEF=$(RELEASE_DIR)/$(DESIGN).def \
+	  OWN_CHECK_SPEF=$(RELEASE_DIR)/$(DESIGN).spef OWN_CHECK_DIR=$(RELEASE_CHECK_DIR)/final \
+	  SCAN_NETLIST=$(RELEASE_DIR)/$(DESIGN).v SCAN_CHAIN_REPORT=$(RELEASE_CHAINS) \
+	  SCAN_SHIFT_DIR=$(RELEASE_CHECK_DIR)/scan_final
 
 # hand-off views: GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF and the SDC of both modes
 VIEW_DIR := $(BUILD)/views
@@ -249,8 +245,7 @@ VIEW_LIBS_slow = $(SLOW_LIB_FILES)
 VIEW_LIBS_fast = $(FAST_LIB_FILES)
 VIEW_MODE_SDC_func = $(FUNC_SDC)
 VIEW_MODE_SDC_shift = $(SHIFT_SDC)
-# the views of release 1.1 come from the ECO's layout
-VIEW_SOURCE_DIR := $(ECO_FINAL_DIR)
+VIEW_SOURCE_DIR := $(RELEASE_DIR)
 VIEW_SOURCE_DB := $(VIEW_SOURCE_DIR)/$(DESIGN).odb
 VIEW_SOURCE_GDS := $(VIEW_SOURCE_DIR)/$(DESIGN).gds
 VIEW_SOURCE_SPEF := $(VIEW_SOURCE_DIR)/$(DESIGN).spef

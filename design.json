@@ -60,13 +60,13 @@
     "plusargs": [
       "+test=workload",
       "+test=natural",
-      "+test=stress +seed=1",
-      "+test=stress +case=wide +seed=7",
+      "+test=stress +seed=1 +framing=ref_inside",
+      "+test=stress +case=wide +seed=7 +framing=cur_last",
       "+test=wide",
       "+test=frames +case=edges+saturate+votes+stripes+slots",
-      "+test=small",
-      "+test=odd_rows",
-      "+test=core_reset +case=reset+phantom+large +partial=large",
+      "+test=small +framing=ref_last",
+      "+test=odd_rows +framing=cur_inside",
+      "+test=core_reset +case=reset+phantom+large +partial=large +framing=ref_inside+cur_last",
       "+test=fabric_reset",
       "+test=config",
       "+test=full_width"

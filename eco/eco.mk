@@ -1,11 +1,19 @@
-# release 1.1: the framing check, made as an ECO on the routed database of release 1.0
-# The release's RTL, bench and flow stay as they are; the patches go onto a copy.
+# ECO on the routed database of the release: the release's RTL, bench and flow stay as they are, and the
+# patches in eco/ go onto a copy. Without a patch the stage is left out, and sign-off, views and picture take
+# the flow's own final layout.
 
 ECO_BUILD := build/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_CI_STEPS :=
 
 # The patched synthesis runs in a make of its own, which leaves the rules below out.
+ifneq ($(ECO_PATCHES),)
 ifndef ECO_SYNTHESIS
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_CI_STEPS := eco-ci-signoff eco-reset-check eco-equivalence
+RELEASE_DIR = $(ECO_FINAL_DIR)
+RELEASE_CONFIG := signoff/$(DESIGN)_eco.toml
+RELEASE_CHAINS = $(ECO_FINAL_DIR)/scan_chains.txt
+RELEASE_CHECK_DIR := $(ECO_BUILD)/checks
 ECO_SOURCE := $(ECO_BUILD)/source
 ECO_DESIGN_JSON := $(ECO_SOURCE)/design.json
 ECO_COPIED := rtl tb tests/bench.mk design.json
@@ -135,4 +143,5 @@ eco-ci-signoff: $(ECO_DESIGN_JSON)
 
 eco-final: $(ECO_FINAL_GDS)
 eco: eco-final
+endif
 endif

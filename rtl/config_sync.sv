@@ -4,14 +4,16 @@ module config_sync (
     input  logic [62:0] config_image,
     input  logic        config_written,
     output logic        pending,
-    output logic [17:0] status_image,
+    output logic [19:0] status_image,
     input  logic        clk_core,
     input  logic        core_reset,
     input  logic        scan_en,
     output logic [62:0] image,
     output logic        image_valid,
     input  logic        core_busy,
-    input  logic [15:0] core_frames
+    input  logic [15:0] core_frames,
+    input  logic        ref_framing,
+    input  logic        cur_framing
 );
 
     logic        request;
@@ -35,7 +37,7 @@ module config_sync (
     logic [3:0]  status_holdoff;
     logic        status_start;
     logic        status_take;
-    logic [17:0] status_held;
+    logic [19:0] status_held;
     logic        status_held_clk;
     logic        status_clk;
 
@@ -153,7 +155,7 @@ module config_sync (
     );
 
     always_ff @(posedge status_held_clk) begin
-        status_held <= {core_frames, core_busy, image_valid};
+        status_held <= {cur_framing, ref_framing, core_frames, core_busy, image_valid};
     end
 
     // status, fabric side
@@ -182,7 +184,7 @@ module config_sync (
 
     always_ff @(posedge status_clk) begin
         if (!ahb_hresetn) begin
-            status_image <= 18'd0;
+            status_image <= 20'd0;
         end else begin
             status_image <= status_held;
         end

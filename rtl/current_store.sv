@@ -11,6 +11,8 @@ module current_store (
     input  logic         cur_tvalid,
     output logic         cur_tready,
     input  logic [127:0] cur_tdata,
+    input  logic         cur_tlast,
+    output logic         cur_framing,
 
     // block slots
     input  logic         block_release,
@@ -135,6 +137,15 @@ module current_store (
     end
 
     assign cur_tready = ready && !reset;
+
+    // framing check, sticky until the core reset
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            cur_framing <= 1'b0;
+        end else if (accept && (cur_tlast != (row == 4'd15))) begin
+            cur_framing <= 1'b1;
+        end
+    end
 
     // rows 2k and 2k+1 are read three cycles after the command, k = 0 to 7
     always_ff @(posedge clk) begin

@@ -14,7 +14,7 @@ module register_file (
     output logic [62:0] config_image,
     output logic        config_written,
     input  logic        pending,
-    input  logic [17:0] status_image
+    input  logic [19:0] status_image
 );
 
     localparam logic [2:0] CONTROL = 3'd0;
@@ -157,7 +157,7 @@ module register_file (
             CLUSTER_LIMIT: ahb_hrdata = {28'd0, cluster_limit};
             STOP_MIN: ahb_hrdata = {14'd0, stop_min};
             STOP_SCALE: ahb_hrdata = {27'd0, stop_scale};
-            STATUS: ahb_hrdata = {status_image[17:2], 13'd0, status_image[1:0], pending};
+            STATUS: ahb_hrdata = {status_image[17:2], 11'd0, status_image[19:18], status_image[1:0], pending};
             default: ahb_hrdata = 32'd0;
         endcase
     end

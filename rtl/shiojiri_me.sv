@@ -44,7 +44,9 @@ module shiojiri_me #(
     logic [62:0] config_image;
     logic        config_written;
     logic        pending;
-    logic [17:0] status_image;
+    logic [19:0] status_image;
+    logic        ref_framing;
+    logic        cur_framing;
     logic [62:0] image;
     logic        image_valid;
     logic        core_busy;
@@ -89,7 +91,9 @@ module shiojiri_me #(
         .image          (image),
         .image_valid    (image_valid),
         .core_busy      (core_busy),
-        .core_frames    (core_frames)
+        .core_frames    (core_frames),
+        .ref_framing    (ref_framing),
+        .cur_framing    (cur_framing)
     );
 
     // control
@@ -272,6 +276,8 @@ module shiojiri_me #(
         .ref_tvalid       (ref_tvalid),
         .ref_tready       (ref_tready),
         .ref_tdata        (ref_tdata),
+        .ref_tlast        (ref_tlast),
+        .ref_framing      (ref_framing),
         .release_count    (release_count),
         .group_written    (group_written),
         .cmd_valid        (cmd_valid),
@@ -318,6 +324,8 @@ module shiojiri_me #(
         .cur_tvalid       (cur_tvalid),
         .cur_tready       (cur_tready),
         .cur_tdata        (cur_tdata),
+        .cur_tlast        (cur_tlast),
+        .cur_framing      (cur_framing),
         .block_release    (block_release),
         .block_written    (block_written),
         .cmd_valid        (cmd_valid),

@@ -14,6 +14,8 @@ module window #(
     input  logic         ref_tvalid,
     output logic         ref_tready,
     input  logic [255:0] ref_tdata,
+    input  logic         ref_tlast,
+    output logic         ref_framing,
 
     // slot release and refill progress
     input  logic [3:0]   release_count,
@@ -226,6 +228,15 @@ module window #(
     end
 
     assign ref_tready = ready && !reset;
+
+    // framing check, sticky until the core reset
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            ref_framing <= 1'b0;
+        end else if (accept && (ref_tlast != group_end)) begin
+            ref_framing <= 1'b1;
+        end
+    end
 
     // command
     always_ff @(posedge clk) begin

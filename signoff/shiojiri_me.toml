@@ -119,5 +119,5 @@ reason = "the register file answers every transfer with zero wait states and OKA
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize[0]", "ahb_hsize[1]", "ahb_hsize[2]", "ahb_htrans[0]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]", "ref_tlast", "cur_tlast"]
-reason = "registers are word aligned and written whole, SEQ and NONSEQ are taken alike, no register has bits above 24, and the engine counts beats rather than reading tlast"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize[0]", "ahb_hsize[1]", "ahb_hsize[2]", "ahb_htrans[0]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "registers are word aligned and written whole, SEQ and NONSEQ are taken alike, and no register has bits above 24"
