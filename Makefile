@@ -275,7 +275,7 @@ $(VIEW_WORK)/$(DESIGN).lef: $(VIEW_SOURCE_DB) flow/view_abstract.tcl
 # The driving cell loses its library name, which is the slow corner's, so that the file serves both corners.
 $(VIEW_WORK)/$(DESIGN)_%.sdc: $(VIEW_SOURCE_DB) $(VIEW_SOURCE_SPEF) $(FUNC_SDC) $(SHIFT_SDC) flow/view_constraints.tcl
 	mkdir -p $(VIEW_WORK)/$*
-	VIEW_MODE_SDC=$(VIEW_MODE_SDC_$*) VIEW_OUT=$@.written FINAL_DB=$(VIEW_SOURCE_DB) FINAL_SPEF=$(VIEW_SOURCE_SPEF) \
+	VIEW_MODE_SDC=$(VIEW_MODE_SDC_$*) VIEW_OUT=$@.written VIEW_REFERENCE_OUT=$(VIEW_DIR)/reference_$*.txt FINAL_DB=$(VIEW_SOURCE_DB) FINAL_SPEF=$(VIEW_SOURCE_SPEF) \
 	  $(call run_layout,$(VIEW_WORK)/$*,flow/view_constraints.tcl)
 	sed -e 's/ -library [^ ]*//' $@.written > $@
 	$(VIEW_CHECK) sdc $@ > $(VIEW_WORK)/$*/sdc_check.txt || { cat $(VIEW_WORK)/$*/sdc_check.txt; rm -f $@; exit 1; }
@@ -357,7 +357,7 @@ views-bad:
 	  --sdc $(VIEW_DIR)/$(DESIGN)_func.sdc --tolerance $(VIEW_SLACK_TOLERANCE) > $(VIEW_BAD)/slack.txt; then \
 	  echo "timing model: the planted fault passed"; exit 1; fi
 	grep '^FAIL setup slack of res_valid:' $(VIEW_BAD)/slack.txt
-	{ echo 'source /opt/signoff/sdc.tcl'; cat $(VIEW_DIR)/$(DESIGN)_func.sdc; } > $(VIEW_BAD)/$(DESIGN)_func.sdc
+	{ echo 'source extra_constraints.sdc'; cat $(VIEW_DIR)/$(DESIGN)_func.sdc; } > $(VIEW_BAD)/$(DESIGN)_func.sdc
 	@if $(VIEW_CHECK) sdc $(VIEW_BAD)/$(DESIGN)_func.sdc > $(VIEW_BAD)/sdc.txt; then \
 	  echo "constraints: the planted fault passed"; exit 1; fi
 	grep "'source' is no constraint" $(VIEW_BAD)/sdc.txt

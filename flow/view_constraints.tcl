@@ -10,3 +10,26 @@ read_sdc $::env(VIEW_MODE_SDC)
 set_propagated_clock [all_clocks]
 
 write_sdc $::env(VIEW_OUT)
+
+# reference registers of the port budgets against the mean arrival at each corner
+# Sign-off times one corner a session and counts each budget from the register nearest that corner's mean, while
+# the written constraints name one register for both corners. The offsets below bound the difference.
+set report [open $::env(VIEW_REFERENCE_OUT) w]
+puts $report "clock corner reference mean_ps reference_ps offset_ps"
+foreach setting [list $::core $::fabric] {
+    set clock [lindex $setting 1]
+    set pin [lindex $setting 3]
+    foreach corner $::env(CORNERS) {
+        set mean [mean_clock_arrival $clock $corner]
+        with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
+        set head "($clock ^) r "
+        set at [string first $head $text]
+        if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+            error "no clock arrival of $clock at [get_full_name $pin] in the $corner scene"
+        }
+        set rise [lindex [[lindex [get_clocks $clock] 0] waveform] 0]
+        set arrival [expr {($early + $late) / 2 - [sta::time_sta_ui $rise]}]
+        puts $report [format "%s %s %s %.2f %.2f %.2f" $clock $corner [get_full_name $pin] $mean $arrival [expr {$arrival - $mean}]]
+    }
+}
+close $report
