@@ -118,7 +118,7 @@ Framing check
 
 From release 1.1 the engine checks the ``tlast`` of both pixel streams against its own count, and takes every beat by that count whatever ``tlast`` says. The window unit compares ``ref_tlast`` of each accepted beat with its end-of-group flag, which is high on the last beat of a column group (the group lengths follow from the row ranges above). The current-block store compares ``cur_tlast`` with its row counter, which is 15 on the last row of a block. A mismatch sets the stream's flag, ``ref_framing`` or ``cur_framing``. Each flag is one register with a synchronous reset, set and never cleared until the core reset, so a single wrong beat stays visible. Both flags join the status image on ``clk_core`` above the frame count (image bits 18 and 19), so that the release's status bits keep their places, and cross to ``clk_fabric`` with the rest of the image. The register file returns them as ``STATUS`` bits 3 and 4.
 
-The check adds six registers: the two flags and the two new bits of the status image on each side of the crossing. It changes no path of the search, and a framing error never stalls a stream or changes a result. Release 1.1 is made as an ECO on the routed database of release 1.0, as the integration notes describe.
+The check adds six registers: the two flags and the two new bits of the status image on each side of the crossing. It changes no path of the search, and a framing error never stalls a stream or changes a result. Release 1.1 made it as an ECO on the routed database of release 1.0. From release 1.2 it is part of the RTL.
 
 Memories
 --------
@@ -322,7 +322,7 @@ Register file and crossings
 Floorplan and clocking
 ----------------------
 
-The outline follows from the first synthesis at ``POSITIONS`` = 15: 7,555 um2 of standard cells and 13,513 um2 of macros, at the specification's starting utilization of 48%, give a core of 43,890 um2. At an aspect of 2:1, wide side north, and snapped to the rows (0.27 um) and sites (0.054 um), that is 296.46 by 148.23 um, inside a die of 300.78 by 152.55 um. These figures are frozen with the RTL, which is frozen at commit ``de69aee``: from there on an RTL change needs a reason from a sign-off report, a review finding or a failing test, and the outline stays as given here. One change followed, at ``5f6077e``, because the equivalence reference built from the RTL held an index past the end of the lambda table in the decision unit and x defaults in three registers of the crossings and one of the sequencer. The table now has four entries and those registers are written as plain next-state terms, with no change of behavior. Release 1.1 leaves the frozen RTL as it is: its framing check is a patch in ``eco/``, made as an ECO on the routed database of release 1.0 inside the same outline.
+The outline follows from the first synthesis at ``POSITIONS`` = 15: 7,555 um2 of standard cells and 13,513 um2 of macros, at the specification's starting utilization of 48%, give a core of 43,890 um2. At an aspect of 2:1, wide side north, and snapped to the rows (0.27 um) and sites (0.054 um), that is 296.46 by 148.23 um, inside a die of 300.78 by 152.55 um. These figures are frozen with the RTL, which is frozen at commit ``de69aee``: from there on an RTL change needs a reason from a sign-off report, a review finding or a failing test, and the outline stays as given here. One change followed, at ``5f6077e``, because the equivalence reference built from the RTL held an index past the end of the lambda table in the decision unit and x defaults in three registers of the crossings and one of the sequencer. The table now has four entries and those registers are written as plain next-state terms, with no change of behavior. Release 1.1 left the frozen RTL as it was, and made its framing check as an ECO on the routed database of release 1.0 inside the same outline. Release 1.2 takes the two patches of that ECO into ``rtl/`` and the testbench unchanged, because a released ECO is rolled into the sources before the block is implemented again. Its sources are equal to the patched copy that release 1.1 signed off, and its synthesized netlist is equal to the one that release 1.1 synthesized from that copy. The outline, the macro places and the pins stay those of release 1.1.
 
 .. list-table::
    :header-rows: 1
