@@ -62,6 +62,8 @@ SIGNAL_LAYERS := M2-M7
 CLOCK_LAYERS := M5-M7
 PIN_LAYER_HORIZONTAL := M4
 PIN_LAYER_VERTICAL := M5
+# the pins of release 1.1, placed from this table (written by scripts/pin_table.py) and held to it by the floorplan check
+PIN_TABLE := flow/pins.tsv
 
 # scan
 SCAN_CHAINS := 8

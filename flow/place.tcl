@@ -6,9 +6,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE_CELLS)
 
-# placement without pins, then pins by the cells, then in full
-global_placement -skip_io -density $::env(PLACE_DENSITY)
-source $::env(FLOW_DIR)/pins.tcl
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 if {$::env(SCAN_STITCH) ne ""} {
