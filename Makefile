@@ -195,13 +195,18 @@ early: $(PLACE_DB)
 	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --early $(PLACE_DIR)/$(DESIGN).def
 
 # floorplan and scan targets of the placed design
-FLOORPLAN_CHECK := python3 scripts/floorplan_check.py --config flow/config.mk --pdn flow/pdn.tcl \
+FLOORPLAN_CHECK := python3 scripts/floorplan_check.py --config flow/config.mk --pdn flow/pdn.tcl --pins $(PIN_TABLE) \
   $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
 
 floorplan-check: $(PLACE_DB)
 	$(FLOORPLAN_CHECK) $(PLACE_DIR)/$(DESIGN).def
 	@echo "the planted faults of tests/cases/floorplan_bad.def must fail the check"
 	$(FLOORPLAN_CHECK) tests/cases/floorplan_bad.def; test $$? -eq 1
+	@echo "the pin moved in tests/cases/floorplan_pin_moved.def must fail the pin table, and no other pin"
+	@mkdir -p $(CHECK_DIR)
+	$(FLOORPLAN_CHECK) tests/cases/floorplan_pin_moved.def > $(CHECK_DIR)/floorplan_pin_moved.txt; test $$? -eq 1
+	grep '^FAIL  pin ahb_hwdata\[5\]: point ( 42 38508 ) where the table has ( 42 39276 )$$' $(CHECK_DIR)/floorplan_pin_moved.txt
+	test $$(grep -c -e '^FAIL  pin ' -e '^FAIL  pin table:' $(CHECK_DIR)/floorplan_pin_moved.txt) -eq 1
 
 # unit tests, testbench runs and own checks
 include tests/cases.mk tests/bench.mk tests/long_run.mk tests/pixel_path.mk tests/fabric.mk tests/reset_check.mk tests/own_checks.mk tests/scan_shift.mk

@@ -2,8 +2,12 @@
 """Holds a placed DEF and the flow's settings to the floorplan and scan targets."""
 import argparse
 import math
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from pin_table import PinError, read_pins, read_table  # noqa: E402
 
 PIN_SIDES = [
     ("ref_*", "north"),
@@ -110,6 +114,55 @@ def read_def(path):
     return design
 
 
+def check_pin_table(def_path, table, table_path, record):
+    """Every signal pin of the DEF as the pin table has it: layer, shape, point, orientation and FIXED; a pin that
+    differs, is missing or has no row fails by name."""
+    rows, table_units = table
+    try:
+        pins, units = read_pins(def_path)
+    except (OSError, PinError) as error:
+        record("pin table", False, f"the DEF's pins cannot be read: {error}")
+        return
+    if units != table_units:
+        record("pin table", False, f"the DEF has {units} units per micron, {table_path} {table_units}")
+        return
+    failed = 0
+    found = set()
+    for pin in pins:
+        if pin["special"]:
+            continue
+        name = pin["name"]
+        found.add(name)
+        row = rows.get(name)
+        if row is None:
+            record(f"pin {name}", False, f"has no row in {table_path}")
+            failed += 1
+            continue
+        layer, x0, y0, x1, y1 = pin["shapes"][0]
+        differences = []
+        if pin["direction"] != row["direction"]:
+            differences.append(f"direction {pin['direction']} where the table has {row['direction']}")
+        if layer != row["layer"]:
+            differences.append(f"layer {layer} where the table has {row['layer']}")
+        if pin["point"] != (row["x"], row["y"]):
+            differences.append(f"point ( {pin['point'][0]} {pin['point'][1]} ) where the table has ( {row['x']} {row['y']} )")
+        if (x0, y0, x1, y1) != (row["x0"], row["y0"], row["x1"], row["y1"]):
+            differences.append(f"shape ( {x0} {y0} ) ( {x1} {y1} ) where the table has "
+                               f"( {row['x0']} {row['y0']} ) ( {row['x1']} {row['y1']} )")
+        if pin["orientation"] != row["orientation"]:
+            differences.append(f"orientation {pin['orientation']} where the table has {row['orientation']}")
+        if pin["status"] != "FIXED":
+            differences.append(f"{pin['status']}, not FIXED")
+        if differences:
+            record(f"pin {name}", False, "; ".join(differences))
+            failed += 1
+    missing = [name for name in rows if name not in found]
+    if missing:
+        record("pin table", False, f"{len(missing)} pins of {table_path} are not in the DEF, such as {', '.join(missing[:8])}")
+    elif not failed:
+        record("pin table", True, f"{len(rows)} pins as {table_path}: layer, shape, point, orientation, FIXED")
+
+
 def layer_number(name):
     match = re.fullmatch(r"M(\d+)", name or "")
     if not match:
@@ -136,6 +189,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--pdn", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--pins", required=True, help="the committed pin table (PIN_TABLE)")
     parser.add_argument("def_file")
     arguments = parser.parse_args()
 
@@ -144,10 +198,11 @@ def main():
         power_layers = read_power_layers(arguments.pdn)
         sizes = read_sizes(arguments.lef)
         design = read_def(arguments.def_file)
+        pin_rows = read_table(arguments.pins)
         for key in ("CORE_UTILIZATION", "CORE_ASPECT", "CORE_MARGIN", "MACRO_HALO", "SIGNAL_LAYERS", "NORTH_STRIP", "SCAN_CHAINS"):
             if key not in settings:
                 raise InputError(f"{arguments.config} sets no {key}")
-    except (OSError, InputError) as error:
+    except (OSError, InputError, PinError) as error:
         print(f"floorplan check: cannot read the inputs: {error}")
         return 2
 
@@ -221,6 +276,7 @@ def main():
         names = [name for name, pin in design["pins"].items() if regex.match(name) and not pin["supply"]]
         misplaced = [name for name in names if design["pins"][name]["place"] is None or side_of(design["pins"][name]["place"], design["die"]) != side]
         record(f"pins {pattern}", names and not misplaced, f"{len(names)} on the {side} side" if not misplaced else f"{len(misplaced)} of {len(names)} off the {side} side, such as {misplaced[0]}")
+    check_pin_table(arguments.def_file, pin_rows, arguments.pins, record)
     middle = (left + right) / 2
     clock = design["pins"].get("clk_core", {}).get("place")
     record("clock entry", clock is not None and abs(clock[0] - middle) <= 0.05 * (right - left),
