@@ -26,6 +26,9 @@ export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CORE_WIDTH CORE_HEIGHT NORTH_STR
 export PLACE_SITE MACRO_HALO CURRENT_COLUMN_X CURRENT_COLUMN_GAP TAP_DISTANCE TAP_CELL SIGNAL_LAYERS CLOCK_LAYERS
 export PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PIN_TABLE SCAN_STITCH PLACE_DENSITY UNTIMED_PORTS
 export DECAP_CELLS DECAP_UNITS DECAP_BIN DECAP_FILL DECAP_MARGIN
+# inputs that the sign-off configuration allows unread, which the port-buffer rule leaves out
+PORT_UNREAD_INPUTS := $(shell python3 flow/unread_inputs.py signoff/$(DESIGN).toml)
+export PORT_WIRE_LIMIT PORT_BUFFER_CELL PORT_UNREAD_INPUTS
 
 .PHONY: all signoff views synth floorplan place cts decap route final image flow-checks ci-flow equivalence early floorplan-check ci-signoff ci model-test FORCE
 all: final
@@ -82,9 +85,9 @@ place: $(PLACE_DB)
 # clock tree: trunk and H-tree, register trees, SRAM clocks, port budgets after the tree, repair
 CTS_DIR := $(BUILD)/cts
 CTS_DB := $(CTS_DIR)/$(DESIGN).odb
-CTS_SCRIPTS := flow/load.tcl flow/cts.tcl flow/modes.tcl flow/report.tcl
+CTS_SCRIPTS := flow/load.tcl flow/cts.tcl flow/port_buffers.tcl flow/modes.tcl flow/report.tcl
 CTS_SETTINGS := LAYOUT_VERSION DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS CLOCK_WIRE_LAYER TRUNK_BUFFER CLOCK_BUFFERS \
-  TRUNK_WIDTHS TRUNK_SPACING SETUP_MARGIN HOLD_MARGIN CLOCK_TREE_OPTIONS REPAIR_DESIGN_OPTIONS
+  TRUNK_WIDTHS TRUNK_SPACING SETUP_MARGIN HOLD_MARGIN CLOCK_TREE_OPTIONS REPAIR_DESIGN_OPTIONS PORT_WIRE_LIMIT PORT_BUFFER_CELL PORT_UNREAD_INPUTS
 
 $(CTS_DIR)/inputs.sha256: $(PLACE_DB) FORCE
 	@$(STAMP) $@ $(PLACE_DB) $(FUNC_SDC) $(SHIFT_SDC) $(CTS_SCRIPTS) -- $(foreach v,$(CTS_SETTINGS),$(v)="$(strip $($(v)))")
@@ -94,6 +97,19 @@ $(CTS_DB): $(CTS_DIR)/inputs.sha256
 	IMAGE_DEF=$(CTS_DIR)/$(DESIGN).def IMAGE_FILE=$(abspath $(CTS_DIR)/$(DESIGN).png) $(run_image)
 
 cts: $(CTS_DB)
+
+# planted fault for the port-buffer rule: in a copy of the clock-tree stage's database the port buffer of
+# ahb_hwdata[2] moves 60 um east, and the rule must fail on that input
+PORT_BAD_DIR := $(BUILD)/checks/port_buffers_bad
+
+.PHONY: port-buffers-bad
+port-buffers-bad: $(CTS_DB)
+	mkdir -p $(PORT_BAD_DIR)
+	@if STAGE_DIR=$(PORT_BAD_DIR) PORT_CHECK_DB=$(CTS_DB) PORT_CHECK_MOVE='ahb_hwdata[2] 60 0' $(LAYOUT) -threads $(FLOW_THREADS) \
+	  -no_splash -exit -log $(PORT_BAD_DIR)/log.txt flow/port_check.tcl > /dev/null 2>&1; then \
+	  echo "port buffers: the planted fault passed"; exit 1; fi
+	grep '^port buffers: FAIL ahb_hwdata\[2\]: first cell [^ ]* lies [0-9.]* um from the pin, over the limit of $(PORT_WIRE_LIMIT) um$$' \
+	  $(PORT_BAD_DIR)/log.txt
 
 # decap: decoupling cells in the free sites of the SAD array, the decision unit and beside the clock tree cells
 DECAP_DIR := $(BUILD)/decap
@@ -129,8 +145,8 @@ route: $(ROUTE_DB)
 FINAL_DIR := $(BUILD)/final
 FINAL_DB := $(FINAL_DIR)/$(DESIGN).odb
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
-FINAL_SCRIPTS := flow/load.tcl flow/final.tcl flow/modes.tcl flow/report.tcl
-FINAL_SETTINGS := LAYOUT_VERSION FILL_CELLS
+FINAL_SCRIPTS := flow/load.tcl flow/final.tcl flow/port_buffers.tcl flow/modes.tcl flow/report.tcl
+FINAL_SETTINGS := LAYOUT_VERSION FILL_CELLS PORT_WIRE_LIMIT PORT_UNREAD_INPUTS
 
 $(FINAL_DIR)/inputs.sha256: $(ROUTE_DB) FORCE
 	@$(STAMP) $@ $(ROUTE_DB) $(FUNC_SDC) $(SHIFT_SDC) $(FINAL_SCRIPTS) -- $(foreach v,$(FINAL_SETTINGS),$(v)="$(strip $($(v)))")

@@ -75,6 +75,12 @@ PLACE_DENSITY := 0.62
 # scan chains stitched by location after global placement
 SCAN_STITCH := flow/scan_stitch.tcl
 
+# port buffers: the longest wire, in um, from an input pin's centre to the input pin of its first cell, held at the
+# clock-tree and final stages (flow/port_buffers.tcl); the timing model lumps a longer wire into one pin capacitance
+PORT_WIRE_LIMIT := 40
+# the flow's own port buffer, on scan_en, as buffer_ports picks its cells: the smallest usable buffer, the strongest
+PORT_BUFFER_CELL := BUFx3_ASAP7_75t_SL
+
 # clock tree: LVT trunk and H-tree, register trees below the four taps
 CLOCK_WIRE_LAYER := M5
 TRUNK_BUFFER := BUFx16f_ASAP7_75t_L

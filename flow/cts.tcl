@@ -6,8 +6,12 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
-# a buffer on every port
+# a buffer on every port, one of the flow's own on each input that buffer_ports leaves alone but the clocks, and each
+# input's port buffer beside its pin, legalized with the trunk cells below (flow/port_buffers.tcl tells which and why)
 buffer_ports
+source $::env(FLOW_DIR)/port_buffers.tcl
+add_port_buffers
+place_port_buffers
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -150,6 +154,9 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 global_connect
+
+# the port-buffer rule on what the repairs leave
+check_port_buffers cts $::env(STAGE_DIR)/port_buffers.txt
 
 write_db $::env(STAGE_DIR)/$::env(DESIGN).odb
 write_def $::env(STAGE_DIR)/$::env(DESIGN).def

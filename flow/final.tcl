@@ -9,6 +9,10 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 
+# the port-buffer rule on the layout that is handed off (flow/port_buffers.tcl)
+source $::env(FLOW_DIR)/port_buffers.tcl
+check_port_buffers final $::env(STAGE_DIR)/port_buffers.txt
+
 # views for sign-off and hand-off
 write_db $::env(STAGE_DIR)/$::env(DESIGN).odb
 write_def $::env(STAGE_DIR)/$::env(DESIGN).def
