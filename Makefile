@@ -50,6 +50,15 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 
 synth: $(SYNTH_NETLIST)
 
+# the committed pin table, written from the final DEF of release 1.1 (build/eco/final of a checkout of 366eec9, where
+# make eco built it); PIN_TABLE_DEF names that DEF where it lies elsewhere
+PIN_TABLE_DEF ?= build/eco/final/$(DESIGN).def
+
+.PHONY: pin-table
+pin-table:
+	python3 scripts/pin_table.py --layout 'build/eco/final/$(DESIGN).def, the final DEF of release 1.1 as `make eco` builds it from commit 366eec9' \
+	  $(PIN_TABLE_DEF) $(PIN_TABLE)
+
 # floorplan: outline, macros, taps, pins from the table of release 1.1, power grid and scan flops
 FLOORPLAN_DIR := $(BUILD)/floorplan
 FLOORPLAN_DB := $(FLOORPLAN_DIR)/$(DESIGN).odb
