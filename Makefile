@@ -24,8 +24,11 @@ export DONT_USE_CELLS FUNC_SDC SHIFT_SDC SYNTH_LIB_FILES RTL_FILES RTL_INCLUDES
 export CLOCK_WIRE_LAYER TRUNK_BUFFER CLOCK_BUFFERS TRUNK_WIDTHS TRUNK_SPACING SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENTS ROUTE_SLACK_LIMIT FILL_CELLS
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CORE_WIDTH CORE_HEIGHT NORTH_STRIP BANK_CHANNEL SEQUENCER_GAP
 export PLACE_SITE MACRO_HALO CURRENT_COLUMN_X CURRENT_COLUMN_GAP TAP_DISTANCE TAP_CELL SIGNAL_LAYERS CLOCK_LAYERS
-export PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL SCAN_STITCH PLACE_DENSITY UNTIMED_PORTS
+export PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PIN_TABLE SCAN_STITCH PLACE_DENSITY UNTIMED_PORTS
 export DECAP_CELLS DECAP_UNITS DECAP_BIN DECAP_FILL DECAP_MARGIN
+# inputs that the sign-off configuration allows unread, which the port-buffer rule leaves out
+PORT_UNREAD_INPUTS := $(shell python3 flow/unread_inputs.py signoff/$(DESIGN).toml)
+export PORT_WIRE_LIMIT PORT_BUFFER_CELL PORT_UNREAD_INPUTS
 
 .PHONY: all signoff views synth floorplan place cts decap route final image flow-checks ci-flow equivalence early floorplan-check ci-signoff ci model-test FORCE
 all: final
@@ -47,7 +50,16 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 
 synth: $(SYNTH_NETLIST)
 
-# floorplan: outline, macros, taps, pins, power grid and scan flops
+# the committed pin table, written from the final DEF of release 1.1 (build/eco/final of a checkout of 366eec9, where
+# make eco built it); PIN_TABLE_DEF names that DEF where it lies elsewhere
+PIN_TABLE_DEF ?= build/eco/final/$(DESIGN).def
+
+.PHONY: pin-table
+pin-table:
+	python3 scripts/pin_table.py --layout 'build/eco/final/$(DESIGN).def, the final DEF of release 1.1 as `make eco` builds it from commit 366eec9' \
+	  $(PIN_TABLE_DEF) $(PIN_TABLE)
+
+# floorplan: outline, macros, taps, pins from the table of release 1.1, power grid and scan flops
 FLOORPLAN_DIR := $(BUILD)/floorplan
 FLOORPLAN_DB := $(FLOORPLAN_DIR)/$(DESIGN).odb
 export FLOORPLAN_DB
@@ -57,7 +69,7 @@ FLOORPLAN_SETTINGS := LAYOUT_VERSION PLACE_SITE CELL_LEFS MACRO_LEFS CORNERS SLO
   CURRENT_COLUMN_GAP TAP_DISTANCE TAP_CELL SIGNAL_LAYERS CLOCK_LAYERS PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
 
 $(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_NETLIST) FORCE
-	@$(STAMP) $@ $(SYNTH_NETLIST) $(FUNC_SDC) $(FLOORPLAN_SCRIPTS) -- $(foreach v,$(FLOORPLAN_SETTINGS),$(v)="$(strip $($(v)))")
+	@$(STAMP) $@ $(SYNTH_NETLIST) $(FUNC_SDC) $(FLOORPLAN_SCRIPTS) $(PIN_TABLE) -- $(foreach v,$(FLOORPLAN_SETTINGS),$(v)="$(strip $($(v)))")
 
 $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256
 	STAGE_DIR=$(FLOORPLAN_DIR) $(call run_layout,$(FLOORPLAN_DIR),flow/floorplan.tcl)
@@ -67,7 +79,7 @@ floorplan: $(FLOORPLAN_DB)
 # placement: global placement, scan stitching, repair of slews and loads, detailed placement
 PLACE_DIR := $(BUILD)/place
 PLACE_DB := $(PLACE_DIR)/$(DESIGN).odb
-PLACE_SCRIPTS := flow/load.tcl flow/place.tcl flow/pins.tcl flow/unit_slack.py $(SCAN_STITCH)
+PLACE_SCRIPTS := flow/load.tcl flow/place.tcl flow/unit_slack.py $(SCAN_STITCH)
 PLACE_SETTINGS := LAYOUT_VERSION DONT_USE_CELLS PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS
 
 $(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DB) FORCE
@@ -82,9 +94,9 @@ place: $(PLACE_DB)
 # clock tree: trunk and H-tree, register trees, SRAM clocks, port budgets after the tree, repair
 CTS_DIR := $(BUILD)/cts
 CTS_DB := $(CTS_DIR)/$(DESIGN).odb
-CTS_SCRIPTS := flow/load.tcl flow/cts.tcl flow/modes.tcl flow/report.tcl
+CTS_SCRIPTS := flow/load.tcl flow/cts.tcl flow/port_buffers.tcl flow/modes.tcl flow/report.tcl
 CTS_SETTINGS := LAYOUT_VERSION DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS CLOCK_WIRE_LAYER TRUNK_BUFFER CLOCK_BUFFERS \
-  TRUNK_WIDTHS TRUNK_SPACING SETUP_MARGIN HOLD_MARGIN CLOCK_TREE_OPTIONS REPAIR_DESIGN_OPTIONS
+  TRUNK_WIDTHS TRUNK_SPACING SETUP_MARGIN HOLD_MARGIN CLOCK_TREE_OPTIONS REPAIR_DESIGN_OPTIONS PORT_WIRE_LIMIT PORT_BUFFER_CELL PORT_UNREAD_INPUTS
 
 $(CTS_DIR)/inputs.sha256: $(PLACE_DB) FORCE
 	@$(STAMP) $@ $(PLACE_DB) $(FUNC_SDC) $(SHIFT_SDC) $(CTS_SCRIPTS) -- $(foreach v,$(CTS_SETTINGS),$(v)="$(strip $($(v)))")
@@ -94,6 +106,19 @@ $(CTS_DB): $(CTS_DIR)/inputs.sha256
 	IMAGE_DEF=$(CTS_DIR)/$(DESIGN).def IMAGE_FILE=$(abspath $(CTS_DIR)/$(DESIGN).png) $(run_image)
 
 cts: $(CTS_DB)
+
+# planted fault for the port-buffer rule: in a copy of the clock-tree stage's database the port buffer of
+# ahb_hwdata[2] moves 60 um east, and the rule must fail on that input
+PORT_BAD_DIR := $(BUILD)/checks/port_buffers_bad
+
+.PHONY: port-buffers-bad
+port-buffers-bad: $(CTS_DB)
+	mkdir -p $(PORT_BAD_DIR)
+	@if STAGE_DIR=$(PORT_BAD_DIR) PORT_CHECK_DB=$(CTS_DB) PORT_CHECK_MOVE='ahb_hwdata[2] 60 0' $(LAYOUT) -threads $(FLOW_THREADS) \
+	  -no_splash -exit -log $(PORT_BAD_DIR)/log.txt flow/port_check.tcl > /dev/null 2>&1; then \
+	  echo "port buffers: the planted fault passed"; exit 1; fi
+	grep '^port buffers: FAIL ahb_hwdata\[2\]: first cell [^ ]* lies [0-9.]* um from the pin, over the limit of $(PORT_WIRE_LIMIT) um$$' \
+	  $(PORT_BAD_DIR)/log.txt
 
 # decap: decoupling cells in the free sites of the SAD array, the decision unit and beside the clock tree cells
 DECAP_DIR := $(BUILD)/decap
@@ -129,8 +154,8 @@ route: $(ROUTE_DB)
 FINAL_DIR := $(BUILD)/final
 FINAL_DB := $(FINAL_DIR)/$(DESIGN).odb
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
-FINAL_SCRIPTS := flow/load.tcl flow/final.tcl flow/modes.tcl flow/report.tcl
-FINAL_SETTINGS := LAYOUT_VERSION FILL_CELLS
+FINAL_SCRIPTS := flow/load.tcl flow/final.tcl flow/port_buffers.tcl flow/modes.tcl flow/report.tcl
+FINAL_SETTINGS := LAYOUT_VERSION FILL_CELLS PORT_WIRE_LIMIT PORT_UNREAD_INPUTS
 
 $(FINAL_DIR)/inputs.sha256: $(ROUTE_DB) FORCE
 	@$(STAMP) $@ $(ROUTE_DB) $(FUNC_SDC) $(SHIFT_SDC) $(FINAL_SCRIPTS) -- $(foreach v,$(FINAL_SETTINGS),$(v)="$(strip $($(v)))")
@@ -195,13 +220,18 @@ early: $(PLACE_DB)
 	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --early $(PLACE_DIR)/$(DESIGN).def
 
 # floorplan and scan targets of the placed design
-FLOORPLAN_CHECK := python3 scripts/floorplan_check.py --config flow/config.mk --pdn flow/pdn.tcl \
+FLOORPLAN_CHECK := python3 scripts/floorplan_check.py --config flow/config.mk --pdn flow/pdn.tcl --pins $(PIN_TABLE) \
   $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
 
 floorplan-check: $(PLACE_DB)
 	$(FLOORPLAN_CHECK) $(PLACE_DIR)/$(DESIGN).def
 	@echo "the planted faults of tests/cases/floorplan_bad.def must fail the check"
 	$(FLOORPLAN_CHECK) tests/cases/floorplan_bad.def; test $$? -eq 1
+	@echo "the pin moved in tests/cases/floorplan_pin_moved.def must fail the pin table, and no other pin"
+	@mkdir -p $(CHECK_DIR)
+	$(FLOORPLAN_CHECK) tests/cases/floorplan_pin_moved.def > $(CHECK_DIR)/floorplan_pin_moved.txt; test $$? -eq 1
+	grep '^FAIL  pin ahb_hwdata\[5\]: point ( 42 38508 ) where the table has ( 42 39276 )$$' $(CHECK_DIR)/floorplan_pin_moved.txt
+	test $$(grep -c -e '^FAIL  pin ' -e '^FAIL  pin table:' $(CHECK_DIR)/floorplan_pin_moved.txt) -eq 1
 
 # unit tests, testbench runs and own checks
 include tests/cases.mk tests/bench.mk tests/long_run.mk tests/pixel_path.mk tests/fabric.mk tests/reset_check.mk tests/own_checks.mk tests/scan_shift.mk
