@@ -1,6 +1,4 @@
-# pins of release 1.1, from the committed pin table (PIN_TABLE, written by scripts/pin_table.py from the final
-# DEF of release 1.1): each pin at its point, on its layer and with its shape, FIXED, so that release 1.2 keeps the
-# outline's pins as the chip has them. Every port of the netlist needs a row, and every row a port.
+# pins of release 1.1 from the committed table
 
 proc read_pin_table {path} {
     set rows [dict create]

@@ -1,28 +1,14 @@
-# The port-buffer rule: every read input has a port buffer, the input's one reader, and the first cell behind every
-# input pin lies within PORT_WIRE_LIMIT um of the pin, Manhattan, from the pin's centre to the cell's input pin.
-# The timing model lumps a port's wire into one pin capacitance, which reads late on a long wire: in release 1.0 six
-# inputs (ahb_hwdata[2,3,5,7], scan_in[6,7]) had port wires over 40 um and the model read back about 5 ps
-# pessimistic, until release 1.1's ECO put a buffer beside each of those pins.
-#
-# Inputs that buffer_ports leaves alone:
-#   clk_core, clk_fabric  clock inputs, which buffer_ports leaves out. They are the rule's exceptions: no port buffer,
-#                         only a first cell within the limit, the trunk's clock_root (flow/cts.tcl, placed by the pin)
-#                         and the tree builder's root buffer of clk_fabric.
-#   scan_en               held by case analysis in both modes (0 in func.sdc, 1 in shift.sdc), a constant port that
-#                         buffer_ports leaves out. Its tree, which the repairs rebuild (-case_ports), began 51 um from
-#                         the pin in the first build of release 1.2, so add_port_buffers gives it a buffer of its own
-#                         (PORT_BUFFER_CELL) and the tree grows behind that.
-#   one buffer already    buffer_ports skips (RSZ-0213) an input whose one reader is a buffer, which the place stage's
-#                         repair puts on a long port net (in the first build of release 1.2 ref_tlast, rst_core_n and
-#                         scan_in[6], 27 to 107 um from their pins). That buffer is the port buffer, and
-#                         place_port_buffers moves it beside the pin like the others.
-# The timing repair after the tree replaced such a buffer by one far out again (ref_tlast: load_slew at 105 um) and
-# took the flow's buffer off scan_en, so the port buffers are dont_touch from their placing on: the repairs size and
-# buffer the nets behind them, and the hold repair puts its buffers ahead of them where it must (ref_tdata, ref_tvalid).
+# The timing model lumps a port's wire into one pin capacitance, which reads late on a long wire, so the first cell
+# behind every input pin must lie within PORT_WIRE_LIMIT um of it.
+
+# The clocks keep no port buffer: their first cells are the trunk's root and the tree builder's root buffer. scan_en
+# is a constant under case analysis in both modes, which buffer_ports leaves out, so it gets a buffer of its own.
+# An input whose one reader is already a buffer (placed by the repair of the place stage) keeps that one as its
+# port buffer. Port buffers are dont_touch once placed, because timing repair after the tree moved ref_tlast's
+# buffer 105 um out again and removed the one on scan_en.
 set port_buffer_exceptions {clk_core clk_fabric}
 
-# Inputs that nothing reads, which the sign-off configuration allows as unread_input (PORT_UNREAD_INPUTS), are left
-# out; an input that nothing reads and that the configuration does not name fails.
+# inputs allowed unread by the sign-off configuration (PORT_UNREAD_INPUTS) are left out
 
 proc port_pin_centre {bterm} {
     set box [$bterm getBBox]
