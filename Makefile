@@ -25,6 +25,7 @@ export CLOCK_WIRE_LAYER TRUNK_BUFFER CLOCK_BUFFERS TRUNK_WIDTHS TRUNK_SPACING SE
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CORE_WIDTH CORE_HEIGHT NORTH_STRIP BANK_CHANNEL SEQUENCER_GAP
 export PLACE_SITE MACRO_HALO CURRENT_COLUMN_X CURRENT_COLUMN_GAP TAP_DISTANCE TAP_CELL SIGNAL_LAYERS CLOCK_LAYERS
 export PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL SCAN_STITCH PLACE_DENSITY UNTIMED_PORTS
+export SPARE_PITCH SPARE_EDGE_MARGIN SPARE_UNITS SPARE_CELLS SPARE_TIE_CELL SPARE_TIE_LOAD
 export DECAP_CELLS DECAP_UNITS DECAP_BIN DECAP_FILL DECAP_MARGIN
 
 .PHONY: all signoff views synth floorplan place cts decap route final image flow-checks ci-flow equivalence early floorplan-check ci-signoff ci model-test FORCE
@@ -64,11 +65,12 @@ $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256
 
 floorplan: $(FLOORPLAN_DB)
 
-# placement: global placement, scan stitching, repair of slews and loads, detailed placement
+# placement: global placement, scan stitching, spare cells, repair of slews and loads, detailed placement
 PLACE_DIR := $(BUILD)/place
 PLACE_DB := $(PLACE_DIR)/$(DESIGN).odb
-PLACE_SCRIPTS := flow/load.tcl flow/place.tcl flow/pins.tcl flow/unit_slack.py $(SCAN_STITCH)
-PLACE_SETTINGS := LAYOUT_VERSION DONT_USE_CELLS PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS
+PLACE_SCRIPTS := flow/load.tcl flow/place.tcl flow/pins.tcl flow/unit_slack.py $(SCAN_STITCH) flow/spares.tcl
+PLACE_SETTINGS := LAYOUT_VERSION DONT_USE_CELLS PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS NORTH_STRIP MACRO_HALO \
+  SPARE_PITCH SPARE_EDGE_MARGIN SPARE_UNITS SPARE_CELLS SPARE_TIE_CELL SPARE_TIE_LOAD
 
 $(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DB) FORCE
 	@$(STAMP) $@ $(FLOORPLAN_DB) $(FUNC_SDC) $(PLACE_SCRIPTS) -- $(foreach v,$(PLACE_SETTINGS),$(v)="$(strip $($(v)))")

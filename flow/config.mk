@@ -73,6 +73,17 @@ PLACE_DENSITY := 0.62
 # scan chains stitched by location after global placement
 SCAN_STITCH := flow/scan_stitch.tcl
 
+# spare cells after the stitch: a cluster in each tile of the grid, pitch and margin in um, and one beside each
+# control unit (a comma joins the units of one cluster)
+SPARE_PITCH := 30
+SPARE_EDGE_MARGIN := 10
+SPARE_UNITS := u_sequencer u_decision u_regs,u_config_sync u_candidate
+SPARE_CELLS := INVx1_ASAP7_75t_R:2 BUFx2_ASAP7_75t_R:2 NAND2x1_ASAP7_75t_R:2 NOR2x1_ASAP7_75t_R:2 AOI22x1_ASAP7_75t_R:1 \
+  OAI22x1_ASAP7_75t_R:1 XOR2x1_ASAP7_75t_R:1 SDFHx1_ASAP7_75t_R:2
+SPARE_TIE_CELL := TIELOx1_ASAP7_75t_R
+# The tie cell has no capacitance limit in the library, so its net is held to that of the x1 gates, in fF.
+SPARE_TIE_LOAD := 46
+
 # clock tree: LVT trunk and H-tree, register trees below the four taps
 CLOCK_WIRE_LAYER := M5
 TRUNK_BUFFER := BUFx16f_ASAP7_75t_L

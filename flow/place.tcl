@@ -15,6 +15,8 @@ if {$::env(SCAN_STITCH) ne ""} {
     source $::env(SCAN_STITCH)
 }
 
+source $::env(FLOW_DIR)/spares.tcl
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
