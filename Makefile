@@ -28,7 +28,7 @@ export PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL SCAN_STITCH PLACE_DENSITY UNTIMED
 export SPARE_PITCH SPARE_EDGE_MARGIN SPARE_UNITS SPARE_CELLS SPARE_TIE_CELL SPARE_TIE_LOAD
 export DECAP_CELLS DECAP_UNITS DECAP_BIN DECAP_FILL DECAP_MARGIN
 
-.PHONY: all signoff views synth floorplan place cts decap route final image flow-checks ci-flow equivalence early floorplan-check ci-signoff ci model-test FORCE
+.PHONY: all signoff views synth floorplan place cts decap route final image flow-checks flow-checks-bad ci-flow equivalence early floorplan-check ci-signoff ci model-test FORCE
 all: final
 
 # synthesis
@@ -184,7 +184,18 @@ flow-checks: $(PLACE_DB)
 	  && { echo "constraints name objects that do not exist"; exit 1; } || true
 	@tail -1 $(CHECK_DIR)/log.txt
 
-ci-flow: flow-checks
+# planted fault: one real register's clock tied low in a copy of the placed design, which the check must name
+CHECK_BAD_DIR := $(BUILD)/checks_bad
+
+flow-checks-bad: $(PLACE_DB)
+	mkdir -p $(CHECK_BAD_DIR)/plant
+	STAGE_DIR=$(CHECK_BAD_DIR) PLACE_DB=$(PLACE_DB) $(call run_layout,$(CHECK_BAD_DIR)/plant,tests/cases/unclocked_register.tcl)
+	@if ( STAGE_DIR=$(CHECK_BAD_DIR) PLACE_DB=$(CHECK_BAD_DIR)/$(DESIGN).odb $(call run_layout,$(CHECK_BAD_DIR),flow/checks.tcl) ) \
+	  > /dev/null; then echo "flow checks: the planted fault passed"; exit 1; fi
+	grep -F "FAIL check_setup: $$(cat $(CHECK_BAD_DIR)/planted.txt), under" $(CHECK_BAD_DIR)/log.txt
+	@echo "flow checks: the planted unclocked register fails, as it must"
+
+ci-flow: flow-checks flow-checks-bad
 
 # equivalence of the placed netlist with the RTL
 EQUIV_DIR := $(BUILD)/equivalence

@@ -15,9 +15,32 @@ with_output_to_variable gaps {
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 }
 puts $gaps
-if {[string trim $gaps] ne ""} {
-    lappend failures "check_setup finds unconstrained endpoints, unclocked registers or loops"
+
+# Spare flops have their clock pins tied low until a fix uses them, so their clock pins and endpoints are left
+# out. Any other pin listed, or a warning without pins, fails.
+set header ""
+set spare_pins 0
+foreach line [split $gaps "\n"] {
+    if {[string trim $line] eq ""} continue
+    if {![regexp {^\s+(\S+)\s*$} $line -> pin]} {
+        if {$header ne "" && !$listed} {
+            lappend failures "check_setup: $header"
+        }
+        set header [string trim $line]
+        set listed 0
+        continue
+    }
+    set listed 1
+    if {[regexp {unclocked|unconstrained} $header] && [string match spare_* $pin]} {
+        incr spare_pins
+        continue
+    }
+    lappend failures "check_setup: $pin, under '$header'"
 }
+if {$header ne "" && !$listed} {
+    lappend failures "check_setup: $header"
+}
+puts "check_setup: $spare_pins pins of spare flops left out"
 with_output_to_variable ports { check_setup -verbose -no_input_delay -no_output_delay }
 puts $ports
 foreach line [split $ports "\n"] {
