@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 """Counts the standard cells of a DEF by threshold flavor and holds them to the Vt mix of the specification.
 
-Every standard cell instance in COMPONENTS is counted, tie cells and clock tree buffers included. Taps, fillers and
-decaps are left out because they are physical-only and hold no logic. Macros are left out too.
+Every standard cell instance in COMPONENTS is counted, tie cells, clock tree buffers and spare cells included. Taps,
+fillers and decaps are left out because they are physical-only and hold no logic. Macros are left out too. The mix is
+also given without the spare cells (named spare_), which hold no logic until a fix uses them, but only the mix of all
+cells is judged.
 """
 import re
 import sys
@@ -34,7 +36,7 @@ def read_masters(path):
             continue
         if words[0] != "-" or len(words) < 3:
             raise InputError(f"cannot read the component statement '{' '.join(words[:6])}'")
-        masters.append(words[2])
+        masters.append((words[1], words[2]))
     if len(masters) != declared:
         raise InputError(f"COMPONENTS declares {declared} components but holds {len(masters)}")
     return masters
@@ -53,9 +55,10 @@ def main():
 
     # sort by master name
     counts = {flavor: 0 for flavor in FLAVORS.values()}
+    spares = {flavor: 0 for flavor in FLAVORS.values()}
     physical = 0
     macros = {}
-    for master in masters:
+    for name, master in masters:
         match = STANDARD_CELL.match(master)
         if not match:
             macros[master] = macros.get(master, 0) + 1
@@ -67,19 +70,25 @@ def main():
             print(f"vt mix: cannot read {path}: {master} has no known threshold flavor")
             return 2
         counts[FLAVORS[match.group(2)]] += 1
+        if name.startswith("spare_"):
+            spares[FLAVORS[match.group(2)]] += 1
 
     total = sum(counts.values())
-    if total == 0:
-        print(f"vt mix: no standard cells in {path}")
+    spare_total = sum(spares.values())
+    if total == spare_total:
+        print(f"vt mix: no standard cells in {path} but spares")
         return 2
 
     # report
     listed = ", ".join(f"{count} {name}" for name, count in sorted(macros.items())) or "none"
     print(f"vt mix of {path}")
-    print(f"{total} standard cells counted; left out: {physical} taps, fillers and decaps, macros {listed}")
+    print(f"{total} standard cells counted, {spare_total} of them spares; left out: {physical} taps, fillers and decaps, "
+          f"macros {listed}")
     shares = {flavor: 100.0 * count / total for flavor, count in counts.items()}
+    print(f"  {'':5} {'all cells':>15}  {'without spares':>15}")
     for flavor, count in counts.items():
-        print(f"  {flavor:5} {count:7d}  {shares[flavor]:5.1f}%")
+        logic = count - spares[flavor]
+        print(f"  {flavor:5} {count:7d}  {shares[flavor]:5.1f}%  {logic:7d}  {100.0 * logic / (total - spare_total):5.1f}%")
 
     failures = []
     if shares["SLVT"] > SLVT_MAX:
