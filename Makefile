@@ -214,7 +214,11 @@ FLOORPLAN_CHECK := python3 scripts/floorplan_check.py --config flow/config.mk --
 floorplan-check: $(PLACE_DB)
 	$(FLOORPLAN_CHECK) $(PLACE_DIR)/$(DESIGN).def
 	@echo "the planted faults of tests/cases/floorplan_bad.def must fail the check"
-	$(FLOORPLAN_CHECK) tests/cases/floorplan_bad.def; test $$? -eq 1
+	@mkdir -p $(CHECK_DIR)
+	$(FLOORPLAN_CHECK) tests/cases/floorplan_bad.def > $(CHECK_DIR)/floorplan_bad.txt; status=$$?; \
+	  cat $(CHECK_DIR)/floorplan_bad.txt; test $$status -eq 1
+	grep -q '^FAIL  flops on chains: .* 1 off them such as u_sequencer.left_out, 1 spare flops on them such as spare_c00_sdfh_1$$' \
+	  $(CHECK_DIR)/floorplan_bad.txt
 
 # unit tests, testbench runs and own checks
 include tests/cases.mk tests/bench.mk tests/long_run.mk tests/pixel_path.mk tests/fabric.mk tests/reset_check.mk tests/own_checks.mk tests/scan_shift.mk

@@ -235,14 +235,39 @@ def main():
            f"grid script straps {sorted(power_layers)}, supply wires on {sorted(design['supply_layers'])}")
 
     # scan flops and chains
+    # Spare flops stay off the chains with their inputs tied until a fix uses them, so they are counted apart by name.
     flops = [component for component in design["components"] if re.match(r"(DFF|SDF)", component[1])]
+    spares = [component for component in flops if component[0].startswith("spare_")]
+    flops = [component for component in flops if not component[0].startswith("spare_")]
     plain = [component for component in flops if not component[1].startswith("SDF")]
-    record("scan flops", len(plain) <= SYNCHRONIZER_FLOPS, f"{len(flops) - len(plain)} scan flops, {len(plain)} plain (reset synchronizer)")
+    record("scan flops", len(plain) <= SYNCHRONIZER_FLOPS,
+           f"{len(flops) - len(plain)} scan flops, {len(plain)} plain (reset synchronizer), {len(spares)} spare flops apart")
     chains = [name for name, pin in design["pins"].items() if name.startswith("scan_in")]
     stitched = [name for name in chains if any(len(connections) > 1 for net, connections in design["nets"].items()
                                                if ("PIN", name) in connections)]
     if settings.get("SCAN_STITCH"):
         record("scan chains", len(stitched) == int(settings["SCAN_CHAINS"]), f"{len(stitched)} of {settings['SCAN_CHAINS']} stitched")
+
+        # A flop is on a chain when its scan input comes neither from its own output, as the swap left it, nor from a tie.
+        masters = {name: master for name, master, *_ in design["components"]}
+        net_of = {}
+        ties = set()
+        for net, connections in design["nets"].items():
+            for connection in connections:
+                net_of[connection] = net
+                if re.match(r"TIE(LO|HI)", masters.get(connection[0], "")) and connection[1] in ("L", "H"):
+                    ties.add(net)
+
+        def on_chain(name):
+            scan_input = net_of.get((name, "SI"))
+            return scan_input is not None and scan_input not in ties and scan_input != net_of.get((name, "QN"))
+
+        off = [name for name, master, *_ in flops if master.startswith("SDF") and not on_chain(name)]
+        joined = [name for name, *_ in spares if on_chain(name)]
+        record("flops on chains", not off and not joined,
+               f"{len(flops) - len(plain) - len(off)} scan flops on the chains, {len(off)} off them"
+               + (f" such as {off[0]}" if off else "") + f", {len(joined)} spare flops on them"
+               + (f" such as {joined[0]}" if joined else ""))
     else:
         print(f"NOTE  scan chains: not stitched in this flow yet, {len(chains)} scan inputs wait")
 
