@@ -28,7 +28,7 @@ export PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL SCAN_STITCH PLACE_DENSITY UNTIMED
 export SPARE_PITCH SPARE_EDGE_MARGIN SPARE_UNITS SPARE_CELLS SPARE_TIE_CELL SPARE_TIE_LOAD
 export DECAP_CELLS DECAP_UNITS DECAP_BIN DECAP_FILL DECAP_MARGIN
 
-.PHONY: all signoff views synth floorplan place cts decap route final image flow-checks flow-checks-bad ci-flow equivalence early floorplan-check ci-signoff ci model-test FORCE
+.PHONY: all signoff views synth floorplan place cts decap route final spares-bad image flow-checks flow-checks-bad ci-flow equivalence early floorplan-check ci-signoff ci model-test FORCE
 all: final
 
 # synthesis
@@ -131,14 +131,15 @@ route: $(ROUTE_DB)
 FINAL_DIR := $(BUILD)/final
 FINAL_DB := $(FINAL_DIR)/$(DESIGN).odb
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
-FINAL_SCRIPTS := flow/load.tcl flow/final.tcl flow/modes.tcl flow/report.tcl
+FINAL_SCRIPTS := flow/load.tcl flow/final.tcl flow/spare_check.tcl flow/modes.tcl flow/report.tcl
 FINAL_SETTINGS := LAYOUT_VERSION FILL_CELLS
+SPARE_LIST := $(PLACE_DIR)/spare_cells.txt
 
 $(FINAL_DIR)/inputs.sha256: $(ROUTE_DB) FORCE
-	@$(STAMP) $@ $(ROUTE_DB) $(FUNC_SDC) $(SHIFT_SDC) $(FINAL_SCRIPTS) -- $(foreach v,$(FINAL_SETTINGS),$(v)="$(strip $($(v)))")
+	@$(STAMP) $@ $(ROUTE_DB) $(SPARE_LIST) $(FUNC_SDC) $(SHIFT_SDC) $(FINAL_SCRIPTS) -- $(foreach v,$(FINAL_SETTINGS),$(v)="$(strip $($(v)))")
 
 $(FINAL_DB): $(FINAL_DIR)/inputs.sha256
-	STAGE_DIR=$(FINAL_DIR) ROUTE_DB=$(ROUTE_DB) $(call run_layout,$(FINAL_DIR),flow/final.tcl)
+	STAGE_DIR=$(FINAL_DIR) ROUTE_DB=$(ROUTE_DB) SPARE_LIST=$(SPARE_LIST) $(call run_layout,$(FINAL_DIR),flow/final.tcl)
 	IMAGE_DEF=$(FINAL_DIR)/$(DESIGN).def IMAGE_FILE=$(abspath $(FINAL_DIR)/$(DESIGN).png) $(run_image)
 
 # The macros have no layout of their own, so their cells stay empty in the GDS.
@@ -150,6 +151,19 @@ $(FINAL_GDS): $(FINAL_DB)
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FINAL_DIR)/gds_log.txt 2>&1 || { tail -20 $(FINAL_DIR)/gds_log.txt; rm -f $@; exit 1; }
 
 final: $(FINAL_GDS)
+
+# planted fault: a copy of the placed design with one spare removed and another resized, which the final stage's
+# spare check must name
+SPARE_BAD_DIR := $(BUILD)/spares_bad
+
+spares-bad: $(PLACE_DB)
+	mkdir -p $(SPARE_BAD_DIR)
+	@if ( STAGE_DIR=$(SPARE_BAD_DIR) PLACE_DB=$(PLACE_DB) SPARE_LIST=$(SPARE_LIST) \
+	  $(call run_layout,$(SPARE_BAD_DIR),tests/cases/spare_changed.tcl) ) > /dev/null; then \
+	  echo "spares: the planted fault passed"; exit 1; fi
+	grep -E '^FAIL spare spare_c[0-9]+_nand2_1 \(NAND2x1_ASAP7_75t_R\) is missing$$' $(SPARE_BAD_DIR)/log.txt
+	grep -E '^FAIL spare spare_c[0-9]+_inv_1 is INVx2_ASAP7_75t_R, made as INVx1_ASAP7_75t_R$$' $(SPARE_BAD_DIR)/log.txt
+	@echo "spares: the removed and the resized spare fail the check, as they must"
 
 # the ECO stage, which runs only while eco/ holds a patch, and the layout and configuration that sign-off takes
 include eco/eco.mk
@@ -227,7 +241,7 @@ model-test:
 	cd model && python3 -m unittest -q
 
 # every step runs, so that one report shows all that fails
-CI_STEPS := model-test pixel-test fabric-test reset-check own-checks-bad ci-signoff ci-flow scan-shift equivalence early floorplan-check \
+CI_STEPS := model-test pixel-test fabric-test reset-check own-checks-bad ci-signoff ci-flow spares-bad scan-shift equivalence early floorplan-check \
   $(ECO_CI_STEPS)
 
 ci-signoff:

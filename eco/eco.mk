@@ -99,10 +99,10 @@ ECO_FINAL_DB := $(ECO_FINAL_DIR)/$(DESIGN).odb
 ECO_FINAL_GDS := $(ECO_FINAL_DIR)/$(DESIGN).gds
 
 $(ECO_FINAL_DIR)/inputs.sha256: $(ECO_ROUTE_DB) FORCE
-	@$(STAMP) $@ $(ECO_ROUTE_DB) $(FUNC_SDC) $(SHIFT_SDC) $(FINAL_SCRIPTS) -- $(foreach v,$(FINAL_SETTINGS),$(v)="$(strip $($(v)))")
+	@$(STAMP) $@ $(ECO_ROUTE_DB) $(SPARE_LIST) $(FUNC_SDC) $(SHIFT_SDC) $(FINAL_SCRIPTS) -- $(foreach v,$(FINAL_SETTINGS),$(v)="$(strip $($(v)))")
 
 $(ECO_FINAL_DB): $(ECO_FINAL_DIR)/inputs.sha256
-	STAGE_DIR=$(ECO_FINAL_DIR) ROUTE_DB=$(ECO_ROUTE_DB) $(call run_layout,$(ECO_FINAL_DIR),flow/final.tcl)
+	STAGE_DIR=$(ECO_FINAL_DIR) ROUTE_DB=$(ECO_ROUTE_DB) SPARE_LIST=$(SPARE_LIST) $(call run_layout,$(ECO_FINAL_DIR),flow/final.tcl)
 	cp $(ECO_ROUTE_DIR)/scan_chains.txt $(ECO_ROUTE_DIR)/eco_cells.txt $(ECO_FINAL_DIR)/
 	IMAGE_DEF=$(ECO_FINAL_DIR)/$(DESIGN).def IMAGE_FILE=$(abspath $(ECO_FINAL_DIR)/$(DESIGN).png) $(run_image)
 

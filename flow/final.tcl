@@ -9,6 +9,9 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 
+# Every spare must reach the GDS, so the stage stops before writing a layout that lost or changed one.
+source $::env(FLOW_DIR)/spare_check.tcl
+
 # views for sign-off and hand-off
 write_db $::env(STAGE_DIR)/$::env(DESIGN).odb
 write_def $::env(STAGE_DIR)/$::env(DESIGN).def
