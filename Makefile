@@ -241,7 +241,8 @@ model-test:
 	cd model && python3 -m unittest -q
 
 # every step runs, so that one report shows all that fails
-CI_STEPS := model-test pixel-test fabric-test reset-check own-checks-bad ci-signoff ci-flow spares-bad scan-shift equivalence early floorplan-check \
+CI_STEPS := model-test pixel-test fabric-test reset-check own-checks-bad ci-signoff ci-flow spares-bad scan-shift scan-shift-bad \
+  equivalence early floorplan-check \
   $(ECO_CI_STEPS)
 
 ci-signoff:
