@@ -437,6 +437,71 @@ The chains are stitched at placement. The ECO put each of its six new registers 
 
 In functional operation ``scan_out`` shows the last register of each chain. Every chain ends on a register with a synchronous reset, so ``scan_out`` is known once the engine has been reset. The chip must still not use it outside test.
 
+Spare cells
+-----------
+
+The block carries 630 spare cells in 45 clusters, so that a later fix can be made in metal alone. Each cluster is one row of 14 RVT cells, whose inputs are tied low by the cluster's own tie cell and whose outputs are open. The spare flops are the design's own scan cell. Their clock pins are tied like the other inputs, so they are no sinks of the clock tree, and they are on no scan chain until a fix uses them. Every spare is named ``spare_`` with its cluster, kind and number (for example ``spare_c07_nand2_1``, and ``spare_c07_tie`` for the tie cell), and the final stage lists each with its place.
+
+.. list-table:: Cells of a cluster
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - 2
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+   * - ``aoi22``
+     - ``AOI22x1_ASAP7_75t_R``
+     - 1
+   * - ``oai22``
+     - ``OAI22x1_ASAP7_75t_R``
+     - 1
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_R``
+     - 1
+   * - ``sdfh``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+
+Each tie cell drives 30 inputs with 18.4 to 25.5 fF of pin capacitance. Clusters ``c00`` to ``c40`` take the free point nearest the centre of each 30 um tile of the core, outside the macro halos, the north strip and 10 um along the die edges, and no two of them lie closer than 15 um. Clusters ``c41`` to ``c44`` sit at the centre of the placed cells of a control unit. The table gives the centre of each cluster as placed before legalization, which moved no spare by more than 0.9 um. The unit clusters follow their units' placement and move with it.
+
+.. list-table:: Cluster centres in um, development build of release 1.2
+   :header-rows: 1
+
+   * - y
+     - clusters at x
+   * - 17.16
+     - ``c00`` 17.16, ``c05`` 47.16, ``c10`` 77.16, ``c12`` 107.16, ``c17`` 137.16, ``c22`` 167.16, ``c24`` 197.16, ``c29`` 227.16, ``c31`` 257.16, ``c36`` 287.16
+   * - 47.16
+     - ``c01`` 32.16, ``c06`` 47.16, ``c11`` 77.16, ``c13`` 107.16, ``c18`` 137.16, ``c23`` 167.16, ``c25`` 197.16, ``c30`` 227.16, ``c32`` 257.16, ``c37`` 287.16
+   * - 77.16
+     - ``c02`` 32.16, ``c07`` 47.16, ``c14`` 103.16, ``c19`` 148.16, ``c26`` 197.16, ``c33`` 257.16, ``c38`` 276.16
+   * - 107.16
+     - ``c03`` 32.16, ``c08`` 47.16, ``c15`` 103.16, ``c20`` 148.16, ``c27`` 197.16, ``c34`` 257.16, ``c39`` 276.16
+   * - 137.16
+     - ``c04`` 32.16, ``c09`` 47.16, ``c16`` 103.16, ``c21`` 148.16, ``c28`` 197.16, ``c35`` 257.16, ``c40`` 276.16
+   * - 92.66
+     - ``c41`` 251.73, beside ``u_sequencer``
+   * - 23.82
+     - ``c42`` 201.83, beside ``u_decision``
+   * - 48.81
+     - ``c43`` 213.76, beside ``u_regs`` and ``u_config_sync``
+   * - 71.65
+     - ``c44`` 259.12, beside ``u_candidate``
+
 Four-state reset check on the netlist
 -------------------------------------
 
