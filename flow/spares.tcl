@@ -172,7 +172,7 @@ foreach group $::env(SPARE_UNITS) {
 }
 
 # cells side by side, every input on the cluster's own tie cell, outputs open
-# The flops stay free of dont_touch, because the tree builder stops on a dont_touch flop (ODB-0370).
+# The flops stay free of dont_touch, because the tree builder stops on a dont_touch flop.
 set clusters {}
 set spares {}
 set index 0

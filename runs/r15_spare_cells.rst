@@ -1,9 +1,7 @@
 r15: spare cells in the placement of release 1.2
 ================================================
 
-This development build of release 1.2 took the synthesized netlist and floorplan of the new sources and placed them with the spare cells, then went on to the final layout. The place stage made 45 clusters of 14 cells, 630 cells and 82.0 um2 in all, which is 1.12% of the 56,189 other standard cells at that point. Each tie cell drives 30 inputs with 18.4 to 25.5 fF of pin capacitance. The layout tool's repair left the 45 tie nets whole because they are dont_touch, and said so once a step::
-
-    [WARNING RSZ-9918] 45 constant output(s), such as spare_c00_tie/L, hold too many pins or too much wire and were left so.
+This development build of release 1.2 took the synthesized netlist and floorplan of the new sources and placed them with the spare cells, then went on to the final layout. The place stage made 45 clusters of 14 cells, 630 cells and 82.0 um2 in all, which is 1.12% of the 56,189 other standard cells at that point. Each tie cell drives 30 inputs with 18.4 to 25.5 fF of pin capacitance. Repair would give such a tie net buffers or more tie cells, and in every step it warned of the 45 tie nets and left them whole, because they are dont_touch. Sign-off's electrical check below finds no limit on them.
 
 Tied clocks at sign-off
 -----------------------
@@ -46,7 +44,7 @@ Checks
      - 630 of 630, none changed
    * - equivalence of the placed netlist with the RTL
      -
-     - equivalent, with registers free
+     - proved equal, the spare flops matched to no register
 
 The Vt mix of the final layout is 63.7% RVT, 23.4% LVT and 12.8% SLVT of 63,615 cells, spares included, and 63.4%, 23.7% and 13.0% without them.
 
