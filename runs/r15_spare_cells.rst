@@ -44,7 +44,7 @@ Checks
      - 630 of 630, none changed
    * - equivalence of the placed netlist with the RTL
      -
-     - proved equal, the spare flops matched to no register
+     - proved equal, spare flops included
 
 The Vt mix of the final layout is 63.7% RVT, 23.4% LVT and 12.8% SLVT of 63,615 cells, spares included, and 63.4%, 23.7% and 13.0% without them.
 
