@@ -1,7 +1,7 @@
 r15: spare cells in the placement of release 1.2
 ================================================
 
-This development build of release 1.2 took the synthesized netlist and floorplan of the new sources and placed them with the spare cells, then went on to the final layout. The place stage made 45 clusters of 14 cells, 630 cells and 82.0 um2 in all, which is 1.12% of the 56,189 other standard cells at that point. Each tie cell drives 30 inputs with 18.4 to 25.5 fF of pin capacitance. Repair would give such a tie net buffers or more tie cells, and in every step it warned of the 45 tie nets and left them whole, because they are dont_touch. Sign-off's electrical check below finds no limit on them.
+This development build of release 1.2 took the synthesized netlist and floorplan of the new sources and placed them with the spare cells, then went on to the final layout. The place stage made 45 clusters of 14 cells, 630 cells and 82.0 um2 in all, which is 1.12% of the 56,189 other standard cells at that point. Each tie cell drives 30 inputs with 18.4 to 25.5 fF of pin capacitance, and the extracted wires of the final layout add 0.7 to 2.3 fF a tie net, well inside the 46 fF that the flow allows. Repair would give such a tie net buffers or more tie cells, and in every step it warned of the 45 tie nets and left them whole, because they are dont_touch. Sign-off's electrical check below finds no limit on them.
 
 Tied clocks at sign-off
 -----------------------
