@@ -25,12 +25,13 @@ export CLOCK_WIRE_LAYER TRUNK_BUFFER CLOCK_BUFFERS TRUNK_WIDTHS TRUNK_SPACING SE
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CORE_WIDTH CORE_HEIGHT NORTH_STRIP BANK_CHANNEL SEQUENCER_GAP
 export PLACE_SITE MACRO_HALO CURRENT_COLUMN_X CURRENT_COLUMN_GAP TAP_DISTANCE TAP_CELL SIGNAL_LAYERS CLOCK_LAYERS
 export PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PIN_TABLE SCAN_STITCH PLACE_DENSITY UNTIMED_PORTS
+export SPARE_PITCH SPARE_EDGE_MARGIN SPARE_UNITS SPARE_CELLS SPARE_TIE_CELL SPARE_TIE_LOAD
 export DECAP_CELLS DECAP_UNITS DECAP_BIN DECAP_FILL DECAP_MARGIN
 # inputs that the sign-off configuration allows unread, which the port-buffer rule leaves out
 PORT_UNREAD_INPUTS := $(shell python3 flow/unread_inputs.py signoff/$(DESIGN).toml)
 export PORT_WIRE_LIMIT PORT_BUFFER_CELL PORT_UNREAD_INPUTS
 
-.PHONY: all signoff views synth floorplan place cts decap route final image flow-checks ci-flow equivalence early floorplan-check ci-signoff ci model-test FORCE
+.PHONY: all signoff views synth floorplan place cts decap route final spares-bad image flow-checks flow-checks-bad ci-flow equivalence early floorplan-check ci-signoff ci model-test FORCE
 all: final
 
 # synthesis
@@ -76,11 +77,12 @@ $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256
 
 floorplan: $(FLOORPLAN_DB)
 
-# placement: global placement, scan stitching, repair of slews and loads, detailed placement
+# placement: global placement, scan stitching, spare cells, repair of slews and loads, detailed placement
 PLACE_DIR := $(BUILD)/place
 PLACE_DB := $(PLACE_DIR)/$(DESIGN).odb
-PLACE_SCRIPTS := flow/load.tcl flow/place.tcl flow/unit_slack.py $(SCAN_STITCH)
-PLACE_SETTINGS := LAYOUT_VERSION DONT_USE_CELLS PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS
+PLACE_SCRIPTS := flow/load.tcl flow/place.tcl flow/unit_slack.py $(SCAN_STITCH) flow/spares.tcl
+PLACE_SETTINGS := LAYOUT_VERSION DONT_USE_CELLS PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS NORTH_STRIP MACRO_HALO \
+  SPARE_PITCH SPARE_EDGE_MARGIN SPARE_UNITS SPARE_CELLS SPARE_TIE_CELL SPARE_TIE_LOAD
 
 $(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DB) FORCE
 	@$(STAMP) $@ $(FLOORPLAN_DB) $(FUNC_SDC) $(PLACE_SCRIPTS) -- $(foreach v,$(PLACE_SETTINGS),$(v)="$(strip $($(v)))")
@@ -154,14 +156,15 @@ route: $(ROUTE_DB)
 FINAL_DIR := $(BUILD)/final
 FINAL_DB := $(FINAL_DIR)/$(DESIGN).odb
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
-FINAL_SCRIPTS := flow/load.tcl flow/final.tcl flow/port_buffers.tcl flow/modes.tcl flow/report.tcl
+FINAL_SCRIPTS := flow/load.tcl flow/final.tcl flow/port_buffers.tcl flow/spare_check.tcl flow/modes.tcl flow/report.tcl
 FINAL_SETTINGS := LAYOUT_VERSION FILL_CELLS PORT_WIRE_LIMIT PORT_UNREAD_INPUTS
+SPARE_LIST := $(PLACE_DIR)/spare_cells.txt
 
 $(FINAL_DIR)/inputs.sha256: $(ROUTE_DB) FORCE
-	@$(STAMP) $@ $(ROUTE_DB) $(FUNC_SDC) $(SHIFT_SDC) $(FINAL_SCRIPTS) -- $(foreach v,$(FINAL_SETTINGS),$(v)="$(strip $($(v)))")
+	@$(STAMP) $@ $(ROUTE_DB) $(SPARE_LIST) $(FUNC_SDC) $(SHIFT_SDC) $(FINAL_SCRIPTS) -- $(foreach v,$(FINAL_SETTINGS),$(v)="$(strip $($(v)))")
 
 $(FINAL_DB): $(FINAL_DIR)/inputs.sha256
-	STAGE_DIR=$(FINAL_DIR) ROUTE_DB=$(ROUTE_DB) $(call run_layout,$(FINAL_DIR),flow/final.tcl)
+	STAGE_DIR=$(FINAL_DIR) ROUTE_DB=$(ROUTE_DB) SPARE_LIST=$(SPARE_LIST) $(call run_layout,$(FINAL_DIR),flow/final.tcl)
 	IMAGE_DEF=$(FINAL_DIR)/$(DESIGN).def IMAGE_FILE=$(abspath $(FINAL_DIR)/$(DESIGN).png) $(run_image)
 
 # The macros have no layout of their own, so their cells stay empty in the GDS.
@@ -173,6 +176,19 @@ $(FINAL_GDS): $(FINAL_DB)
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FINAL_DIR)/gds_log.txt 2>&1 || { tail -20 $(FINAL_DIR)/gds_log.txt; rm -f $@; exit 1; }
 
 final: $(FINAL_GDS)
+
+# planted fault: a copy of the placed design with one spare removed and another resized, which the final stage's
+# spare check must name
+SPARE_BAD_DIR := $(BUILD)/spares_bad
+
+spares-bad: $(PLACE_DB)
+	mkdir -p $(SPARE_BAD_DIR)
+	@if ( STAGE_DIR=$(SPARE_BAD_DIR) PLACE_DB=$(PLACE_DB) SPARE_LIST=$(SPARE_LIST) \
+	  $(call run_layout,$(SPARE_BAD_DIR),tests/cases/spare_changed.tcl) ) > /dev/null; then \
+	  echo "spares: the planted fault passed"; exit 1; fi
+	grep -E '^FAIL spare spare_c[0-9]+_nand2_1 \(NAND2x1_ASAP7_75t_R\) is missing$$' $(SPARE_BAD_DIR)/log.txt
+	grep -E '^FAIL spare spare_c[0-9]+_inv_1 is INVx2_ASAP7_75t_R, made as INVx1_ASAP7_75t_R$$' $(SPARE_BAD_DIR)/log.txt
+	@echo "spares: the removed and the resized spare fail the check, as they must"
 
 # the ECO stage, which runs only while eco/ holds a patch, and the layout and configuration that sign-off takes
 include eco/eco.mk
@@ -207,7 +223,18 @@ flow-checks: $(PLACE_DB)
 	  && { echo "constraints name objects that do not exist"; exit 1; } || true
 	@tail -1 $(CHECK_DIR)/log.txt
 
-ci-flow: flow-checks
+# planted fault: one real register's clock tied low in a copy of the placed design, which the check must name
+CHECK_BAD_DIR := $(BUILD)/checks_bad
+
+flow-checks-bad: $(PLACE_DB)
+	mkdir -p $(CHECK_BAD_DIR)/plant
+	STAGE_DIR=$(CHECK_BAD_DIR) PLACE_DB=$(PLACE_DB) $(call run_layout,$(CHECK_BAD_DIR)/plant,tests/cases/unclocked_register.tcl)
+	@if ( STAGE_DIR=$(CHECK_BAD_DIR) PLACE_DB=$(CHECK_BAD_DIR)/$(DESIGN).odb $(call run_layout,$(CHECK_BAD_DIR),flow/checks.tcl) ) \
+	  > /dev/null; then echo "flow checks: the planted fault passed"; exit 1; fi
+	grep -F "FAIL check_setup: $$(cat $(CHECK_BAD_DIR)/planted.txt), under" $(CHECK_BAD_DIR)/log.txt
+	@echo "flow checks: the planted unclocked register fails, as it must"
+
+ci-flow: flow-checks flow-checks-bad
 
 # equivalence of the placed netlist with the RTL
 EQUIV_DIR := $(BUILD)/equivalence
@@ -226,9 +253,12 @@ FLOORPLAN_CHECK := python3 scripts/floorplan_check.py --config flow/config.mk --
 floorplan-check: $(PLACE_DB)
 	$(FLOORPLAN_CHECK) $(PLACE_DIR)/$(DESIGN).def
 	@echo "the planted faults of tests/cases/floorplan_bad.def must fail the check"
-	$(FLOORPLAN_CHECK) tests/cases/floorplan_bad.def; test $$? -eq 1
-	@echo "the pin moved in tests/cases/floorplan_pin_moved.def must fail the pin table, and no other pin"
 	@mkdir -p $(CHECK_DIR)
+	$(FLOORPLAN_CHECK) tests/cases/floorplan_bad.def > $(CHECK_DIR)/floorplan_bad.txt; status=$$?; \
+	  cat $(CHECK_DIR)/floorplan_bad.txt; test $$status -eq 1
+	grep -q '^FAIL  flops on chains: .* 1 off them such as u_sequencer.left_out, 1 spare flops on them such as spare_c00_sdfh_1$$' \
+	  $(CHECK_DIR)/floorplan_bad.txt
+	@echo "the pin moved in tests/cases/floorplan_pin_moved.def must fail the pin table, and no other pin"
 	$(FLOORPLAN_CHECK) tests/cases/floorplan_pin_moved.def > $(CHECK_DIR)/floorplan_pin_moved.txt; test $$? -eq 1
 	grep '^FAIL  pin ahb_hwdata\[5\]: point ( 42 38508 ) where the table has ( 42 39276 )$$' $(CHECK_DIR)/floorplan_pin_moved.txt
 	test $$(grep -c -e '^FAIL  pin ' -e '^FAIL  pin table:' $(CHECK_DIR)/floorplan_pin_moved.txt) -eq 1
@@ -240,7 +270,8 @@ model-test:
 	cd model && python3 -m unittest -q
 
 # every step runs, so that one report shows all that fails
-CI_STEPS := model-test pixel-test fabric-test reset-check own-checks-bad ci-signoff ci-flow scan-shift equivalence early floorplan-check \
+CI_STEPS := model-test pixel-test fabric-test reset-check own-checks-bad ci-signoff ci-flow spares-bad scan-shift scan-shift-bad \
+  equivalence early floorplan-check \
   $(ECO_CI_STEPS)
 
 ci-signoff:
@@ -257,7 +288,7 @@ ci: tools
 # sign-off of the final layout: the command whole, then the project's own checks on the same layout
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := build/signoff/full
-FINAL_CHECKS := insertion-delay vt-mix scan-shift
+FINAL_CHECKS := insertion-delay vt-mix scan-shift port-buffers-bad
 
 signoff: $(RELEASE_DIR)/$(DESIGN).gds
 	signoff run $(RELEASE_CONFIG) -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)

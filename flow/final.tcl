@@ -13,6 +13,9 @@ global_connect
 source $::env(FLOW_DIR)/port_buffers.tcl
 check_port_buffers final $::env(STAGE_DIR)/port_buffers.txt
 
+# Every spare must reach the GDS, so the stage stops before writing a layout that lost or changed one.
+source $::env(FLOW_DIR)/spare_check.tcl
+
 # views for sign-off and hand-off
 write_db $::env(STAGE_DIR)/$::env(DESIGN).odb
 write_def $::env(STAGE_DIR)/$::env(DESIGN).def
