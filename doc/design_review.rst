@@ -86,4 +86,24 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - Release 1.1 ECO: the ECO's equivalence job needs the routed release database, which CI does not build, so no landing proves the ECO's logic.
      - major
      - CI applies the netlist step to the placed release netlist that it already builds and proves that netlist equal to the patched RTL.
-     - CI step ``eco-equivalence``.
+     - CI step ``eco-equivalence`` of release 1.1, which CI runs whenever ``eco/`` holds a patch.
+   * - Release 1.2: the pin placer puts each pin in its edge region after global placement. With ``ref_tlast`` and ``cur_tlast`` now driving port buffers and the spares shifting the placement, those pins and their neighbors take other slots, the chip's abstract changes, and no check of the release configuration notices.
+     - critical
+     - A pin table generated from the final DEF of release 1.1, with its generator committed beside it. Every pin is placed from it and fixed in the floorplan stage, before placement.
+     - CI floorplan check, which holds every placed pin to the table and fails on a planted moved pin. The release record compares the abstract's pins and outline with release 1.1's.
+   * - Release 1.2: the flow's check for unclocked registers fails on every spare flop whose clock is tied low, and a scan stitch that finds the spares collects them by their scan pins and stops on a flop with no clock.
+     - major
+     - Spares are created after the scan stitch. The flow's check leaves out the clock pins of ``spare_`` flops, with the reason, and still fails on any other unclocked register. ``signoff run --early`` on the first placed database with spares decides whether tied spare clocks stand.
+     - CI flow check with its planted unclocked register, and the early sign-off of the first placed database with spares (run record r15).
+   * - Release 1.2, for the next release: the ECO stage makes every change with new cells (one inverted select creates a new inverter beside an unused spare), and repair and filler removal add and move cells, so a fix in metal alone fails ``[frozen]`` ``base_layers``.
+     - major
+     - A metal-only mode of the stage, which maps the patch onto free spares near its loads, moves tie pins onto signal nets, keeps the fillers and adds no cell. It is asked for with the metal-only release and is not part of release 1.2.
+     - The metal-only release's sign-off with ``base_layers`` kept. Not run yet.
+   * - Release 1.2: the release configuration still allows ``ref_tlast`` and ``cur_tlast`` as unread inputs, so a netlist that lost the framing read still passes ``structure``.
+     - minor
+     - Both names are removed from the allowance.
+     - Sign-off ``structure`` of the release run.
+   * - Release 1.2: with the patches gone, ``make signoff`` would still run the ECO stage on the new routed database and sign off the ECO's configuration, whose ``[frozen]`` table names cells of release 1.0, and the views and picture would come from the ECO's layout.
+     - minor
+     - Sign-off, views and picture take the flow's final layout and ``signoff/shiojiri_me.toml``. The ECO's configuration is retired, and the ECO stage runs only while ``eco/`` holds a patch.
+     - The clean-checkout release run of release 1.2 (run record r16).
