@@ -106,4 +106,4 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - Release 1.2: with the patches gone, ``make signoff`` would still run the ECO stage on the new routed database and sign off the ECO's configuration, whose ``[frozen]`` table names cells of release 1.0, and the views and picture would come from the ECO's layout.
      - minor
      - Sign-off, views and picture take the flow's final layout and ``signoff/shiojiri_me.toml``. The ECO's configuration is retired, and the ECO stage runs only while ``eco/`` holds a patch.
-     - The clean-checkout release run of release 1.2 (run record r16).
+     - The clean-checkout release run of release 1.2 (run record r17).
