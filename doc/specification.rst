@@ -354,7 +354,11 @@ The outline follows from the first synthesis at ``POSITIONS`` = 15: 7,555 um2 of
 
 Every macro has a 2 um halo, kept free of rows, for the hold buffers that its inputs need. Each of the 1,780 SRAM input pins needs about 50 ps of hold at the fast corner, because the macros' typical view gives a flat 50 ps hold time.
 
-Signal pins lie on M4 (east and west edges) and M5 (north and south). Signals route on M2 to M7. The power grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch over the cells and the macros' M4 supply pins, M7 straps 0.544 um wide at a 10.8 um pitch, and an M8 and M9 mesh at a 21.6 um pitch for power alone, fed at the block's M9 pins. The M7 straps carry the current from M6 to M8, because a via stack from M5 straight to M8 breaks the M6 width and V7 enclosure rules. 
+Signal pins lie on M4 (east and west edges) and M5 (north and south). From release 1.2 every pin is placed and fixed in the floorplan stage from a pin table, ``flow/pins.tsv``, which ``scripts/pin_table.py`` generates from the final DEF of release 1.1 (``make pin-table``). The pin placer of earlier releases put each pin in its edge region after a first global placement, where the cells of the netlist land, so a new implementation would have moved pins that the chip's abstract fixes. Every read input has a port buffer, placed beside its pin and kept as it is by the repairs, and the first cell behind every input pin lies within 40 um of it, because the timing model lumps the port wire into one pin capacitance. The clock pins drive the tree's root buffers instead, which also lie within that distance.
+
+The standard-cell area holds spare cells for fixes in metal alone, about 1% of the standard cells. They are placed in clusters after the scan stitch, one in each 30 um tile of the core outside the macro halos, the north strip and a 10 um margin along the die edges, and one beside each control unit (sequencer, decision unit, register file with its crossing, candidate unit). A cluster holds two inverters, two buffers, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2 and two scan flops, RVT cells of drive 1 or 2, with their inputs tied low by the cluster's own tie cell and their outputs open. The spare flops have their clocks tied and are on no scan chain. The integration notes list the clusters.
+
+Signals route on M2 to M7. The power grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch over the cells and the macros' M4 supply pins, M7 straps 0.544 um wide at a 10.8 um pitch, and an M8 and M9 mesh at a 21.6 um pitch for power alone, fed at the block's M9 pins. The M7 straps carry the current from M6 to M8, because a via stack from M5 straight to M8 breaks the M6 width and V7 enclosure rules. 
 
 Decap cells are placed after the clock tree and before routing, where the switching current is highest: in the SAD array, in the decision unit and beside the cells of the clock tree. A stretch of free sites in a row is filled with decaps over 90% of its length times its weight, one site being left free at each end. The weight is the share of the registers in the stretch's 10 um bin that belong to the SAD array or the decision unit (only registers keep their unit's name after synthesis), or 1 within 10 um of a clock tree cell in the same row. What is left of each stretch stays free for the repair buffers of routing and for an ECO. Only the static drop is analysed. The dynamic drop, and with it the effect of the decaps, is not analysed.
 
