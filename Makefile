@@ -244,7 +244,7 @@ equivalence: $(PLACE_DB)
 
 # constraints and taps of the placed design against the sign-off limits
 early: $(PLACE_DB)
-	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --early $(PLACE_DIR)/$(DESIGN).def
+	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --early $(PLACE_DIR)/$(DESIGN).def --out build/signoff/early
 
 # floorplan and scan targets of the placed design
 FLOORPLAN_CHECK := python3 scripts/floorplan_check.py --config flow/config.mk --pdn flow/pdn.tcl --pins $(PIN_TABLE) \

@@ -1,15 +1,15 @@
 name,figure,value
 shiojiri_me,bench_cycles_per_block,122.93
-shiojiri_me,cell_area_um2,9218.03
+shiojiri_me,cell_area_um2,9363.63
 shiojiri_me,core_area_um2,43944.3
 shiojiri_me,die_area_um2,45884
 shiojiri_me,excepted_endpoints,360
 shiojiri_me,exceptions,14
-shiojiri_me,hold_slack_ns,0.013339
+shiojiri_me,hold_slack_ns,0.017567
 shiojiri_me,max_delays_ns,0.893
 shiojiri_me,period_ns,0.893
-shiojiri_me,power_mw,96.4784
-shiojiri_me,setup_slack_ns,0.040752
-shiojiri_me,synth_cells,50583
-shiojiri_me,timed_endpoints,36516
-shiojiri_me,wire_length_um,540037
+shiojiri_me,power_mw,96.0288
+shiojiri_me,setup_slack_ns,0.053129
+shiojiri_me,synth_cells,51491
+shiojiri_me,timed_endpoints,36430
+shiojiri_me,wire_length_um,537823
