@@ -367,7 +367,7 @@ Decap cells are placed after the clock tree and before routing, where the switch
 Power
 -----
 
-Power is taken at the typical corner (TT, 0.7 V, 25 C) with the activity of the testbench's sustained workload (``test=workload``) on the final netlist, over its 8,884 ns, and the extracted parasitics. Run r10 gave 96.5 mW, and release 1.1, whose patched workload run takes 8,892 ns, 96.48 mW (run r13).
+Power is taken at the typical corner (TT, 0.7 V, 25 C) with the activity of the testbench's sustained workload (``test=workload``) on the final netlist, over its 8,884 ns, and the extracted parasitics. Run r10 gave 96.5 mW, release 1.1, whose patched workload run takes 8,892 ns, 96.48 mW (run r13), and release 1.2 96.03 mW (run r16). The breakdown below is that of r10.
 
 .. list-table::
    :header-rows: 1
@@ -396,4 +396,4 @@ Power is taken at the typical corner (TT, 0.7 V, 25 C) with the activity of the 
 
 Each SRAM thus counts with its view's power and with the assumed figure, so 81.6 mW of the 96.5 mW rest on SRAM figures that are estimates, and the standard cells take 14.9 mW.
 
-The static IR drop is analysed at that power, with each rail fed over its 14 M9 straps as ideal sources along their whole length. The figure is therefore the block's own drop from its M9 straps to the pins of its cells and macros. In run r10 it is 2.69% of the supply on VDD (18.8 mV) and 2.61% on VSS (18.3 mV), both at the pins of the four current-block RAMs, and at most 1.01% (7.1 mV) at the standard cells. The chip's drop up to the M9 straps comes on top of it, since the drops of the two levels add. The specification limits the static drop to 3% of the supply on each rail and does not set how the chip and the block share it. The dynamic drop is not analysed.
+The static IR drop is analysed at that power, with each rail fed over its 14 M9 straps as ideal sources along their whole length. The figure is therefore the block's own drop from its M9 straps to the pins of its cells and macros. In run r10 it is 2.69% of the supply on VDD (18.8 mV) and 2.61% on VSS (18.3 mV), and in run r16 of release 1.2 2.69% and 2.62%, both at the pins of the four current-block RAMs, and at most 1.01% (7.1 mV) at the standard cells in r10 and 1.02% (7.2 mV) in r16. The chip's drop up to the M9 straps comes on top of it, since the drops of the two levels add. The specification limits the static drop to 3% of the supply on each rail and does not set how the chip and the block share it. The dynamic drop is not analysed.
