@@ -3,12 +3,12 @@ Integration notes
 
 Shiojiri-ME is delivered as one hard macro, ``shiojiri_me``, of 300.78 by 152.55 um on ASAP7. Each encoder pipe holds one copy. It is clocked by ``clk_core`` at 1.12 GHz and by ``clk_fabric`` at 400 MHz for its AHB-Lite port, and it is fed from the chip's power mesh at its M9 pins. Ports, stream formats, registers and reset outcomes are given in the interface description, and the floorplan and clock tree in the specification, section "Floorplan and clocking".
 
-These notes describe release 1.1, which is release 1.0 with the stream framing check of section "Release 1.1", made as an ECO on the routed database of release 1.0. The figures below come from the layout of release 1.1 as the clean checkout of run r13 built it, which is the same layout, byte for byte, as the development build of run r12. Its sign-off figures are those of r13, which the release run r14 on commit ``366eec9`` matched, and the views and their read-back come from ``make views`` in r14, whose read-back files equal those of the development build. Every read-back check passed.
+These notes describe release 1.2, which has the function of release 1.1 and is implemented again from synthesis, as the section "Release 1.2" describes. The figures come from the development build of the release 1.2 layout, run r16 at commit ``d95ef18``, which gave SIGNOFF PASS. The views and their read-back come from ``make views`` in the same run, and every read-back check passed.
 
 Views
 -----
 
-``make views`` writes the views into ``build/flow/views`` from the final layout of the ECO, ``build/eco/final``. Each text view carries the commit and run that wrote it in a comment at its top. GDS has no comment, so its provenance is the file ``MANIFEST`` beside it, which gives the commit, the run and the SHA-256 checksum of every view.
+``make views`` writes the views into ``build/flow/views`` from the flow's final layout, ``build/flow/final``. Each text view carries the commit and run that wrote it in a comment at its top. GDS has no comment, so its provenance is the file ``MANIFEST`` beside it, which gives the commit, the run and the SHA-256 checksum of every view.
 
 .. list-table::
    :header-rows: 1
@@ -30,39 +30,79 @@ Views
    * - ``MANIFEST``
      - commit, run and checksums
 
-The constraints are those of sign-off, read on the final layout and written back by the timing tool, so they source no file. Each port budget is given against a named register clock pin inside the block (``-reference_pin``), which is the register nearest the mean clock arrival at both corners. They time the block alone from its netlist and SPEF. The driving cells carry no library name and so serve at either corner.
+The constraints are those of sign-off, read on the final layout and written back by the timing tool, so they source no file. They time the block alone from its netlist and SPEF. The driving cells carry no library name and so serve at either corner.
 
-The behaviour of the netlist is covered by the sign-off command's gate-level simulation of the patched testbench on the final netlist, and is not repeated here. It passed in run r13.
+Each port budget is given against a named register clock pin inside the block (``-reference_pin``). The written constraints name one register for each clock at both corners, while sign-off times one corner a session and counts each budget from the register nearest that corner's mean clock arrival. The named registers lie within the offsets below of each corner's mean, so the budgets of the written constraints agree with sign-off's within those offsets.
 
-Release 1.1
------------
-
-Release 1.1 checks ``ref_tlast`` and ``cur_tlast`` against the engine's beat count and reports a mismatch in ``STATUS`` bits 3 (``ref_framing``) and 4 (``cur_framing``), as the interface description gives. Every other port behaves as in release 1.0 while the framing is correct. The change was made as an ECO on the routed database of release 1.0, so the outline, the pins and their order, the placement of every cell of release 1.0 and the clock tree apart from its new sinks are those of release 1.0, as the sign-off command's ``[frozen]`` check confirms.
-
-.. list-table:: What the ECO changed, run r13
+.. list-table:: Reference registers of the port budgets, run r16
    :header-rows: 1
 
-   * - change
-     - cells
-   * - the framing flags and the two new bits of the status image on each side of the crossing, with their logic and the ``STATUS`` read of ``ahb_hrdata[4:3]``
-     - 22 added, 7 of release 1.0 removed
-   * - copies of three drivers that repair had replaced in release 1.0
-     - 3 added
-   * - port buffers for ``ref_tlast`` and ``cur_tlast``, which release 1.0 did not read
-     - 2 added
-   * - buffers beside the pins of ``ahb_hwdata[2]``, ``ahb_hwdata[3]``, ``ahb_hwdata[5]``, ``ahb_hwdata[7]``, ``scan_in[6]`` and ``scan_in[7]``, whose port wires ran 72 to 94 um
-     - 6 added
-   * - repair of the ECO's nets: slew, setup and hold
-     - 13 added
+   * - clock
+     - register
+     - offset from the mean at SS
+     - offset from the mean at FF
+   * - ``clk_core``
+     - ``u_decision.weight_y[36]``
+     - +0.68 ps
+     - -0.68 ps
+   * - ``clk_fabric``
+     - ``u_regs.frame_width[5]``
+     - -0.13 ps
+     - +0.13 ps
 
-No cell of release 1.0 moved or changed size, and 98 nets were routed again. The abstract keeps its size and its pins, the timing models change where the section "Timing models" says, and the scan chains are longer by the six new registers. The chip that took release 1.0 can take release 1.1 in its place with the same floorplan and the same pins.
+An offset is the register's clock arrival less the mean, both taken midway between the early and late arrival.
+
+The behaviour of the netlist is covered by the sign-off command's gate-level simulation of the testbench on the final netlist, and is not repeated here. It passed in run r16.
+
+Release 1.2
+-----------
+
+Release 1.1 added a check of ``ref_tlast`` and ``cur_tlast`` against the engine's beat count, which reports a mismatch in ``STATUS`` bits 3 (``ref_framing``) and 4 (``cur_framing``) as the interface description gives. It was made as an ECO on the routed database of release 1.0. Release 1.2 has that check in its sources and is implemented again from synthesis. Its sources are equal to the patched sources that release 1.1 signed off, and its synthesized netlist is the one that release 1.1 synthesized from them (51,491 cells by sign-off's count).
+
+The outline, the rows, the macro places and every pin are those of release 1.1, and every port behaves as in release 1.1. The chip that took release 1.1 can take release 1.2 in its place with the same floorplan and the same pins. The abstract keeps its size and its pins, and the other views are new, because the placement, the clock tree and the routing are new. The netlist, the parasitics, the timing models, the clock latencies and the scan chains change as the sections below give, and the block now carries 630 spare cells for fixes in metal alone.
+
+.. list-table:: Release 1.2 against release 1.1
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (r14)
+     - release 1.2 (r16)
+   * - setup slack at SS
+     - +40.8 ps
+     - +53.1 ps
+   * - hold slack at FF
+     - +13.3 ps
+     - +17.6 ps
+   * - ``clk_core`` insertion delay at SS, maximum
+     - 299.1 ps
+     - 283.4 ps
+   * - standard cells in the layout
+     - 62,164
+     - 64,084, of them 630 spares
+   * - Vt mix (RVT, LVT, SLVT) of the standard cells
+     - 56.7%, 26.7%, 16.6%
+     - 60.5%, 24.5%, 15.0%, and 60.1%, 24.8%, 15.1% without the spares
+   * - cell area
+     - 9,218.0 um2
+     - 9,363.6 um2
+   * - wire length
+     - 540,037 um
+     - 537,823 um
+   * - workload power at TT
+     - 96.48 mW
+     - 96.03 mW
+   * - scan flops
+     - 8,260 on eight chains
+     - 8,260 on eight chains, and 90 spare flops on none
 
 Outline and pins
 ----------------
 
 The die is 300.78 by 152.55 um (45,884 um2) with its origin at the lower left corner. The core is 296.46 by 148.23 um, 2.16 um inside the die on every side. Signal pins are 24 nm by 84 nm, on M4 on the east and west edges and on M5 on the north and south edges. Positions are the pin centers, along the edge, in um from the die's lower left corner.
 
-.. list-table:: Signal pins, run r10 at ``0046f2b``, unchanged in release 1.1
+Every pin is placed from the committed pin table, ``flow/pins.tsv``, and fixed in the floorplan stage, before placement. The table is generated from the final DEF of release 1.1 (``make pin-table``), so the pins stay where the chip's abstract of release 1.1 has them whatever the placement does. In run r16 the pins of the final DEF equal those of release 1.1 on layer, place and size, and every one is fixed.
+
+.. list-table:: Signal pins, run r16, unchanged from release 1.1
    :header-rows: 1
 
    * - edge
@@ -128,6 +168,11 @@ The die is 300.78 by 152.55 um (45,884 um2) with its origin at the lower left co
 
 The read-back of ``make views`` holds the abstract to the final DEF. The abstract's size must be the die, and each of the 631 pins, supplies included, must lie on the same layer and at the same place in both.
 
+Port buffers
+------------
+
+Every input that the block reads is buffered beside its pin, and the first cell behind every input pin must lie within 40 um of it, because a Liberty model lumps the port wire into one pin capacitance. The clock inputs drive the root buffers of their trees instead, within the same distance. The final stage checks the rule. In run r16 all 504 read inputs are buffered, and the longest distance from a pin to its first cell is 8.06 um (``ref_tdata[64]``), or 12.95 um to the root buffer of ``clk_fabric``. The 13 inputs that the block does not read have no cell behind them.
+
 Blockages and routing over the block
 ------------------------------------
 
@@ -140,7 +185,7 @@ Clocks
 
 The table gives the latency of the rising edge from the clock port to the clock pins, driven by the constraints' BUFx4 cell and timed with the extracted SPEF and the 5% on-chip variation (10% on the SRAMs). The minimum is the earliest early arrival, the maximum the latest late arrival, and the mean the mean of each register's midpoint, which is what the port budgets count from. Clock gates are not sinks. The SRAM clock pins are shown apart, and their figures are estimates, because the SRAMs have a single typical timing view.
 
-.. list-table:: Clock latency in ps, release 1.1 (run r12)
+.. list-table:: Clock latency in ps, run r16
    :header-rows: 1
 
    * - clock
@@ -153,37 +198,37 @@ The table gives the latency of the rising edge from the clock port to the clock 
    * - ``clk_core``
      - SS
      - 8,100
-     - 174.30
-     - 244.81
-     - 299.13
-     - 152.32 to 197.64
+     - 181.27
+     - 246.99
+     - 283.43
+     - 147.25 to 200.10
    * - ``clk_core``
      - FF
      - 8,100
-     - 104.09
-     - 148.86
-     - 186.48
-     - 90.54 to 123.69
+     - 109.26
+     - 150.53
+     - 178.55
+     - 88.92 to 125.15
    * - ``clk_fabric``
      - SS
      - 162
-     - 155.99
-     - 171.81
-     - 200.95
+     - 147.91
+     - 164.72
+     - 179.89
      - none
    * - ``clk_fabric``
      - FF
      - 162
-     - 97.86
-     - 108.45
-     - 123.85
+     - 92.94
+     - 104.01
+     - 114.08
      - none
 
-The read-back's timing of the block, which gives these figures, counts only the SRAM clock pins that the timing tool takes as register clock pins, which are 10 of the 14. The insertion-delay check of the same layout takes all 14 at their late arrival and gives 174.7 to 198.2 ps at SS, also an estimate. The largest ``clk_core`` insertion delay at SS is 299.13 ps, at ``u_config_sync.status_held[19]``, a new register of release 1.1 behind the status clock gate, against the cap of 350 ps, and the insertion-delay check gives 299.1 ps. Release 1.0 had 296.50 ps. The new registers join leaf nets of their own clocks away from the register from which the sign-off constraints count the ``clk_core`` budgets, so that reference stays ``u_window.cluster_lower_bank`` in both releases when the constraints are read on the final layout with its SPEF. The sign-off command, which extracts the parasitics afresh, gave a mean ``clk_core`` latency of 249.8 ps and a skew of 99.1 ps on release 1.1 (run r13), against 249.7 ps and 85.0 ps on release 1.0.
+The read-back's timing of the block, which gives these figures, counts only the SRAM clock pins that the timing tool takes as register clock pins, which are 10 of the 14. The insertion-delay check of the same layout takes all 14 at their late arrival and gives 168.8 to 200.8 ps at SS, also an estimate. The largest ``clk_core`` insertion delay at SS is 283.43 ps, at ``u_sad.gen_position[11].half_rows_q[21]``, against the cap of 350 ps, and the insertion-delay check gives 283.4 ps. Release 1.1 had 299.13 ps. The sign-off command, which extracts the parasitics afresh, gave a mean ``clk_core`` latency of 250.1 ps and a skew of 67.9 ps in run r16, against 249.8 ps and 99.1 ps on release 1.1.
 
 The Liberty models state the clock tree delay inside the block as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin, without on-chip variation. These are the latencies that the chip's tree balances against. Read by the timing tool with the BUFx4 driver on the clock port, they give the figures below, driver included.
 
-.. list-table:: Clock tree delay stated by the models in ps, release 1.1 (run r12)
+.. list-table:: Clock tree delay stated by the models in ps, run r16
    :header-rows: 1
 
    * - clock
@@ -192,15 +237,15 @@ The Liberty models state the clock tree delay inside the block as ``min_clock_tr
      - FF minimum
      - FF maximum
    * - ``clk_core``
-     - 160.37
-     - 285.44
-     - 95.35
-     - 177.93
+     - 155.03
+     - 270.48
+     - 93.64
+     - 170.38
    * - ``clk_fabric``
-     - 164.22
-     - 191.89
-     - 103.04
-     - 118.24
+     - 155.75
+     - 171.84
+     - 97.87
+     - 108.92
 
 The minimum of ``clk_core`` is an SRAM clock pin, so it is an estimate.
 
@@ -209,15 +254,15 @@ Timing models
 
 Each model is written in a session of its own, because with several corners loaded the fast model takes the slow clock-to-output times and hides hold misses at the chip. The models are written from the functional constraints without the outside driving cells, since a model counts the clock port's driver into every arc. ``scan_en`` is held low in them, so they serve functional timing only.
 
-Where two inputs of a gate carry one signal, the gate is timed one input at a time, both when the models are written and when they are read back. This is how the sign-off command and any reader of a Liberty model time it. Timed as switching together, which is the timing tool's default, the model writer widens the clock-to-output arcs of every output behind such a gate, and no table can carry the effect on the other ports. On an earlier layout this widened the ``ahb_hrdata`` arcs by up to 46 ps at SS and took up to 9.4 ps of setup from ``cur_tvalid`` and 12.5 ps of hold from ``ahb_hrdata[16]``, which neither the block's sign-off nor the chip counts. These figures were not measured again in run r10.
+Where two inputs of a gate carry one signal, the gate is timed one input at a time, both when the models are written and when they are read back. This is how the sign-off command and any reader of a Liberty model time it. Timed as switching together, which is the timing tool's default, the model writer widens the clock-to-output arcs of every output behind such a gate, and no table can carry the effect on the other ports. On an earlier layout this widened the ``ahb_hrdata`` arcs by up to 46 ps at SS and took up to 9.4 ps of setup from ``cur_tvalid`` and 12.5 ps of hold from ``ahb_hrdata[16]``, which neither the block's sign-off nor the chip counts. These figures were not measured again on the layout of release 1.2.
 
 The setup and hold checks of a model carry the block's on-chip variation, but its clock-to-output arcs do not. The chip must therefore apply its own cell-delay derate (5% early and late) to the block's instance, and must not derate the model's checks, as ``set_timing_derate -cell_check`` would.
 
-The block's own output slacks contain credit for clock reconvergence on the clock path that the launching register shares with the reference register of the budget. A register of the chip shares none of that path, so the model gives the slack without this credit, which is up to 14.75 ps lower at SS. The read-back holds each model to the block's slacks without the credit.
+The block's own output slacks contain credit for clock reconvergence on the clock path that the launching register shares with the reference register of the budget. A register of the chip shares none of that path, so the model gives the slack without this credit. In run r16 that is up to 14.82 ps lower at SS on the stream and scan outputs, and up to 25.75 ps lower on ``ahb_hrdata``. The read-back holds each model to the block's slacks without the credit.
 
 The read-back of ``make views`` instantiates the block in a wrapper netlist, with the handed-off constraints at its ports. Each budget that counts from a register inside the block becomes a plain port delay, with the clock arrival of that register added, because the model's clock pin is where the block's tree starts. The wrapper is timed with the model at its corner and compared port by port with the block's own timing at the same corner from the handed-off netlist and SPEF with the sign-off constraints. The tolerance is 5 ps. The block is also timed without the arcs from one output of a cell to another, and the delay of each input's driving cell is taken on both sides, so that a port that misses the tolerance through one of the two faults below is named with its cause. It still fails.
 
-.. list-table:: Worst port slack in ps, block without reconvergence credit against model, release 1.1 (run r12)
+.. list-table:: Worst port slack in ps, block without reconvergence credit against model, run r16
    :header-rows: 1
 
    * - ports
@@ -228,89 +273,113 @@ The read-back of ``make views`` instantiates the block in a wrapper netlist, wit
      - FF hold
    * - ``ref_``
      - in
-     - 43.93 / 43.42
-     - 71.73 / 69.80
-     - 206.63 / 207.28
-     - 24.07 / 22.34
+     - 64.43 / 63.03
+     - 56.80 / 56.37
+     - 200.37 / 201.87
+     - 19.31 / 19.22
    * - ``col_``
      - in
-     - 90.89 / 90.39
-     - 104.56 / 102.63
-     - 256.12 / 256.77
-     - 30.70 / 28.97
+     - 120.97 / 119.56
+     - 99.39 / 98.92
+     - 266.74 / 268.22
+     - 35.64 / 35.58
    * - ``cur_``
      - in
-     - 94.57 / 94.02
-     - 72.25 / 70.34
-     - 274.85 / 275.50
-     - 22.68 / 20.94
+     - 104.99 / 103.58
+     - 89.83 / 89.38
+     - 297.97 / 299.46
+     - 29.83 / 29.70
    * - ``res_ready``
      - in
-     - 103.50 / 102.94
-     - 101.12 / 99.24
-     - 302.56 / 303.20
-     - 37.64 / 35.92
+     - 119.48 / 117.89
+     - 87.01 / 86.64
+     - 303.94 / 305.32
+     - 31.31 / 31.21
    * - ``ahb_``
      - in
-     - 736.51 / 736.34
-     - 63.39 / 63.31
-     - 987.30 / 987.28
-     - 21.17 / 21.05
+     - 782.50 / 783.09
+     - 96.98 / 96.85
+     - 1041.66 / 1041.58
+     - 39.76 / 39.73
    * - ``scan_in``
      - in
-     - 255.75 / 255.24
-     - 43.42 / 41.48
-     - 402.01 / 402.66
-     - 17.34 / 15.61
+     - 286.12 / 284.70
+     - 83.45 / 82.98
+     - 408.39 / 409.85
+     - 31.30 / 31.17
    * - ``ref_tready``
      - out
-     - 50.59 / 48.40
-     - 104.01 / 103.50
-     - 196.12 / 194.24
-     - 48.98 / 49.47
+     - 84.47 / 83.64
+     - 101.99 / 100.57
+     - 219.25 / 218.97
+     - 49.58 / 50.88
    * - ``col_ready``
      - out
-     - 79.08 / 76.81
-     - 115.25 / 114.41
-     - 232.14 / 230.24
-     - 53.40 / 53.91
+     - 151.97 / 151.17
+     - 100.06 / 98.58
+     - 275.12 / 274.79
+     - 44.86 / 46.16
    * - ``cur_tready``
      - out
-     - 137.19 / 134.90
-     - 250.95 / 250.10
-     - 318.26 / 316.34
-     - 121.72 / 122.13
+     - 138.13 / 137.33
+     - 266.30 / 264.54
+     - 322.87 / 322.55
+     - 130.35 / 131.60
    * - ``res_``
      - out
-     - 102.13 / 99.95
-     - 123.20 / 122.23
-     - 287.43 / 285.62
-     - 50.62 / 51.00
+     - 158.25 / 157.46
+     - 118.64 / 116.77
+     - 334.96 / 334.55
+     - 48.82 / 50.02
    * - ``ahb_``
      - out
-     - 615.79 / 615.25
-     - 108.52 / 108.52
-     - 977.63 / 977.29
-     - 41.67 / 41.77
+     - 525.94 / 525.32
+     - 279.01 / 279.64
+     - 921.66 / 921.36
+     - 148.87 / 148.77
    * - ``scan_out``
      - out
-     - 181.65 / 179.36
-     - 183.01 / 181.91
-     - 346.71 / 344.80
-     - 76.03 / 76.54
+     - 126.66 / 125.77
+     - 178.18 / 178.58
+     - 335.57 / 335.26
+     - 71.51 / 71.36
 
-Every port agrees within 2.36 ps at SS and 1.97 ps at FF, against the tolerance of 5 ps, so both comparisons pass. In release 1.0 the slow model of ``ahb_hwdata[3]`` was 5.34 ps pessimistic in setup and missed the tolerance, through the second fault below. The ECO placed a buffer beside the pin of each input whose port wire ran over 40 um, and the ``ahb_`` inputs now agree within 0.17 ps at SS and 0.13 ps at FF. The constraints, the abstract and the reset check on the netlist passed as well.
+Every port agrees within 2.08 ps at SS and 1.50 ps at FF, against the tolerance of 5 ps, so both comparisons pass. The constraints, the abstract and the reset check on the netlist passed as well.
 
-The outputs that the core reset drives lost about 27 ps of setup at SS against release 1.0: ``res_valid`` 102.13 ps against 128.85 ps, and ``ref_tready``, which was the worst ready output at 77.61 ps, 50.59 ps. The gates that set the two framing flags take the core reset from the net of the reset register itself, where repair had left three loads, and the ECO's gates and their wires take it to six loads and 9.58 fF from 2.56 fF. The register's output slows from 59.4 ps to 78.5 ps at SS. Sign-off's worst setup slack, which lies elsewhere, is unchanged, and these ports keep over 48 ps in the model. A later change can hang the new gates on the leaves of the reset's buffer tree instead.
+The framing flags take the core reset from the reset's buffer tree like every other register, and the core reset register's own net drives only the three buffers of that tree. In release 1.1 the ECO had hung the framing gates on that net, which took about 27 ps of setup at SS from ``res_valid`` and ``ref_tready``. In release 1.2 ``res_valid``, ``ref_tready`` and ``col_ready`` are above their release 1.0 figures, while ``cur_tready`` stays near its release 1.1 figure, 12 ps below release 1.0.
+
+.. list-table:: Setup slack of the handshake outputs at SS in ps, block without reconvergence credit
+   :header-rows: 1
+
+   * - port
+     - release 1.0 (r11)
+     - release 1.1 (r14)
+     - release 1.2 (r16)
+   * - ``res_valid``
+     - 128.85
+     - 102.13
+     - 158.25
+   * - ``ref_tready``
+     - 77.61
+     - 50.59
+     - 84.47
+   * - ``col_ready``
+     - 105.78
+     - 79.08
+     - 151.97
+   * - ``cur_tready``
+     - 150.11
+     - 137.19
+     - 138.13
 
 Faults of the models
 ~~~~~~~~~~~~~~~~~~~~
 
 No setting of the model writer avoids the two faults below.
 
-The writer leaves out the arcs from one output of a cell to another, which the kit has from ``CON`` to ``SN`` of ``FAx1`` and ``HAxp5``. A port whose worst path in the block runs through such an arc is optimistic in the model by the delay that the arc adds. On an earlier layout ``res_ready`` was 12.9 ps optimistic in setup at SS (126.3 ps in the block, 139.2 ps in the model). Its falling input reached ``u_result.count[1]`` through a full adder from ``A`` over ``CON`` to ``SN``, and the block's path gives a setup constraint of 123.1 ps at the clock pin (315.9 ps of data from the port, 219.3 ps of capture clock and 26.5 ps of library setup), where the model's ``setup_rising`` table gives 110.4 ps at zero slew. With those arcs disabled in the writing session the ``res_ready`` tables came out unchanged. The same port agreed at FF, where its worst path holds no full adder. In run r10 no budgeted port's slack moved at either corner when those arcs were disabled, and in the read-back of release 1.1 no port misses the tolerance. Should the read-back name this fault on a port, the chip must take the margin that it states off that port's slack.
+The writer leaves out the arcs from one output of a cell to another, which the kit has from ``CON`` to ``SN`` of ``FAx1`` and ``HAxp5``. A port whose worst path in the block runs through such an arc is optimistic in the model by the delay that the arc adds. On an earlier layout ``res_ready`` was 12.9 ps optimistic in setup at SS (126.3 ps in the block, 139.2 ps in the model). Its falling input reached ``u_result.count[1]`` through a full adder from ``A`` over ``CON`` to ``SN``, and the block's path gives a setup constraint of 123.1 ps at the clock pin (315.9 ps of data from the port, 219.3 ps of capture clock and 26.5 ps of library setup), where the model's ``setup_rising`` table gives 110.4 ps at zero slew. With those arcs disabled in the writing session the ``res_ready`` tables came out unchanged. The same port agreed at FF, where its worst path holds no full adder. In run r16 no port's slack moved at either corner when those arcs were disabled, and no port misses the tolerance. Should the read-back name this fault on a port, the chip must take the margin that it states off that port's slack.
 
-A Liberty pin has one lumped capacitance, while the block's port wire is resistive, so the port's driver takes longer into the model than into the block, the more so the longer the wire. In release 1.0 four ``ahb_hwdata`` pins and two ``scan_in`` pins lay 72 to 94 um from their first gates. On ``ahb_hwdata[3]``, with 16.4 fF behind the pin, the BUFx4 of the constraints took 27.90 ps into the model and 22.80 ps into the block at SS, so the model was 5.34 ps pessimistic in setup and up to 4.56 ps optimistic in hold. Release 1.1 has a buffer beside each of those six pins, and the ``ahb_`` and ``scan_in`` inputs now agree within 0.17 and 1.94 ps, so the chip needs no margin of its own on them.
+A Liberty pin has one lumped capacitance, while the block's port wire is resistive, so the port's driver takes longer into the model than into the block, the more so the longer the wire. In release 1.0 four ``ahb_hwdata`` pins and two ``scan_in`` pins lay 72 to 94 um from their first gates. On ``ahb_hwdata[3]``, with 16.4 fF behind the pin, the BUFx4 of the constraints took 27.90 ps into the model and 22.80 ps into the block at SS, so the model was 5.34 ps pessimistic in setup and up to 4.56 ps optimistic in hold. The port-buffer rule of the section "Port buffers" keeps every first cell within 40 um of its pin, and in run r16 the ``ahb_`` and ``scan_in`` inputs agree within 0.64 and 1.48 ps at either corner, so the chip needs no margin of its own on them.
 
 ``rst_core_n`` has no budget. It is bounded by a maximum delay of 893 ps from the port, which the model carries as a setup check against ``clk_core``.
 
@@ -319,7 +388,7 @@ Power
 
 The block has one supply pair, VDD and VSS, on M9 pins that run the full height of the core. The chip's M9 mesh must land on these straps at their pitch and offset.
 
-.. list-table:: Supply pins on M9, run r10 at ``0046f2b``, unchanged in release 1.1
+.. list-table:: Supply pins on M9, run r16, unchanged from release 1.1
    :header-rows: 1
 
    * - net
@@ -352,31 +421,31 @@ The SRAMs have typical views only. Each SRAM is counted at the power of its Libe
    :header-rows: 1
 
    * - figure
+     - release 1.2 (r16)
      - release 1.1 (r12)
-     - release 1.0 (r10)
-     - at
+     - at, in run r16
    * - worst drop on VDD
      - 2.69% (18.8 mV)
      - 2.69% (18.8 mV)
      - pins of ``u_current.u_ram1``
    * - worst rise on VSS
-     - 2.61% (18.3 mV)
+     - 2.62% (18.3 mV)
      - 2.61% (18.3 mV)
      - pins of ``u_current.u_ram2``
    * - worst drop on VDD at a standard cell
+     - 1.02% (7.15 mV)
      - not read out
-     - 1.01% (7.07 mV)
      - clock buffer of ``u_current.u_ram3``
    * - worst rise on VSS at a standard cell
+     - 0.96% (6.74 mV)
      - not read out
-     - 0.96% (6.71 mV)
      - clock buffer of ``u_current.u_ram2``
    * - workload power at TT
-     - 96.48 mW
+     - 96.03 mW
      - 96.48 mW
      - 81.59 mW of it in the SRAMs
 
-The ECO left the grid, the macros and their power as they were, and its few cells change neither drop. The worst points of both rails are the pins of the four current-block RAMs (``u_current.u_ram0`` to ``u_ram3``), from 18.1 to 18.8 mV on VDD and from 17.1 to 18.3 mV on VSS. Each of them draws 6.16 to 6.19 mW by its Liberty view, to which the specification's 2 mW is added.
+The worst points of both rails are the pins of the four current-block RAMs (``u_current.u_ram0`` to ``u_ram3``), from 18.1 to 18.8 mV on VDD and from 17.1 to 18.3 mV on VSS in run r16. Each of them draws 6.16 to 6.18 mW by its Liberty view, to which the specification's 2 mW is added.
 
 The specification limits the static IR drop to 3% on each rail. In a hierarchy that limit is shared out between the levels, since their drops add, and the specification does not set the split. The chip's own drop from its supply to the block's M9 straps comes on top of the figures above, and the chip must hold the sum within 3% on each rail.
 
@@ -394,17 +463,17 @@ Scan
 
 Scan is full on eight chains. ``scan_en`` is active high, and the chains shift at 200 MHz on both clocks with budgets of 1 ns on ``scan_in`` and ``scan_out``. Every clock gate is open while ``scan_en`` is high, and the functional budgets of the other ports hold in shift too. The scan flops have only an inverted output, so each stage inverts and a chain of odd length inverts its data.
 
-.. list-table:: Scan chains, release 1.1 (runs r12 and r13)
+.. list-table:: Scan chains, run r16
    :header-rows: 1
 
    * - chain
      - clock
      - length
-     - release 1.0
+     - release 1.1
      - from input to output
-   * - 0, 2, 5
+   * - 0
      - ``clk_core``
-     - 1,156
+     - 1,158
      - 1,156
      - not inverted
    * - 1
@@ -412,14 +481,19 @@ Scan is full on eight chains. ``scan_en`` is active high, and the chains shift a
      - 1,158
      - 1,158
      - not inverted
-   * - 3
+   * - 2, 3
      - ``clk_core``
      - 1,156
-     - 1,155
+     - 1,156
      - not inverted
    * - 4
      - ``clk_core``
+     - 1,156
      - 1,159
+     - not inverted
+   * - 5
+     - ``clk_core``
+     - 1,157
      - 1,156
      - inverted
    * - 6
@@ -430,17 +504,17 @@ Scan is full on eight chains. ``scan_en`` is active high, and the chains shift a
    * - 7
      - ``clk_fabric``
      - 162
-     - 160
+     - 162
      - not inverted
 
-The chains are stitched at placement. The ECO put each of its six new registers into the chain of the nearest release register on the same clock net, just ahead of it, so the four new ``clk_core`` registers lengthen chains 3 and 4 by one and three, and the two new ``clk_fabric`` bits of the status image lengthen chain 7. The chain report of release 1.1 is traced from the layout, scan_in to scan_out, and every chain keeps one clock. The scan shift test passed through every chain of the final netlist of release 1.1 without a mismatch, with the lengths and inversions of the table.
+The chains are stitched by location after global placement, and the spare cells are placed after the stitch, so the 90 spare flops are on no chain. Every chain keeps one clock. The chains hold 8,260 scan flops as in release 1.1, and the new placement orders them afresh, so chains 0, 4 and 5 differ in length from release 1.1 and chain 5 now inverts in place of chain 4. The scan shift test passed through every chain of the final netlist of run r16 without a mismatch, with the lengths and inversions of the table.
 
 In functional operation ``scan_out`` shows the last register of each chain. Every chain ends on a register with a synchronous reset, so ``scan_out`` is known once the engine has been reset. The chip must still not use it outside test.
 
 Spare cells
 -----------
 
-The block carries 630 spare cells in 45 clusters, so that a later fix can be made in metal alone. Each cluster is one row of 14 RVT cells, whose inputs are tied low by the cluster's own tie cell and whose outputs are open. The spare flops are the design's own scan cell. Their clock pins are tied like the other inputs, so they are no sinks of the clock tree, and they are on no scan chain until a fix uses them. Every spare is named ``spare_`` with its cluster, kind and number (for example ``spare_c07_nand2_1``, and ``spare_c07_tie`` for the tie cell), and the final stage lists each with its place.
+The block carries 630 spare cells in 45 clusters, so that a later fix can be made in metal alone. Each cluster holds 14 RVT cells, its tie cell included, which are placed side by side in one row before legalization. Their inputs are tied low by the cluster's own tie cell and their outputs are open. The spare flops are the design's own scan cell. Their clock pins are tied like the other inputs, so they are no sinks of the clock tree, and they are on no scan chain until a fix uses them. Every spare is named ``spare_`` with its cluster, kind and number (for example ``spare_c07_nand2_1``, and ``spare_c07_tie`` for the tie cell), and the final stage lists each with its place.
 
 .. list-table:: Cells of a cluster
    :header-rows: 1
@@ -476,9 +550,9 @@ The block carries 630 spare cells in 45 clusters, so that a later fix can be mad
      - ``TIELOx1_ASAP7_75t_R``
      - 1
 
-Each tie cell drives 30 inputs with 18.4 to 25.5 fF of pin capacitance. Clusters ``c00`` to ``c40`` take the free point nearest the centre of each 30 um tile of the core, outside the macro halos, the north strip and 10 um along the die edges, and no two of them lie closer than 15 um. Clusters ``c41`` to ``c44`` sit at the centre of the placed cells of a control unit. The table gives the centre of each cluster as placed before legalization, which moved no spare by more than 0.9 um. The unit clusters follow their units' placement and move with it.
+Each tie cell drives 30 inputs, a load of 25.5 fF at placement in run r16. Clusters ``c00`` to ``c40`` take the free point nearest the centre of each 30 um tile of the core, outside the macro halos, the north strip and 10 um along the die edges, and no two of them lie closer than 15 um. Clusters ``c41`` to ``c44`` take the free point nearest the centre of the placed cells of a control unit. The table gives the centre of each cluster as placed before legalization, which moved no spare by more than 0.9 um in run r16. The unit clusters follow their units' placement and move with it.
 
-.. list-table:: Cluster centres in um, development build of release 1.2
+.. list-table:: Cluster centres in um, run r16
    :header-rows: 1
 
    * - y
@@ -493,16 +567,16 @@ Each tie cell drives 30 inputs with 18.4 to 25.5 fF of pin capacitance. Clusters
      - ``c03`` 32.16, ``c08`` 47.16, ``c15`` 103.16, ``c20`` 148.16, ``c27`` 197.16, ``c34`` 257.16, ``c39`` 276.16
    * - 137.16
      - ``c04`` 32.16, ``c09`` 47.16, ``c16`` 103.16, ``c21`` 148.16, ``c28`` 197.16, ``c35`` 257.16, ``c40`` 276.16
-   * - 92.66
-     - ``c41`` 251.73, beside ``u_sequencer``
-   * - 23.82
-     - ``c42`` 201.83, beside ``u_decision``
-   * - 48.81
-     - ``c43`` 213.76, beside ``u_regs`` and ``u_config_sync``
-   * - 71.65
-     - ``c44`` 259.12, beside ``u_candidate``
+   * - 93.05
+     - ``c41`` 251.74, beside ``u_sequencer``
+   * - 23.57
+     - ``c42`` 201.74, beside ``u_decision``
+   * - 48.67
+     - ``c43`` 214.61, beside ``u_regs`` and ``u_config_sync``
+   * - 71.14
+     - ``c44`` 258.76, beside ``u_candidate``
 
 Four-state reset check on the netlist
 -------------------------------------
 
-The four-state reset check of the control outputs, which the RTL passes, also runs on the final netlist with the kit's cell models at zero delay. In run r10 at ``0046f2b`` it passes, with 3,152 checks and none failed. The ready outputs, ``res_valid``, ``ahb_hreadyout`` and ``ahb_hresp`` are known from the first clock edges of the reset on, and so is ``scan_out``. On earlier builds six chains ended on registers without reset, and ``scan_out`` was unknown in 551 samples.
+The four-state reset check of the control outputs, which the RTL passes, also runs on the final netlist with the kit's cell models at zero delay. In run r16 it passes, with 3,152 checks and none failed. The ready outputs, ``res_valid``, ``ahb_hreadyout`` and ``ahb_hresp`` are known from the first clock edges of the reset on, and so is ``scan_out``. On earlier builds six chains ended on registers without reset, and ``scan_out`` was unknown in 551 samples.
