@@ -346,7 +346,7 @@ The read-back of ``make views`` instantiates the block in a wrapper netlist, wit
 
 Every port agrees within 2.08 ps at SS and 1.50 ps at FF, against the tolerance of 5 ps, so both comparisons pass. The constraints, the abstract and the reset check on the netlist passed as well.
 
-The framing flags take the core reset from the reset's buffer tree like every other register, and the core reset register's own net drives only the three buffers of that tree. In release 1.1 the ECO had hung the framing gates on that net, which took about 27 ps of setup at SS from ``res_valid`` and ``ref_tready``. In release 1.2 ``res_valid``, ``ref_tready`` and ``col_ready`` are above their release 1.0 figures, while ``cur_tready`` stays near its release 1.1 figure, 12 ps below release 1.0.
+The framing flags take the core reset from the reset's buffer tree like every other register, and the core reset register's own net drives only the three buffers of that tree. In release 1.1 the ECO had hung the framing gates on that net, which took about 27 ps of setup at SS from ``res_valid`` and ``ref_tready``. In release 1.2 ``res_valid``, ``ref_tready`` and ``col_ready`` are above their release 1.0 figures, while ``cur_tready`` stays near its release 1.1 figure, 12 ps below release 1.0. Its worst path is the core reset itself, which reaches the gate beside the west-edge pin through four stages of the reset tree (the core reset register's clock pin at 260.6 ps, the port at 635.9 ps, at SS in a timing session of the r16 layout), so the depth of the tree to the west edge, not the framing logic, sets it.
 
 .. list-table:: Setup slack of the handshake outputs at SS in ps, block without reconvergence credit
    :header-rows: 1

@@ -62,7 +62,7 @@ The project's own checks::
     scan shift: 8260 scan flops in the netlist besides 90 spares, 8260 on the chains; 8 chains passed, 0 failed
     port buffers: FAIL ahb_hwdata[2]: first cell hold12175 lies 63.24 um from the pin (the planted fault, as it must)
 
-``make views`` wrote the views and read every one back (5 passed, 0 failed), and each check failed on its planted fault. The models agree with the block within 2.08 ps at SS and 1.33 ps at FF.
+``make views`` wrote the views and read every one back (5 passed, 0 failed), and each check failed on its planted fault. The models agree with the block within 2.08 ps at SS and 1.50 ps at FF.
 
 Against release 1.1
 -------------------
@@ -97,9 +97,9 @@ Against release 1.1
    * - Vt mix, RVT, LVT and SLVT
      - 56.7%, 26.7%, 16.6% of 62,164 cells
      - 60.5%, 24.5%, 15.0% of 64,084 cells (60.1%, 24.8%, 15.1% without spares)
-   * - cells, synthesis (sign-off's count)
-     - 50,583
-     - 51,491
+   * - cells of the netlist signed off as synthesized (sign-off's count)
+     - 50,583, release 1.0's synthesis with the ECO's cones
+     - 51,491, the synthesis of the rolled-in sources
    * - spare cells
      - none
      - 630 in 45 clusters, 82.0 um2, 1.11% of the other standard cells at placement
@@ -107,7 +107,7 @@ Against release 1.1
      - 540,037 um
      - 537,823 um
 
-The worst setup path now runs from ``u_sequencer.next_index[3]`` to ``u_vectors.ready``, where release 1.1 had the decision unit's best-vector compare. The framing flags take the core reset from the reset tree like every other register: the core reset register's own net drives three buffers and nothing else, against six loads in release 1.1, which included the framing gates. The outputs that the core reset drives come back above release 1.0 in the read-back at SS, without the reconvergence credit: ``res_valid`` 158.25 ps (release 1.0 128.85 ps, release 1.1 102.13 ps) and ``ref_tready`` 84.47 ps (77.61 ps and 50.59 ps).
+The worst setup path now runs from ``u_sequencer.next_index[3]`` to ``u_vectors.ready``, where release 1.1 had the decision unit's best-vector compare. The framing flags take the core reset from the reset tree like every other register: the core reset register's own net drives three buffers and nothing else, against six loads in release 1.1, which included the framing gates. In the read-back at SS, without the reconvergence credit, the outputs that the core reset drives are: ``res_valid`` 158.25 ps (release 1.0 128.85 ps, release 1.1 102.13 ps), ``ref_tready`` 84.47 ps (77.61 ps and 50.59 ps), ``col_ready`` 151.97 ps (105.78 ps and 79.08 ps) and ``cur_tready`` 138.13 ps (150.11 ps and 137.19 ps). Three are above release 1.0. ``cur_tready`` stays 12 ps below it, because its worst path is the core reset itself through four stages of the reset tree to the gate beside its west-edge pin (reset register clock at 260.6 ps, port at 635.9 ps in a timing session of this layout at SS), which the framing logic does not touch.
 
 The routed utilization rose by 0.4 points, from the 630 spares (82.0 um2) and the cells of the new synthesis. The hand-off constraints count the ``clk_core`` budgets from ``u_decision.weight_y[36]``, which lies 0.68 ps from the mean arrival at SS and at FF, and the ``clk_fabric`` budgets from ``u_regs.frame_width[5]``, 0.13 ps from the mean. Sign-off counts from the register nearest each corner's mean, so the two sets of budgets differ by those offsets at most.
 
