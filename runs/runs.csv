@@ -15,3 +15,4 @@ r13,7b4d445,sign-off of release 1.1 from a clean checkout (SIGNOFF PASS on the E
 r14,366eec9,release 1.1 from a clean checkout (SIGNOFF PASS with --release on the ECO's configuration; views read back 5 of 5),15,50583,+40.8,0,+13.3,0,0,22909,r14_release_1_1.rst
 r15,236f8a1,development build of release 1.2 with spare cells to the final layout (sign-off structure and equiv and electrical and clocks passed; the rest not run),15,51501,+29.6,0,+15.2,0,0,23014,r15_spare_cells.rst
 r16,d95ef18,sign-off of the release 1.2 layout (SIGNOFF PASS with --record; views read back 5 of 5),15,51491,+53.1,0,+17.6,0,0,23055,r16_release_1_2_signoff.rst
+r17,74a43ca,release 1.2 from a clean checkout (SIGNOFF PASS with --release; views read back 5 of 5),15,51491,+53.1,0,+17.6,0,0,23055,r17_release_1_2.rst
