@@ -1,6 +1,42 @@
 Releases
 ========
 
+Each release is rebuilt and signed off from its own commit, in a clean checkout with an empty build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - command
+     - layout signed off
+   * - 1.2
+     - ``74a43ca``
+     - ``make signoff SIGNOFF_FLAGS=--release`` then ``make views``
+     - ``build/flow/final``, on ``signoff/shiojiri_me.toml``
+   * - 1.1
+     - ``366eec9``
+     - ``make signoff SIGNOFF_FLAGS=--release`` then ``make views``
+     - ``build/eco/final``, the ECO on release 1.0, on ``signoff/shiojiri_me_eco.toml``
+   * - 1.0
+     - ``0d89cce``
+     - ``make signoff SIGNOFF_FLAGS=--release`` then ``make views``
+     - ``build/flow/final``, on ``signoff/shiojiri_me.toml``
+
+Release 1.2
+-----------
+
+Release 1.2 is commit ``74a43ca``. Run r17 built it in a clean checkout with an empty build folder: ``make signoff`` with ``--release`` passed to the sign-off command gave SIGNOFF PASS on ``signoff/shiojiri_me.toml``, the project's own checks passed on the same layout, and ``make views`` wrote the hand-off views and read every one of them back. Run r16 signed off the same layout and recorded its figures.
+
+Release 1.2 has the function of release 1.1 and is implemented again from synthesis, so that spare cells can stand in the base layers for a later fix in metal alone:
+
+- ``rtl/`` and the testbench take the two framing patches of release 1.1 unchanged, and equal the patched copy that release 1.1 signed off. The patches and the ECO's configuration are retired. The ECO stage stays and runs only while ``eco/`` holds a patch.
+- The outline, the rows, the macro places and every pin are those of release 1.1. The pins are placed and fixed from ``flow/pins.tsv``, which ``make pin-table`` generates from release 1.1's final layout, and the abstract of release 1.2 equals release 1.1's.
+- Every read input has a port buffer beside its pin, and the first cell behind every input pin lies within 40 um of it, as release 1.1's ECO had made it for six inputs.
+- 630 spare cells in 45 clusters, with their own tie cells, are placed after the scan stitch. The integration notes list them.
+- The framing flags take the core reset from the reset tree like every other register, which gives ``res_valid``, ``ref_tready`` and ``col_ready`` back the setup slack that release 1.1 had lost. ``cur_tready``, whose worst path is the reset tree itself, stays near its release 1.1 slack (integration notes, section "Timing models").
+- Sign-off, views and picture take the flow's own final layout, and the sign-off configuration no longer allows ``ref_tlast`` and ``cur_tlast`` unread.
+
 Release 1.1
 -----------
 
