@@ -3,7 +3,7 @@ Integration notes
 
 Shiojiri-ME is delivered as one hard macro, ``shiojiri_me``, of 300.78 by 152.55 um on ASAP7. Each encoder pipe holds one copy. It is clocked by ``clk_core`` at 1.12 GHz and by ``clk_fabric`` at 400 MHz for its AHB-Lite port, and it is fed from the chip's power mesh at its M9 pins. Ports, stream formats, registers and reset outcomes are given in the interface description, and the floorplan and clock tree in the specification, section "Floorplan and clocking".
 
-These notes describe release 1.2, which has the function of release 1.1 and is implemented again from synthesis, as the section "Release 1.2" describes. The figures come from the development build of the release 1.2 layout, run r16 at commit ``d95ef18``, which gave SIGNOFF PASS. The views and their read-back come from ``make views`` in the same run, and every read-back check passed.
+These notes describe release 1.2, which has the function of release 1.1 and is implemented again from synthesis, as the section "Release 1.2" describes. The figures come from the development build of the release 1.2 layout, run r16 at commit ``d95ef18``, which gave SIGNOFF PASS. The views and their read-back come from ``make views`` in the same run, and every read-back check passed. The release run r17 on commit ``74a43ca`` rebuilt the same final layout byte for byte, passed sign-off with the release bars and wrote and read back the views that are handed off, with the same reference registers and read-back figures.
 
 Views
 -----
