@@ -174,8 +174,8 @@ Result word
      - ``early``
      - the block stopped because its cost fell below the threshold
    * - 39
-     - reserved
-     - 0
+     - ``framing``
+     - a stream had lost its framing when the result was stored (release 1.3; 0 in earlier releases)
    * - 48:40
      - ``column``
      - block column
@@ -188,6 +188,8 @@ Result word
    * - 63:59
      - reserved
      - 0
+
+``framing`` is the OR of the two framing flags (``STATUS`` bits 3 and 4) in the cycle in which the result entered the result buffer. It is stored with the result, so that ``res_data`` holds steady while ``res_valid`` is high. Seen at the port, results taken on or before the rising edge of ``clk_core`` that takes the first beat or row whose ``tlast`` disagrees with the engine's count carry 0. After that edge, at most the next two results, which may already wait in the buffer, can still carry 0. From the first result that carries 1, every result carries 1 until the core reset, which also empties the buffer. The stage that takes the results can therefore tell misaligned input from the result word alone, without ``STATUS``.
 
 Registers
 ---------

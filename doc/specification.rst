@@ -120,6 +120,8 @@ From release 1.1 the engine checks the ``tlast`` of both pixel streams against i
 
 The check adds six registers: the two flags and the two new bits of the status image on each side of the crossing. It changes no path of the search, and a framing error never stalls a stream or changes a result. Release 1.1 made it as an ECO on the routed database of release 1.0. From release 1.2 it is part of the RTL.
 
+From release 1.3 the result word carries the framing state in bit 39, which was reserved. The result port stores the OR of ``ref_framing`` and ``cur_framing`` with each result as ``head[55]`` and ``tail[55]``, above the 55 bits of the stored fields and under the same clock gates. ``tail`` takes the OR itself and ``head`` the choice between the OR and ``tail[55]`` that the other bits make, so the change is two registers and a few gates. Placing the bit in field order, between ``early`` and ``column``, would renumber 38 registers of ``head`` and ``tail``, so it is stored at the top and wired to bit 39. The flag register rises on the edge after the wrong beat is taken, and up to two results may be waiting in the buffer by then, which gives the rule at the port in the interface description.
+
 Memories
 --------
 
@@ -322,7 +324,7 @@ Register file and crossings
 Floorplan and clocking
 ----------------------
 
-The outline follows from the first synthesis at ``POSITIONS`` = 15: 7,555 um2 of standard cells and 13,513 um2 of macros, at the specification's starting utilization of 48%, give a core of 43,890 um2. At an aspect of 2:1, wide side north, and snapped to the rows (0.27 um) and sites (0.054 um), that is 296.46 by 148.23 um, inside a die of 300.78 by 152.55 um. These figures are frozen with the RTL, which is frozen at commit ``de69aee``: from there on an RTL change needs a reason from a sign-off report, a review finding or a failing test, and the outline stays as given here. One change followed, at ``5f6077e``, because the equivalence reference built from the RTL held an index past the end of the lambda table in the decision unit and x defaults in three registers of the crossings and one of the sequencer. The table now has four entries and those registers are written as plain next-state terms, with no change of behavior. Release 1.1 left the frozen RTL as it was, and made its framing check as an ECO on the routed database of release 1.0 inside the same outline. Release 1.2 takes the two patches of that ECO into ``rtl/`` and the testbench unchanged, because a released ECO is rolled into the sources before the block is implemented again. Its sources are equal to the patched copy that release 1.1 signed off, and its synthesized netlist is equal to the one that release 1.1 synthesized from that copy. The outline, the macro places and the pins stay those of release 1.1.
+The outline follows from the first synthesis at ``POSITIONS`` = 15: 7,555 um2 of standard cells and 13,513 um2 of macros, at the specification's starting utilization of 48%, give a core of 43,890 um2. At an aspect of 2:1, wide side north, and snapped to the rows (0.27 um) and sites (0.054 um), that is 296.46 by 148.23 um, inside a die of 300.78 by 152.55 um. These figures are frozen with the RTL, which is frozen at commit ``de69aee``: from there on an RTL change needs a reason from a sign-off report, a review finding or a failing test, and the outline stays as given here. One change followed, at ``5f6077e``, because the equivalence reference built from the RTL held an index past the end of the lambda table in the decision unit and x defaults in three registers of the crossings and one of the sequencer. The table now has four entries and those registers are written as plain next-state terms, with no change of behavior. Release 1.1 left the frozen RTL as it was, and made its framing check as an ECO on the routed database of release 1.0 inside the same outline. Release 1.2 takes the two patches of that ECO into ``rtl/`` and the testbench unchanged, because a released ECO is rolled into the sources before the block is implemented again. Its sources are equal to the patched copy that release 1.1 signed off, and its synthesized netlist is equal to the one that release 1.1 synthesized from that copy. The outline, the macro places and the pins stay those of release 1.1. Release 1.3 adds the framing state to the result word after the freeze, because the fractional-refinement stage that takes the results sees neither ``STATUS`` nor the fabric and would go on refining vectors found on misaligned pixels. The change lies in ``eco/`` as patches and is made in metal alone on the routed database of release 1.2, with its spare cells, so ``rtl/`` stays as released.
 
 .. list-table::
    :header-rows: 1
