@@ -256,12 +256,23 @@ floorplan-check: $(PLACE_DB)
 	@mkdir -p $(CHECK_DIR)
 	$(FLOORPLAN_CHECK) tests/cases/floorplan_bad.def > $(CHECK_DIR)/floorplan_bad.txt; status=$$?; \
 	  cat $(CHECK_DIR)/floorplan_bad.txt; test $$status -eq 1
-	grep -q '^FAIL  flops on chains: .* 1 off them such as u_sequencer.left_out, 1 spare flops on them such as spare_c00_sdfh_1$$' \
+	grep -q '^FAIL  flops on chains: .* 1 off them such as u_sequencer.left_out, 1 of 1 used spare flops on them$$' \
+	  $(CHECK_DIR)/floorplan_bad.txt
+	grep -q '^FAIL  spare flop clocks: 0 of 1 used spare flops clocked, 1 with the clock tied or open such as spare_c00_sdfh_1$$' \
 	  $(CHECK_DIR)/floorplan_bad.txt
 	@echo "the pin moved in tests/cases/floorplan_pin_moved.def must fail the pin table, and no other pin"
 	$(FLOORPLAN_CHECK) tests/cases/floorplan_pin_moved.def > $(CHECK_DIR)/floorplan_pin_moved.txt; test $$? -eq 1
 	grep '^FAIL  pin ahb_hwdata\[5\]: point ( 42 38508 ) where the table has ( 42 39276 )$$' $(CHECK_DIR)/floorplan_pin_moved.txt
 	test $$(grep -c -e '^FAIL  pin ' -e '^FAIL  pin table:' $(CHECK_DIR)/floorplan_pin_moved.txt) -eq 1
+
+# planted fault: a spare flop that a fix has clocked and wired in but left off the chains, which the floorplan
+# check must name
+.PHONY: spare-chain-bad
+spare-chain-bad:
+	@mkdir -p $(CHECK_DIR)
+	$(FLOORPLAN_CHECK) tests/cases/floorplan_spare_off_chain.def > $(CHECK_DIR)/floorplan_spare_off_chain.txt; test $$? -eq 1
+	grep '^FAIL  flops on chains: 1 scan flops on the chains, 1 off them such as spare_c01_sdfh_1, 0 of 1 used spare flops on them$$' \
+	  $(CHECK_DIR)/floorplan_spare_off_chain.txt
 
 # unit tests, testbench runs and own checks
 include tests/cases.mk tests/bench.mk tests/long_run.mk tests/pixel_path.mk tests/fabric.mk tests/reset_check.mk tests/own_checks.mk tests/scan_shift.mk
@@ -271,7 +282,7 @@ model-test:
 
 # every step runs, so that one report shows all that fails
 CI_STEPS := model-test pixel-test fabric-test reset-check own-checks-bad ci-signoff ci-flow spares-bad scan-shift scan-shift-bad \
-  equivalence early floorplan-check \
+  equivalence early floorplan-check spare-chain-bad \
   $(ECO_CI_STEPS)
 
 ci-signoff:

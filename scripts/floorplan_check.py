@@ -50,18 +50,31 @@ def read_power_layers(path):
     return set(re.findall(r"add_pdn_stripe\b.*-layer\s+(\S+)", open(path).read()))
 
 
-def read_sizes(paths):
+def read_cells(paths):
     sizes = {}
+    directions = {}
     for path in paths:
         name = None
+        pin = None
         for line in open(path):
             match = re.match(r"^\s*MACRO\s+(\S+)", line)
             if match:
                 name = match.group(1)
+                directions[name] = {}
             match = re.match(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
             if match and name:
                 sizes[name] = (float(match.group(1)), float(match.group(2)))
-    return sizes
+            match = re.match(r"^\s*PIN\s+(\S+)", line)
+            if match and name:
+                pin = match.group(1)
+            match = re.match(r"^\s*DIRECTION\s+(INPUT|OUTPUT)\b", line)
+            if match and name and pin:
+                directions[name][pin] = match.group(1)
+            if re.match(r"^\s*USE\s+(POWER|GROUND)\b", line) and name and pin:
+                directions[name].pop(pin, None)
+            if re.match(rf"^\s*END\s+{re.escape(pin or '')}\s*$", line):
+                pin = None
+    return sizes, directions
 
 
 def section(text, name):
@@ -196,7 +209,7 @@ def main():
     try:
         settings = read_settings(arguments.config)
         power_layers = read_power_layers(arguments.pdn)
-        sizes = read_sizes(arguments.lef)
+        sizes, directions = read_cells(arguments.lef)
         design = read_def(arguments.def_file)
         pin_rows = read_table(arguments.pins)
         for key in ("CORE_UTILIZATION", "CORE_ASPECT", "CORE_MARGIN", "MACRO_HALO", "SIGNAL_LAYERS", "NORTH_STRIP", "SCAN_CHAINS"):
@@ -291,13 +304,38 @@ def main():
            f"grid script straps {sorted(power_layers)}, supply wires on {sorted(design['supply_layers'])}")
 
     # scan flops and chains
-    # Spare flops stay off the chains with their inputs tied until a fix uses them, so they are counted apart by name.
+    # A spare flop is unused while every input sits on a tie net and its output drives nothing. A used one is a
+    # register like any other, so it counts with the scan flops and must be clocked and on a chain.
+    masters = {name: master for name, master, *_ in design["components"]}
+    net_of = {}
+    ties = set()
+    for net, connections in design["nets"].items():
+        for connection in connections:
+            net_of[connection] = net
+            if re.match(r"TIE(LO|HI)", masters.get(connection[0], "")) and connection[1] in ("L", "H"):
+                ties.add(net)
+
+    def is_used(name, master):
+        for pin, direction in directions.get(master, {}).items():
+            net = net_of.get((name, pin))
+            if direction == "INPUT" and net not in ties:
+                return True
+            if direction == "OUTPUT" and net is not None and len(design["nets"][net]) > 1:
+                return True
+        return False
+
     flops = [component for component in design["components"] if re.match(r"(DFF|SDF)", component[1])]
     spares = [component for component in flops if component[0].startswith("spare_")]
-    flops = [component for component in flops if not component[0].startswith("spare_")]
+    used = [component for component in spares if is_used(component[0], component[1])]
+    unused = [component for component in spares if component not in used]
+    flops = [component for component in flops if component not in unused]
     plain = [component for component in flops if not component[1].startswith("SDF")]
     record("scan flops", len(plain) <= SYNCHRONIZER_FLOPS,
-           f"{len(flops) - len(plain)} scan flops, {len(plain)} plain (reset synchronizer), {len(spares)} spare flops apart")
+           f"{len(flops) - len(plain)} scan flops, {len(plain)} plain (reset synchronizer), {len(used)} used spare flops "
+           f"counted in, {len(unused)} unused spare flops apart")
+    unclocked = [name for name, *_ in used if net_of.get((name, "CLK")) in ties | {None}]
+    record("spare flop clocks", not unclocked, f"{len(used) - len(unclocked)} of {len(used)} used spare flops clocked"
+           + (f", {len(unclocked)} with the clock tied or open such as {unclocked[0]}" if unclocked else ""))
     chains = [name for name, pin in design["pins"].items() if name.startswith("scan_in")]
     stitched = [name for name in chains if any(len(connections) > 1 for net, connections in design["nets"].items()
                                                if ("PIN", name) in connections)]
@@ -305,25 +343,15 @@ def main():
         record("scan chains", len(stitched) == int(settings["SCAN_CHAINS"]), f"{len(stitched)} of {settings['SCAN_CHAINS']} stitched")
 
         # A flop is on a chain when its scan input comes neither from its own output, as the swap left it, nor from a tie.
-        masters = {name: master for name, master, *_ in design["components"]}
-        net_of = {}
-        ties = set()
-        for net, connections in design["nets"].items():
-            for connection in connections:
-                net_of[connection] = net
-                if re.match(r"TIE(LO|HI)", masters.get(connection[0], "")) and connection[1] in ("L", "H"):
-                    ties.add(net)
-
         def on_chain(name):
             scan_input = net_of.get((name, "SI"))
             return scan_input is not None and scan_input not in ties and scan_input != net_of.get((name, "QN"))
 
         off = [name for name, master, *_ in flops if master.startswith("SDF") and not on_chain(name)]
-        joined = [name for name, *_ in spares if on_chain(name)]
-        record("flops on chains", not off and not joined,
+        used_on = [name for name, *_ in used if on_chain(name)]
+        record("flops on chains", not off,
                f"{len(flops) - len(plain) - len(off)} scan flops on the chains, {len(off)} off them"
-               + (f" such as {off[0]}" if off else "") + f", {len(joined)} spare flops on them"
-               + (f" such as {joined[0]}" if joined else ""))
+               + (f" such as {off[0]}" if off else "") + f", {len(used_on)} of {len(used)} used spare flops on them")
     else:
         print(f"NOTE  scan chains: not stitched in this flow yet, {len(chains)} scan inputs wait")
 

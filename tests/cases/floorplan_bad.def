@@ -1,6 +1,6 @@
 # placed floorplan with planted faults for the floorplan check: a window bank turned away from its channel,
 # a current-block RAM with its pins on the edge, a row under a bank, a result pin on the west, no power grid,
-# no cells but a scan flop left off the chains and a spare flop on the first chain
+# no cells but a scan flop left off the chains and a spare flop stitched onto the first chain with its clock still tied
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -101,7 +101,7 @@ ROW ROW_495_5 asap7sc7p5t 187974 135810 FS DO 296 BY 1 STEP 54 0 ;
 ROW ROW_500_5 asap7sc7p5t 187974 137160 N DO 296 BY 1 STEP 54 0 ;
 ROW ROW_505_5 asap7sc7p5t 187974 138510 FS DO 296 BY 1 STEP 54 0 ;
 
-COMPONENTS 12 ;
+COMPONENTS 13 ;
     - u_current.u_ram0.u_ram fakeregfile_64x64 + FIXED ( 18160 108720 ) FN ;
     - u_current.u_ram1.u_ram fakeregfile_64x64 + FIXED ( 18160 79728 ) FN ;
     - u_current.u_ram2.u_ram fakeregfile_64x64 + FIXED ( 18160 50736 ) FN ;
@@ -114,6 +114,7 @@ COMPONENTS 12 ;
     - u_window.u_bank_r1_q1.u_ram fakeram7_256x256 + FIXED ( 205970 52752 ) N ;
     - u_sequencer.left_out SDFHx1_ASAP7_75t_R + PLACED ( 100008 20250 ) N ;
     - spare_c00_sdfh_1 SDFHx1_ASAP7_75t_R + PLACED ( 110000 20250 ) N ;
+    - spare_c00_tie TIELOx1_ASAP7_75t_R + PLACED ( 111350 20250 ) N ;
 END COMPONENTS
 
 PINS 13 ;
@@ -171,9 +172,10 @@ PINS 13 ;
         + PLACED ( 124812 42 ) N ;
 END PINS
 
-NETS 2 ;
+NETS 3 ;
     - u_sequencer.left_out_qn ( u_sequencer.left_out QN ) ( u_sequencer.left_out SI ) ;
     - scan_in[0] ( PIN scan_in[0] ) ( spare_c00_sdfh_1 SI ) ;
+    - spare_c00_low ( spare_c00_tie L ) ( spare_c00_sdfh_1 CLK ) ( spare_c00_sdfh_1 D ) ( spare_c00_sdfh_1 SE ) ;
 END NETS
 
 END DESIGN
