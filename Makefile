@@ -265,14 +265,19 @@ floorplan-check: $(PLACE_DB)
 	grep '^FAIL  pin ahb_hwdata\[5\]: point ( 42 38508 ) where the table has ( 42 39276 )$$' $(CHECK_DIR)/floorplan_pin_moved.txt
 	test $$(grep -c -e '^FAIL  pin ' -e '^FAIL  pin table:' $(CHECK_DIR)/floorplan_pin_moved.txt) -eq 1
 
-# planted fault: a spare flop that a fix has clocked and wired in but left off the chains, which the floorplan
-# check must name
+# planted fault: a spare flop that a fix has clocked and wired in but left off the chains, which the floorplan check
+# must name and the scan flop count must not match
 .PHONY: spare-chain-bad
 spare-chain-bad:
 	@mkdir -p $(CHECK_DIR)
 	$(FLOORPLAN_CHECK) tests/cases/floorplan_spare_off_chain.def > $(CHECK_DIR)/floorplan_spare_off_chain.txt; test $$? -eq 1
 	grep '^FAIL  flops on chains: 1 scan flops on the chains, 1 off them such as spare_c01_sdfh_1, 0 of 1 used spare flops on them$$' \
 	  $(CHECK_DIR)/floorplan_spare_off_chain.txt
+	@if { $(call scan_count_check,tests/cases/scan_count_spare_off.v,tests/cases/scan_count_spare_off.txt); } \
+	  > $(CHECK_DIR)/scan_count_spare_off.txt; then cat $(CHECK_DIR)/scan_count_spare_off.txt; \
+	  echo "scan shift: the planted fault passed"; exit 1; fi
+	grep -x 'scan shift: 3 scan flops in the netlist, 1 of them used spares, besides 1 unused spares, 2 on the chains' \
+	  $(CHECK_DIR)/scan_count_spare_off.txt
 
 # unit tests, testbench runs and own checks
 include tests/cases.mk tests/bench.mk tests/long_run.mk tests/pixel_path.mk tests/fabric.mk tests/reset_check.mk tests/own_checks.mk tests/scan_shift.mk

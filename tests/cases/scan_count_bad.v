@@ -1,4 +1,4 @@
-// planted fault for the scan flop count: two scan flops and a spare, of which the chain report counts all three
+// planted fault for the scan flop count: two scan flops and an unused spare, of which the chain report counts all three
 module shiojiri_me (clk_core, scan_en, scan_in, scan_out);
   input clk_core;
   input scan_en;
