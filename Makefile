@@ -234,6 +234,22 @@ flow-checks-bad: $(PLACE_DB)
 	grep -F "FAIL check_setup: $$(cat $(CHECK_BAD_DIR)/planted.txt), under" $(CHECK_BAD_DIR)/log.txt
 	@echo "flow checks: the planted unclocked register fails, as it must"
 
+# planted fault: a spare flop wired in as a fix would, its clock still on the tie net, in a copy of the placed design
+SPARE_CLOCK_BAD_DIR := $(BUILD)/checks_spare_clock
+
+.PHONY: flow-checks-spare-bad
+flow-checks-spare-bad: $(PLACE_DB)
+	mkdir -p $(SPARE_CLOCK_BAD_DIR)/plant
+	STAGE_DIR=$(SPARE_CLOCK_BAD_DIR) PLACE_DB=$(PLACE_DB) \
+	  $(call run_layout,$(SPARE_CLOCK_BAD_DIR)/plant,tests/cases/used_spare_unclocked.tcl)
+	@if ( STAGE_DIR=$(SPARE_CLOCK_BAD_DIR) PLACE_DB=$(SPARE_CLOCK_BAD_DIR)/$(DESIGN).odb \
+	  $(call run_layout,$(SPARE_CLOCK_BAD_DIR),flow/checks.tcl) ) > /dev/null; then \
+	  echo "flow checks: the planted fault passed"; exit 1; fi
+	read flop net < $(SPARE_CLOCK_BAD_DIR)/planted.txt; \
+	  grep -Fx "FAIL used spare flop $$flop has its clock on the tie net $$net" $(SPARE_CLOCK_BAD_DIR)/log.txt && \
+	  grep -F "FAIL check_setup: $$flop/CLK, under" $(SPARE_CLOCK_BAD_DIR)/log.txt
+	@echo "flow checks: the used spare flop with a tied clock fails, as it must"
+
 ci-flow: flow-checks flow-checks-bad
 
 # equivalence of the placed netlist with the RTL
@@ -287,7 +303,7 @@ model-test:
 
 # every step runs, so that one report shows all that fails
 CI_STEPS := model-test pixel-test fabric-test reset-check own-checks-bad ci-signoff ci-flow spares-bad scan-shift scan-shift-bad \
-  equivalence early floorplan-check spare-chain-bad \
+  equivalence early floorplan-check flow-checks-spare-bad spare-chain-bad \
   $(ECO_CI_STEPS)
 
 ci-signoff:

@@ -16,8 +16,49 @@ with_output_to_variable gaps {
 }
 puts $gaps
 
-# Spare flops have their clock pins tied low until a fix uses them, so their clock pins and endpoints are left
-# out. Any other pin listed, or a warning without pins, fails.
+# spare flops by state
+# A spare is unused while every input sits on a net of a tie cell and no output drives a load. Only the pins of
+# unused spare flops are left out below. A used spare flop is a register and must have a clock of its own.
+proc is_tie_net {net} {
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^TIE(LO|HI)} [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set unused_flops [dict create]
+set used_flops 0
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
+    set used 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && ![is_tie_net $net]} {
+            set used 1
+        }
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            set used 1
+        }
+    }
+    if {!$used} {
+        dict set unused_flops [$inst getName] 1
+        continue
+    }
+    incr used_flops
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL"} {
+        lappend failures "used spare flop [$inst getName] has no clock"
+    } elseif {[is_tie_net $clock]} {
+        lappend failures "used spare flop [$inst getName] has its clock on the tie net [$clock getName]"
+    }
+}
+
+# Any pin listed but those of unused spare flops, or a warning without pins, fails.
 set header ""
 set spare_pins 0
 foreach line [split $gaps "\n"] {
@@ -31,7 +72,7 @@ foreach line [split $gaps "\n"] {
         continue
     }
     set listed 1
-    if {[regexp {unclocked|unconstrained} $header] && [string match spare_* $pin]} {
+    if {[regexp {unclocked|unconstrained} $header] && [dict exists $unused_flops [file dirname $pin]]} {
         incr spare_pins
         continue
     }
@@ -40,7 +81,7 @@ foreach line [split $gaps "\n"] {
 if {$header ne "" && !$listed} {
     lappend failures "check_setup: $header"
 }
-puts "check_setup: $spare_pins pins of spare flops left out"
+puts "check_setup: $spare_pins pins of the [dict size $unused_flops] unused spare flops left out, $used_flops spare flops used"
 with_output_to_variable ports { check_setup -verbose -no_input_delay -no_output_delay }
 puts $ports
 foreach line [split $ports "\n"] {
