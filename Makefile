@@ -190,6 +190,23 @@ spares-bad: $(PLACE_DB)
 	grep -E '^FAIL spare spare_c[0-9]+_inv_1 is INVx2_ASAP7_75t_R, made as INVx1_ASAP7_75t_R$$' $(SPARE_BAD_DIR)/log.txt
 	@echo "spares: the removed and the resized spare fail the check, as they must"
 
+# planted fault: the same check against a list with places, in a copy of the placed design with one spare moved,
+# one flipped and one used, which it must name and list
+SPARE_MOVED_DIR := $(BUILD)/spares_moved
+
+.PHONY: spares-moved-bad
+spares-moved-bad: $(PLACE_DB)
+	mkdir -p $(SPARE_MOVED_DIR)
+	@if ( STAGE_DIR=$(SPARE_MOVED_DIR) PLACE_DB=$(PLACE_DB) \
+	  $(call run_layout,$(SPARE_MOVED_DIR),tests/cases/spare_moved.tcl) ) > /dev/null; then \
+	  echo "spares: the planted fault passed"; exit 1; fi
+	grep -E '^FAIL spare spare_c[0-9]+_buf_1 lies at ([0-9]+) ([0-9]+) (R0|MX), listed at [0-9]+ \2 \3$$' $(SPARE_MOVED_DIR)/log.txt
+	grep -E '^FAIL spare spare_c[0-9]+_nor2_1 lies at ([0-9]+ [0-9]+) (R0|MX), listed at \1 (R0|MX)$$' $(SPARE_MOVED_DIR)/log.txt
+	test $$(grep -c '^FAIL spare' $(SPARE_MOVED_DIR)/log.txt) -eq 2
+	grep -x 'spares: 1 used' $(SPARE_MOVED_DIR)/log.txt
+	grep -E '^spare_c[0-9]+_xor2_1 +XOR2x1_ASAP7_75t_R$$' $(SPARE_MOVED_DIR)/spares.txt
+	@echo "spares: the moved and the flipped spare fail the check and the used one is listed, as they must"
+
 # the ECO stage, which runs only while eco/ holds a patch, and the layout and configuration that sign-off takes
 include eco/eco.mk
 RELEASE_DIR ?= $(FINAL_DIR)
@@ -302,7 +319,7 @@ model-test:
 	cd model && python3 -m unittest -q
 
 # every step runs, so that one report shows all that fails
-CI_STEPS := model-test pixel-test fabric-test reset-check own-checks-bad ci-signoff ci-flow spares-bad scan-shift scan-shift-bad \
+CI_STEPS := model-test pixel-test fabric-test reset-check own-checks-bad ci-signoff ci-flow spares-bad spares-moved-bad scan-shift scan-shift-bad \
   equivalence early floorplan-check flow-checks-spare-bad spare-chain-bad \
   $(ECO_CI_STEPS)
 
