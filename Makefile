@@ -311,6 +311,7 @@ spare-chain-bad:
 	  echo "scan shift: the planted fault passed"; exit 1; fi
 	grep -x 'scan shift: 3 scan flops in the netlist, 1 of them used spares, besides 1 unused spares, 2 on the chains' \
 	  $(CHECK_DIR)/scan_count_spare_off.txt
+	@echo "spare chains: the used spare flop off the chains fails both checks, as it must"
 
 # unit tests, testbench runs and own checks
 include tests/cases.mk tests/bench.mk tests/long_run.mk tests/pixel_path.mk tests/fabric.mk tests/reset_check.mk tests/own_checks.mk tests/scan_shift.mk
@@ -319,8 +320,8 @@ model-test:
 	cd model && python3 -m unittest -q
 
 # every step runs, so that one report shows all that fails
-CI_STEPS := model-test pixel-test fabric-test reset-check own-checks-bad ci-signoff ci-flow spares-bad spares-moved-bad scan-shift scan-shift-bad \
-  equivalence early floorplan-check flow-checks-spare-bad spare-chain-bad \
+CI_STEPS := model-test pixel-test fabric-test reset-check own-checks-bad ci-signoff ci-flow flow-checks-spare-bad \
+  spares-bad spares-moved-bad scan-shift scan-shift-bad equivalence early floorplan-check spare-chain-bad \
   $(ECO_CI_STEPS)
 
 ci-signoff:
