@@ -190,6 +190,23 @@ spares-bad: $(PLACE_DB)
 	grep -E '^FAIL spare spare_c[0-9]+_inv_1 is INVx2_ASAP7_75t_R, made as INVx1_ASAP7_75t_R$$' $(SPARE_BAD_DIR)/log.txt
 	@echo "spares: the removed and the resized spare fail the check, as they must"
 
+# planted fault: the same check against a list with places, in a copy of the placed design with one spare moved,
+# one flipped and one used, which it must name and list
+SPARE_MOVED_DIR := $(BUILD)/spares_moved
+
+.PHONY: spares-moved-bad
+spares-moved-bad: $(PLACE_DB)
+	mkdir -p $(SPARE_MOVED_DIR)
+	@if ( STAGE_DIR=$(SPARE_MOVED_DIR) PLACE_DB=$(PLACE_DB) \
+	  $(call run_layout,$(SPARE_MOVED_DIR),tests/cases/spare_moved.tcl) ) > /dev/null; then \
+	  echo "spares: the planted fault passed"; exit 1; fi
+	grep -E '^FAIL spare spare_c[0-9]+_buf_1 lies at ([0-9]+) ([0-9]+) (R0|MX), listed at [0-9]+ \2 \3$$' $(SPARE_MOVED_DIR)/log.txt
+	grep -E '^FAIL spare spare_c[0-9]+_nor2_1 lies at ([0-9]+ [0-9]+) (R0|MX), listed at \1 (R0|MX)$$' $(SPARE_MOVED_DIR)/log.txt
+	test $$(grep -c '^FAIL spare' $(SPARE_MOVED_DIR)/log.txt) -eq 2
+	grep -x 'spares: 1 used' $(SPARE_MOVED_DIR)/log.txt
+	grep -E '^spare_c[0-9]+_xor2_1 +XOR2x1_ASAP7_75t_R$$' $(SPARE_MOVED_DIR)/spares.txt
+	@echo "spares: the moved and the flipped spare fail the check and the used one is listed, as they must"
+
 # the ECO stage, which runs only while eco/ holds a patch, and the layout and configuration that sign-off takes
 include eco/eco.mk
 RELEASE_DIR ?= $(FINAL_DIR)
@@ -234,6 +251,22 @@ flow-checks-bad: $(PLACE_DB)
 	grep -F "FAIL check_setup: $$(cat $(CHECK_BAD_DIR)/planted.txt), under" $(CHECK_BAD_DIR)/log.txt
 	@echo "flow checks: the planted unclocked register fails, as it must"
 
+# planted fault: a spare flop wired in as a fix would, its clock still on the tie net, in a copy of the placed design
+SPARE_CLOCK_BAD_DIR := $(BUILD)/checks_spare_clock
+
+.PHONY: flow-checks-spare-bad
+flow-checks-spare-bad: $(PLACE_DB)
+	mkdir -p $(SPARE_CLOCK_BAD_DIR)/plant
+	STAGE_DIR=$(SPARE_CLOCK_BAD_DIR) PLACE_DB=$(PLACE_DB) \
+	  $(call run_layout,$(SPARE_CLOCK_BAD_DIR)/plant,tests/cases/used_spare_unclocked.tcl)
+	@if ( STAGE_DIR=$(SPARE_CLOCK_BAD_DIR) PLACE_DB=$(SPARE_CLOCK_BAD_DIR)/$(DESIGN).odb \
+	  $(call run_layout,$(SPARE_CLOCK_BAD_DIR),flow/checks.tcl) ) > /dev/null; then \
+	  echo "flow checks: the planted fault passed"; exit 1; fi
+	read flop net < $(SPARE_CLOCK_BAD_DIR)/planted.txt; \
+	  grep -Fx "FAIL used spare flop $$flop has its clock on the tie net $$net" $(SPARE_CLOCK_BAD_DIR)/log.txt && \
+	  grep -F "FAIL check_setup: $$flop/CLK, under" $(SPARE_CLOCK_BAD_DIR)/log.txt
+	@echo "flow checks: the used spare flop with a tied clock fails, as it must"
+
 ci-flow: flow-checks flow-checks-bad
 
 # equivalence of the placed netlist with the RTL
@@ -256,12 +289,29 @@ floorplan-check: $(PLACE_DB)
 	@mkdir -p $(CHECK_DIR)
 	$(FLOORPLAN_CHECK) tests/cases/floorplan_bad.def > $(CHECK_DIR)/floorplan_bad.txt; status=$$?; \
 	  cat $(CHECK_DIR)/floorplan_bad.txt; test $$status -eq 1
-	grep -q '^FAIL  flops on chains: .* 1 off them such as u_sequencer.left_out, 1 spare flops on them such as spare_c00_sdfh_1$$' \
+	grep -q '^FAIL  flops on chains: .* 1 off them such as u_sequencer.left_out, 1 of 1 used spare flops on them$$' \
+	  $(CHECK_DIR)/floorplan_bad.txt
+	grep -q '^FAIL  spare flop clocks: 0 of 1 used spare flops clocked, 1 with the clock tied or open such as spare_c00_sdfh_1$$' \
 	  $(CHECK_DIR)/floorplan_bad.txt
 	@echo "the pin moved in tests/cases/floorplan_pin_moved.def must fail the pin table, and no other pin"
 	$(FLOORPLAN_CHECK) tests/cases/floorplan_pin_moved.def > $(CHECK_DIR)/floorplan_pin_moved.txt; test $$? -eq 1
 	grep '^FAIL  pin ahb_hwdata\[5\]: point ( 42 38508 ) where the table has ( 42 39276 )$$' $(CHECK_DIR)/floorplan_pin_moved.txt
 	test $$(grep -c -e '^FAIL  pin ' -e '^FAIL  pin table:' $(CHECK_DIR)/floorplan_pin_moved.txt) -eq 1
+
+# planted fault: a spare flop that a fix has clocked and wired in but left off the chains, which the floorplan check
+# must name and the scan flop count must not match
+.PHONY: spare-chain-bad
+spare-chain-bad:
+	@mkdir -p $(CHECK_DIR)
+	$(FLOORPLAN_CHECK) tests/cases/floorplan_spare_off_chain.def > $(CHECK_DIR)/floorplan_spare_off_chain.txt; test $$? -eq 1
+	grep '^FAIL  flops on chains: 1 scan flops on the chains, 1 off them such as spare_c01_sdfh_1, 0 of 1 used spare flops on them$$' \
+	  $(CHECK_DIR)/floorplan_spare_off_chain.txt
+	@if { $(call scan_count_check,tests/cases/scan_count_spare_off.v,tests/cases/scan_count_spare_off.txt); } \
+	  > $(CHECK_DIR)/scan_count_spare_off.txt; then cat $(CHECK_DIR)/scan_count_spare_off.txt; \
+	  echo "scan shift: the planted fault passed"; exit 1; fi
+	grep -x 'scan shift: 3 scan flops in the netlist, 1 of them used spares, besides 1 unused spares, 2 on the chains' \
+	  $(CHECK_DIR)/scan_count_spare_off.txt
+	@echo "spare chains: the used spare flop off the chains fails both checks, as it must"
 
 # unit tests, testbench runs and own checks
 include tests/cases.mk tests/bench.mk tests/long_run.mk tests/pixel_path.mk tests/fabric.mk tests/reset_check.mk tests/own_checks.mk tests/scan_shift.mk
@@ -270,8 +320,8 @@ model-test:
 	cd model && python3 -m unittest -q
 
 # every step runs, so that one report shows all that fails
-CI_STEPS := model-test pixel-test fabric-test reset-check own-checks-bad ci-signoff ci-flow spares-bad scan-shift scan-shift-bad \
-  equivalence early floorplan-check \
+CI_STEPS := model-test pixel-test fabric-test reset-check own-checks-bad ci-signoff ci-flow flow-checks-spare-bad \
+  spares-bad spares-moved-bad scan-shift scan-shift-bad equivalence early floorplan-check spare-chain-bad \
   $(ECO_CI_STEPS)
 
 ci-signoff:
