@@ -39,8 +39,34 @@ printf '%s\n' \
     grep 'registers without partner' $(3)/log.txt; echo "eco: the patch drops a register of the release"; exit 1; fi; \
   if [ $$status -eq 0 ]; then : > $(3)/points.txt; exit 0; fi; \
   line=$$(grep -m1 'diagnosis: points that differ' $(3)/log.txt); \
-  test -n "$$line" || { echo "eco: the comparison differs but names no point"; exit 1; }; \
-  case "$$line" in *" more"*) echo "eco: the list of changed points is cut: $$line"; exit 1;; esac; \
-  echo "$$line" | sed -e 's/^.*([0-9]*): //' | tr ',' '\n' | sed -e 's/^ *//' -e '/^$$/d' > $(3)/points.txt; \
-  echo "eco: changed points: $$(tr '\n' ' ' < $(3)/points.txt)"
+  if [ -z "$$line" ]; then \
+    grep 'Found difference for PO: ' $(3)/log.txt | sed -e 's/^.*Found difference for PO: //' -e 's/ (index [0-9]*)$$//' | sort -u > $(3)/points.txt; \
+    test -s $(3)/points.txt || { echo "eco: the comparison differs but names no point"; exit 1; }; \
+  else \
+    case "$$line" in *" more"*) echo "eco: the list of changed points is cut: $$line"; exit 1;; esac; \
+    echo "$$line" | sed -e 's/^.*([0-9]*): //' | tr ',' '\n' | sed -e 's/^ *//' -e '/^$$/d' > $(3)/points.txt; \
+  fi; \
+  echo "eco: changed points: $$(tr '\n' ' ' < $(3)/points.txt)"; \
+  $(call run_eco_pairing,$(3))
 endef
+
+# Register by register: the pairing names the registers that only the patched netlist has and proves every other
+# point equal, so that a patch which changes a register of the release fails here. It answers "no answer" when
+# points rest on unpaired registers, which is what a patch with new registers gives.
+define run_eco_pairing
+mkdir -p $(1)/paired/in && cp $(1)/in/*.v $(1)/paired/in/ && \
+  sed -e 's/^mode: replace$$/registers: paired/' -e '/^reset_cycles:/d' $(1)/job.yaml > $(1)/paired/job.yaml && \
+  ( cd "$$(realpath $(1)/paired)" && $(EQUIVALENCE) --config job.yaml > run.txt 2>&1 ); status=$$?; \
+  if [ $$status -ne 0 ] && ! grep -q 'INCONCLUSIVE (exit 2): unmatched-registers' $(1)/paired/log.txt; then \
+    tail -5 $(1)/paired/log.txt; echo "eco: the register-by-register comparison fails"; exit 1; fi; \
+  if grep 'registers without partner' $(1)/paired/log.txt | grep -q 'golden '; then \
+    echo "eco: the patch drops or changes a register of the release"; exit 1; fi; \
+  grep -m1 'registers without partner' $(1)/paired/log.txt | sed -e 's/^.*): //' | tr ',' '\n' \
+    | sed -e 's/^ *candidate //' -e '/^$$/d' > $(1)/new_registers.txt; \
+  echo "eco: registers of the patch alone: $$(tr '\n' ' ' < $(1)/new_registers.txt)"
+endef
+
+# the patch's cone synthesized onto the spare kinds alone (metal-only mode)
+ECO_REMAP_SCRIPT := tools/eco_remap.tcl
+run_eco_remap = SYNTH_LIB_FILES="$(SLOW_LIB_FILES)" $(SYNTHESIS) $(ECO_REMAP_SCRIPT) > $(ECO_REMAP_DIR)/remap_log.txt 2>&1 \
+  || { tail -20 $(ECO_REMAP_DIR)/remap_log.txt; exit 1; }
