@@ -5,6 +5,7 @@ BASE and PATCHED are cell lists of the release's synthesized netlist before and 
 synthesis. POINTS names the ports and registers whose function the patch changes, one a line. PLAN is written as
 calls for the apply script, SUMMARY as a short text.
 """
+import json
 import re
 import sys
 
@@ -178,6 +179,14 @@ def main(base_path, patched_path, points_path, plan_path, summary_path):
             plan.write(f"eco_cell {tcl(new_cell_name(name))} {tcl(master)} {{{' '.join('{' + ' '.join(tcl(part) for part in connection) + '}' for connection in connections)}}}\n")
         for endpoint in endpoints:
             plan.write("eco_endpoint " + " ".join(tcl(part) for part in endpoint) + "\n")
+
+    # the same plan for the metal-only mode, which maps the cone cells onto spares
+    with open(re.sub(r"\.tcl$", "", plan_path) + ".json", "w") as handle:
+        json.dump({"registers": [{"name": name, "master": master, "connections": connections}
+                                 for name, master, connections in registers],
+                   "cells": [{"name": new_cell_name(name), "master": copies[name][0], "connections": copies[name][1]}
+                             for name in order],
+                   "endpoints": endpoints}, handle, indent=1)
 
     with open(summary_path, "w") as summary:
         summary.write(f"changed points {len(points)}: {' '.join(points)}\n")

@@ -3,6 +3,8 @@
 # the flow's own final layout.
 
 ECO_BUILD := build/eco
+# metal: the patch on spare cells alone, in metal; cells: new cells placed and repaired, as release 1.1 made it
+ECO_LAYOUT ?= metal
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_CI_STEPS :=
 
@@ -76,6 +78,97 @@ $(ECO_NETLIST): $(ECO_PLAN) eco/apply.tcl eco/netlist.tcl
 
 eco-netlist: $(ECO_NETLIST)
 
+ifeq ($(ECO_LAYOUT),metal)
+# Metal-only mode: the cone is synthesized again onto the spare kinds and mapped onto free spares of the routed
+# release, whose cells all stay as they are. The mapping is a committed table, so that CI rewires the placed design
+# alike; the layout step fails where the table no longer follows from the routed release.
+ECO_METAL_DIR := $(ECO_BUILD)/metal
+ECO_SPARE_KINDS := $(foreach entry,$(SPARE_CELLS),$(firstword $(subst :, ,$(entry))))
+ECO_MAP_TABLE := eco/spare_map.tsv
+ECO_FINAL_DIR := $(ECO_BUILD)/final
+ECO_FINAL_DB := $(ECO_FINAL_DIR)/$(DESIGN).odb
+ECO_FINAL_GDS := $(ECO_FINAL_DIR)/$(DESIGN).gds
+export ECO_SPARE_KINDS
+
+$(ECO_METAL_DIR)/cone.v: $(ECO_PLAN) eco/spare_map.py
+	mkdir -p $(ECO_METAL_DIR)
+	python3 eco/spare_map.py cone $(ECO_NETLIST_DIR)/plan.json $(ECO_NETLIST_DIR)/base.txt $(SLOW_LIB_FILES) \
+	  --out $@ --ports $(ECO_METAL_DIR)/cone_ports.json
+
+$(ECO_METAL_DIR)/mapped.v: $(ECO_METAL_DIR)/cone.v $(ECO_REMAP_SCRIPT)
+	ECO_CONE=$(ECO_METAL_DIR)/cone.v ECO_REMAP_DIR=$(ECO_METAL_DIR) $(run_eco_remap)
+
+# the table as it follows from the routed release, and the committed one
+$(ECO_METAL_DIR)/spare_map.tsv: $(ECO_METAL_DIR)/mapped.v $(FINAL_DB)
+	python3 eco/spare_map.py table $(ECO_NETLIST_DIR)/plan.json $(ECO_METAL_DIR)/cone_ports.json $(ECO_METAL_DIR)/mapped.v \
+	  $(FINAL_DIR)/$(DESIGN).def --kinds "$(ECO_SPARE_KINDS)" --table $@
+
+.PHONY: eco-map-table eco-map-check
+eco-map-table: $(ECO_METAL_DIR)/spare_map.tsv
+	cp $< $(ECO_MAP_TABLE)
+
+eco-map-check: $(ECO_METAL_DIR)/spare_map.tsv
+	@diff -u $(ECO_MAP_TABLE) $< || { echo "eco: the committed mapping differs from the one the routed release gives (make eco-map-table)"; exit 1; }
+	@echo "eco: the committed mapping follows from the routed release"
+
+$(ECO_METAL_DIR)/rewire.tcl: $(ECO_METAL_DIR)/mapped.v $(ECO_MAP_TABLE)
+	python3 eco/spare_map.py rewire $(ECO_NETLIST_DIR)/plan.json $(ECO_METAL_DIR)/cone_ports.json $(ECO_METAL_DIR)/mapped.v \
+	  $(ECO_MAP_TABLE) --out $@
+
+# the edits on the routed release, and the changed nets alone routed around every other wire
+ECO_EDIT_DIR := $(ECO_METAL_DIR)/edit
+ECO_ROUTE_DIR := $(ECO_METAL_DIR)/route
+
+$(ECO_EDIT_DIR)/inputs.sha256: $(FINAL_DB) $(ECO_METAL_DIR)/rewire.tcl FORCE
+	@$(STAMP) $@ $(FINAL_DB) $(ECO_METAL_DIR)/rewire.tcl eco/metal.tcl flow/load.tcl -- LAYOUT_VERSION="$(LAYOUT_VERSION)"
+
+$(ECO_EDIT_DIR)/patched.def: $(ECO_EDIT_DIR)/inputs.sha256 | eco-map-check
+	STAGE_DIR=$(ECO_EDIT_DIR) ECO_START_DB=$(FINAL_DB) ECO_REWIRE=$(ECO_METAL_DIR)/rewire.tcl \
+	  $(call run_layout,$(ECO_EDIT_DIR),eco/metal.tcl)
+
+$(ECO_ROUTE_DIR)/inputs.sha256: $(ECO_EDIT_DIR)/patched.def FORCE
+	@$(STAMP) $@ $(ECO_EDIT_DIR)/patched.def $(ECO_EDIT_DIR)/changed_nets.txt eco/metal_route.py eco/metal_route.tcl \
+	  -- LAYOUT_VERSION="$(LAYOUT_VERSION)" SIGNAL_LAYERS="$(SIGNAL_LAYERS)" CLOCK_LAYERS="$(CLOCK_LAYERS)"
+
+$(ECO_ROUTE_DIR)/routed.def: $(ECO_ROUTE_DIR)/inputs.sha256
+	mkdir -p $(ECO_ROUTE_DIR)
+	python3 eco/metal_route.py hold $(ECO_EDIT_DIR)/patched.def $(ECO_EDIT_DIR)/changed_nets.txt $(ECO_ROUTE_DIR)/scratch.def $(TECH_LEF)
+	STAGE_DIR=$(ECO_ROUTE_DIR) ECO_SCRATCH_DEF=$(ECO_ROUTE_DIR)/scratch.def ECO_SCRATCH_ROUTED=$(ECO_ROUTE_DIR)/scratch_routed.def \
+	  $(call run_layout,$(ECO_ROUTE_DIR),eco/metal_route.tcl)
+	python3 eco/metal_route.py splice $(ECO_EDIT_DIR)/patched.def $(ECO_ROUTE_DIR)/scratch_routed.def \
+	  $(ECO_EDIT_DIR)/changed_nets.txt $@
+
+eco-route: $(ECO_ROUTE_DIR)/routed.def
+
+# checks, views and reports of the final layout; fill stays as the release placed it
+$(ECO_FINAL_DIR)/inputs.sha256: $(ECO_ROUTE_DIR)/routed.def FORCE
+	@$(STAMP) $@ $(ECO_ROUTE_DIR)/routed.def $(ECO_EDIT_DIR)/start_spares.txt $(ECO_EDIT_DIR)/used_spares.txt $(FUNC_SDC) \
+	  $(SHIFT_SDC) eco/metal_final.tcl eco/chains.tcl $(filter-out flow/final.tcl,$(FINAL_SCRIPTS)) \
+	  -- $(foreach v,$(FINAL_SETTINGS),$(v)="$(strip $($(v)))")
+
+$(ECO_FINAL_DB): $(ECO_FINAL_DIR)/inputs.sha256
+	mkdir -p $(ECO_FINAL_DIR)
+	STAGE_DIR=$(ECO_FINAL_DIR) ECO_ROUTED_DEF=$(ECO_ROUTE_DIR)/routed.def SPARE_LIST=$(ECO_EDIT_DIR)/start_spares.txt \
+	  ECO_USED_SPARES=$(ECO_EDIT_DIR)/used_spares.txt ECO_DIR=eco $(call run_layout,$(ECO_FINAL_DIR),eco/metal_final.tcl)
+	cp $(ECO_EDIT_DIR)/edits.txt $(ECO_EDIT_DIR)/changed_nets.txt $(ECO_EDIT_DIR)/used_spares.txt $(ECO_FINAL_DIR)/
+	IMAGE_DEF=$(ECO_FINAL_DIR)/$(DESIGN).def IMAGE_FILE=$(abspath $(ECO_FINAL_DIR)/$(DESIGN).png) $(run_image)
+
+$(ECO_FINAL_GDS): $(ECO_FINAL_DB)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(ECO_FINAL_DIR)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(ECO_FINAL_DIR)
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(ECO_FINAL_DIR)/$(DESIGN).def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd layer_map="" -rd out_file=$@ -rd tech_file=$(ECO_FINAL_DIR)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_FINAL_DIR)/gds_log.txt 2>&1 || { tail -20 $(ECO_FINAL_DIR)/gds_log.txt; exit 1; }
+
+# CI: the same edits on the placed release, proved equal to the patched RTL
+ECO_PLACED_DIR := $(ECO_BUILD)/placed
+
+$(ECO_PLACED_DIR)/$(DESIGN).v: $(PLACE_DB) $(ECO_METAL_DIR)/rewire.tcl eco/metal.tcl
+	mkdir -p $(ECO_PLACED_DIR)
+	STAGE_DIR=$(ECO_PLACED_DIR) ECO_START_DB=$(PLACE_DB) ECO_REWIRE=$(ECO_METAL_DIR)/rewire.tcl ECO_NETLIST_OUT=$@ \
+	  $(call run_layout,$(ECO_PLACED_DIR),eco/metal.tcl)
+
+else
 # the layout step on the routed database of release 1.0
 ECO_ROUTE_DIR := $(ECO_BUILD)/route
 ECO_ROUTE_DB := $(ECO_ROUTE_DIR)/$(DESIGN).odb
@@ -120,6 +213,8 @@ $(ECO_PLACED_DIR)/$(DESIGN).v: $(PLACE_DB) $(ECO_PLAN) eco/apply.tcl eco/placed.
 	mkdir -p $(ECO_PLACED_DIR)
 	STAGE_DIR=$(ECO_PLACED_DIR) ECO_DIR=eco ECO_START_DB=$(PLACE_DB) ECO_BASE_CELLS=$(ECO_NETLIST_DIR)/base.txt \
 	  ECO_PLAN=$(ECO_PLAN) $(call run_layout,$(ECO_PLACED_DIR),eco/placed.tcl)
+
+endif
 
 .PHONY: eco-equivalence eco-ci-signoff eco-reset-check
 # private, so that the prerequisites keep the release's folders and sources
