@@ -358,7 +358,11 @@ Every macro has a 2 um halo, kept free of rows, for the hold buffers that its in
 
 Signal pins lie on M4 (east and west edges) and M5 (north and south). From release 1.2 every pin is placed and fixed in the floorplan stage from a pin table, ``flow/pins.tsv``, which ``scripts/pin_table.py`` generates from the final DEF of release 1.1 (``make pin-table``). The pin placer of earlier releases put each pin in its edge region after a first global placement, where the cells of the netlist land, so a new implementation would have moved pins that the chip's abstract fixes. Every read input has a port buffer, placed beside its pin and kept as it is by the repairs, and the first cell behind every input pin lies within 40 um of it, because the timing model lumps the port wire into one pin capacitance. The clock pins drive the tree's root buffers instead, which also lie within that distance.
 
-The standard-cell area holds spare cells for fixes in metal alone, about 1% of the standard cells. They are placed in clusters after the scan stitch, one in each 30 um tile of the core outside the macro halos, the north strip and a 10 um margin along the die edges, and one beside each control unit (sequencer, decision unit, register file with its crossing, candidate unit). A cluster holds two inverters, two buffers, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2 and two scan flops, RVT cells of drive 1 or 2, with their inputs tied low by the cluster's own tie cell and their outputs open. The spare flops have their clocks tied and are on no scan chain. The integration notes list the clusters.
+The standard-cell area holds spare cells for fixes in metal alone, about 1% of the standard cells. They are placed in clusters after the scan stitch, one in each 30 um tile of the core outside the macro halos, the north strip and a 10 um margin along the die edges, and one beside each control unit (sequencer, decision unit, register file with its crossing, candidate unit). A cluster holds two inverters, two buffers, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2 and two scan flops, RVT cells of drive 1 or 2, with their inputs tied low by the cluster's own tie cell and their outputs open. The spare flops have their clocks tied and are on no scan chain until a fix uses them. The integration notes list the clusters.
+
+A fix in metal alone starts from the routed database of the release. The patched RTL is synthesized as the release was, and an equivalence comparison of the two synthesized netlists gives the changed ports and registers and the cones that feed them. The cone cells are synthesized again onto the spare kinds alone, reading through the release's inverters and buffers so that a signal and its complement count as one, and an inverter or buffer whose output the release already has is taken from the release. Each new register takes a spare scan flop, with the D, clock and inverted output of the synthesized flop and the scan pins of the scan cell, as the floorplan swaps every other flop. Each gate takes a free spare of its cell in the cluster nearest the pins that the patch joins, all in one cluster where it has the cells. The mapping is written as a table and kept in the repository, and the layout step fails where the table no longer follows from the routed release. A used spare's inputs leave the tie net for the signal nets, unused inputs stay tied, and a new flop is clocked from the leaf net of a register of its own gated tree and put on that register's chain just ahead of it. A net of the release that drives only a buffer of the repair is read at that buffer's output, where the release's own loads read it. Only the nets whose pins changed are routed, with every other net's wires held as fixed shapes, so no other wire moves. No cell is added, removed, moved or resized, and the fill stays.
+
+A spare is used once an input leaves the tie nets or an output drives a load. The flow's clock check, the floorplan and scan-count checks and the final stage's spare check go by that state: a used spare flop is a register, which must have a clock and be on a chain, and an unused one stays off the chains.
 
 Signals route on M2 to M7. The power grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch over the cells and the macros' M4 supply pins, M7 straps 0.544 um wide at a 10.8 um pitch, and an M8 and M9 mesh at a 21.6 um pitch for power alone, fed at the block's M9 pins. The M7 straps carry the current from M6 to M8, because a via stack from M5 straight to M8 breaks the M6 width and V7 enclosure rules. 
 
