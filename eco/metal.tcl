@@ -122,6 +122,7 @@ proc move_pin {iterm net} {
 
 set created {}
 set used {}
+set register_names [dict create]
 set edits {}
 
 proc metal_gate {spare connections} {
@@ -138,8 +139,9 @@ proc metal_gate {spare connections} {
 }
 
 # a new register on a spare scan flop, clocked from the leaf net of the register beside it and scanned just ahead of it
-proc metal_register {spare beside connections} {
+proc metal_register {spare beside connections register} {
     set flop [claim_spare $spare]
+    dict set ::register_names $spare $register
     set other [find_cell $beside]
     foreach connection $connections {
         lassign $connection pin kind name
@@ -232,7 +234,11 @@ close $listing
 puts "metal: [llength $used] spares used, [llength $edits] pins moved, [llength $changed] nets changed, $cells cells as in the release"
 
 # the placed release in CI: the edited netlist, for the proof against the patched RTL
+# The new registers take the names of the patched synthesis there, so that the proof pairs them by name.
 if {[info exists ::env(ECO_NETLIST_OUT)]} {
+    dict for {spare register} $register_names {
+        [find_cell $spare] rename $register
+    }
     write_verilog $::env(ECO_NETLIST_OUT)
 } else {
     write_def $reports/patched.def

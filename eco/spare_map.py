@@ -423,7 +423,7 @@ def command_rewire(plan_path, ports_path, mapped_path, table_path, out_path):
             if pin == "CLK":
                 continue
             connections.append(f"{{{pin} {kind} {tcl(net)}}}")
-        lines.append(f"metal_register {tcl(row[2])} {tcl(row[5])} {{{' '.join(connections)}}}")
+        lines.append(f"metal_register {tcl(row[2])} {tcl(row[5])} {{{' '.join(connections)}}} {tcl(register['name'])}")
     for gate in gates:
         row = table[gate["name"]]
         if row[1] != gate["master"]:
