@@ -143,5 +143,7 @@ eco-ci-signoff: $(ECO_DESIGN_JSON)
 
 eco-final: $(ECO_FINAL_GDS)
 eco: eco-final
+
+include eco/bench.mk
 endif
 endif
