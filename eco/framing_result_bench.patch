@@ -78,7 +78,7 @@ diff -ru a/tb/shiojiri_me_tb.sv b/tb/shiojiri_me_tb.sv
          end
          if (cur_fault >= 0) begin
              $display("framing fault: cur_tlast %0d on current row %0d, row %0d of block %0d", !cur_rows[cur_fault][128], cur_fault,
-@@ -651,6 +657,54 @@
+@@ -651,6 +657,60 @@
  
      initial foreach (frame_swept[i]) frame_swept[i] = 1'b0;
  
@@ -110,6 +110,12 @@ diff -ru a/tb/shiojiri_me_tb.sv b/tb/shiojiri_me_tb.sv
 +            if (framing !== 1'b0) fail($sformatf("framing 1 on result %0d, with no wrong tlast taken before it since the core reset", index));
 +            return;
 +        end
++
++        // A result that entered the empty buffer on that edge was stored while both flags were still clear. res_valid
++        // rising after the edge shows that entry, and the sink may take the result on the next edge.
++        if (!framing_valid && index == framing_taken && (framing_pushed || core_cycle == framing_cycle + 1) && framing !== 1'b0) begin
++            fail($sformatf("framing 1 on result %0d, which entered the empty buffer on the edge that took the wrong tlast at %0t", index, framing_time));
++        end
 +        framing_after++;
 +        if (framing === 1'b1) begin
 +            if (framing_first_set < 0) begin
@@ -133,7 +139,7 @@ diff -ru a/tb/shiojiri_me_tb.sv b/tb/shiojiri_me_tb.sv
      always @(posedge clk_core) begin
          logic [31:0] draw;
          logic ready_next;
-@@ -675,7 +729,7 @@
+@@ -675,7 +735,7 @@
              if (col_index <= res_next || cur_index < 16 * (res_next + 1)) begin
                  fail($sformatf("result %0d came before its co-located pair or its last current row (%s)", res_next, progress()));
              end
@@ -142,7 +148,7 @@ diff -ru a/tb/shiojiri_me_tb.sv b/tb/shiojiri_me_tb.sv
                  string broken;
                  broken = result_rule_broken(res_next, res_data);
                  $display("result %0d of frame %0d (block %0d, %0d) does not match at %0t", res_next - frame_block_first[block_frame[res_next]],
-@@ -685,6 +739,7 @@
+@@ -685,6 +745,7 @@
                  if (broken != "") $display("  the received word breaks a rule: %s", broken);
                  fail($sformatf("result mismatch at result %0d", res_next));
              end
@@ -150,7 +156,7 @@ diff -ru a/tb/shiojiri_me_tb.sv b/tb/shiojiri_me_tb.sv
              handshake_cycle[res_next] <= core_cycle;
              res_next <= res_next + 1;
              taken = res_next + 1;
-@@ -771,6 +826,14 @@
+@@ -771,6 +832,14 @@
      int edges_low = 0;
      int edges_high = 1000;
  
@@ -165,7 +171,7 @@ diff -ru a/tb/shiojiri_me_tb.sv b/tb/shiojiri_me_tb.sv
      always @(posedge clk_core) begin
          logic handshake;
          logic in_reset_window;
-@@ -816,20 +879,37 @@
+@@ -816,20 +885,37 @@
  
                  // framing errors, stored all the same
                  if (ref_tvalid && ref_tready && ref_tlast !== ref_item_last) begin
@@ -203,7 +209,7 @@ diff -ru a/tb/shiojiri_me_tb.sv b/tb/shiojiri_me_tb.sv
          end
  
          // watchdog
-@@ -1029,6 +1109,8 @@
+@@ -1029,6 +1115,8 @@
          logic [31:0] status;
          logic [31:0] raised;
          realtime taken;
@@ -212,7 +218,7 @@ diff -ru a/tb/shiojiri_me_tb.sv b/tb/shiojiri_me_tb.sv
          while ((ref_fault >= 0 && ref_index < ref_fault) || (cur_fault >= 0 && cur_index < cur_fault)) @(posedge clk_core);
  
          // STATUS has caught up with every item before the faulty ones
-@@ -1043,6 +1125,27 @@
+@@ -1043,6 +1131,27 @@
          while ({flag_expected, 3'b000} != raised[4:0]) @(posedge clk_core);
          taken = flag_expected[0] && flag_set_time[0] > flag_set_time[1] ? flag_set_time[0] : flag_set_time[1];
          time_status(STATUS_FRAMING, raised, taken, $sformatf("ref_framing %0d and cur_framing %0d", raised[3], raised[4]));
@@ -240,7 +246,7 @@ diff -ru a/tb/shiojiri_me_tb.sv b/tb/shiojiri_me_tb.sv
      endtask
  
      // fabric reset, released by the next bus_go
-@@ -1391,21 +1494,22 @@
+@@ -1391,21 +1500,22 @@
          require(frame_count >= 2, "the reset case needs two frames");
          blocks = frame_block_first[1] - frame_block_first[0];
  
@@ -266,7 +272,7 @@ diff -ru a/tb/shiojiri_me_tb.sv b/tb/shiojiri_me_tb.sv
          wait_status(STATUS_FRAMING, {flag_expected, 3'b000}, 2 * STATUS_LAG_CYCLES, "showing the framing errors of frame 0");
          $display("STATUS before the core reset: ref_framing %0d, cur_framing %0d", flag_expected[0], flag_expected[1]);
  
-@@ -1437,6 +1541,8 @@
+@@ -1437,6 +1547,8 @@
          run_frames(1, complete - 1, 1'b0);
          settle_run(complete - 1);
          core_reset_sweep(complete - 1);
@@ -275,7 +281,7 @@ diff -ru a/tb/shiojiri_me_tb.sv b/tb/shiojiri_me_tb.sv
          if (complete < frame_count) begin
              settle_run(1);
              abandon_partial_frame(complete);
-@@ -1446,6 +1552,44 @@
+@@ -1446,6 +1558,44 @@
          end
      endtask
  
@@ -320,7 +326,7 @@ diff -ru a/tb/shiojiri_me_tb.sv b/tb/shiojiri_me_tb.sv
      // The current store counts the frame's blocks down from W * H. A frame of more than 16,383 blocks starts, its
      // listed results must arrive, and a core reset abandons it. A step's results leave only when the next step has its
      // co-located pairs, so the last listed step gives none. Enable is cleared before the reset, so that the image that
-@@ -1747,6 +1891,7 @@
+@@ -1747,6 +1897,7 @@
          void'($value$plusargs("cases=%s", case_root));
          void'($value$plusargs("partial=%s", partial_folder));
          void'($value$plusargs("framing=%s", framing_name));
