@@ -13,12 +13,15 @@ ECO_BENCH_DIR := $(ECO_BUILD)/bench
 eco-bench: $(ECO_DESIGN_JSON)
 	@$(call eco_bench,$(ECO_SOURCE),$(ECO_BENCH_DIR),bench)
 
-# planted faults of result bit 39 on the patched RTL, each with the runs that must fail and the failure they must give
-ECO_BENCH_FAULTS := stuck early
+# planted faults of result bit 39 on the patched RTL, each with the runs that must fail and the failure they must give:
+# the bit stuck at 0, taken from the flags at the port, and stored from the flags' next state
+ECO_BENCH_FAULTS := stuck early next
 ECO_BENCH_RUNS_stuck := small odd_rows
 ECO_BENCH_FAILURE_stuck := BENCH FAIL framing 0 on result
 ECO_BENCH_RUNS_early := stress odd_rows
 ECO_BENCH_FAILURE_early := BENCH FAIL res_data changed while res_valid was high
+ECO_BENCH_RUNS_next := core_reset
+ECO_BENCH_FAILURE_next := which entered the empty buffer on the edge that took the wrong tlast
 ECO_CI_STEPS += eco-bench-bad
 
 eco-bench-bad: $(ECO_BENCH_FAULTS:%=eco-bench-bad-%)
