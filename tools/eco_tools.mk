@@ -70,3 +70,7 @@ endef
 ECO_REMAP_SCRIPT := tools/eco_remap.tcl
 run_eco_remap = SYNTH_LIB_FILES="$(SLOW_LIB_FILES)" $(SYNTHESIS) $(ECO_REMAP_SCRIPT) > $(ECO_REMAP_DIR)/remap_log.txt 2>&1 \
   || { tail -20 $(ECO_REMAP_DIR)/remap_log.txt; exit 1; }
+
+# close pictures of the change, from OpenROAD's GUI offscreen, which can highlight nets and cells; $(1): log folder
+run_eco_image = QT_QPA_PLATFORM=offscreen timeout 600 openroad -gui -no_splash eco/image.tcl > $(1)/log.txt 2>&1 \
+  || { tail -20 $(1)/log.txt; exit 1; }
