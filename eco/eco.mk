@@ -153,6 +153,16 @@ $(ECO_FINAL_DB): $(ECO_FINAL_DIR)/inputs.sha256
 	cp $(ECO_EDIT_DIR)/edits.txt $(ECO_EDIT_DIR)/changed_nets.txt $(ECO_EDIT_DIR)/used_spares.txt $(ECO_FINAL_DIR)/
 	IMAGE_DEF=$(ECO_FINAL_DIR)/$(DESIGN).def IMAGE_FILE=$(abspath $(ECO_FINAL_DIR)/$(DESIGN).png) $(run_image)
 
+# close pictures of the change for the README, written into doc/ and committed: the nets of the change over the
+# area that they span, and the used spares' clusters
+.PHONY: eco-picture
+eco-picture: $(ECO_FINAL_DB)
+	mkdir -p $(ECO_BUILD)/picture
+	IMAGE_DEF=$(ECO_FINAL_DIR)/$(DESIGN).def IMAGE_SPARES=$(ECO_FINAL_DIR)/used_spares.txt IMAGE_NETS=$(ECO_FINAL_DIR)/changed_nets.txt \
+	  IMAGE_WIDTH=640 IMAGE_FILE=$(abspath doc/eco_layout.png) IMAGE_CLOSE_FILE=$(abspath doc/eco_spares.png) \
+	  $(call run_eco_image,$(ECO_BUILD)/picture)
+	test -s doc/eco_layout.png && test -s doc/eco_spares.png
+
 $(ECO_FINAL_GDS): $(ECO_FINAL_DB)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(ECO_FINAL_DIR)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(ECO_FINAL_DIR)
