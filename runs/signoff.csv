@@ -8,8 +8,8 @@ shiojiri_me,exceptions,14
 shiojiri_me,hold_slack_ns,0.017567
 shiojiri_me,max_delays_ns,0.893
 shiojiri_me,period_ns,0.893
-shiojiri_me,power_mw,96.0288
-shiojiri_me,setup_slack_ns,0.053129
-shiojiri_me,synth_cells,51491
-shiojiri_me,timed_endpoints,36430
-shiojiri_me,wire_length_um,537823
+shiojiri_me,power_mw,96.0296
+shiojiri_me,setup_slack_ns,0.053582
+shiojiri_me,synth_cells,51176
+shiojiri_me,timed_endpoints,36440
+shiojiri_me,wire_length_um,538166
