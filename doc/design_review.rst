@@ -93,12 +93,12 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - CI floorplan check, which holds every placed pin to the table and fails on a planted moved pin. The release record compares the abstract's pins and outline with release 1.1's.
    * - Release 1.2: the flow's check for unclocked registers fails on every spare flop whose clock is tied low, and a scan stitch that finds the spares collects them by their scan pins and stops on a flop with no clock.
      - major
-     - Spares are created after the scan stitch. The flow's check leaves out the clock pins of ``spare_`` flops, with the reason, and still fails on any other unclocked register. ``signoff run --early`` on the first placed database with spares decides whether tied spare clocks stand.
+     - Spares are created after the scan stitch. The flow's check leaves out the clock pins of unused spare flops, with the reason, and still fails on any other unclocked register. ``signoff run --early`` on the first placed database with spares decides whether tied spare clocks stand. From release 1.3 the check goes by state, not by the ``spare_`` name (finding on release 1.3 below).
      - CI flow check with its planted unclocked register, and the early sign-off of the first placed database with spares (run record r15).
    * - Release 1.2, for the next release: the ECO stage makes every change with new cells (one inverted select creates a new inverter beside an unused spare), and repair and filler removal add and move cells, so a fix in metal alone fails ``[frozen]`` ``base_layers``.
      - major
      - A metal-only mode of the stage, which maps the patch onto free spares near its loads, moves tie pins onto signal nets, keeps the fillers and adds no cell. It is asked for with the metal-only release and is not part of release 1.2.
-     - The metal-only release's sign-off with ``base_layers`` kept. Not run yet.
+     - Release 1.3's sign-off on ``signoff/shiojiri_me_eco.toml`` with ``[frozen]`` ``base_layers`` kept and the goals ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0 (run records r18 and r19).
    * - Release 1.2: the release configuration still allows ``ref_tlast`` and ``cur_tlast`` as unread inputs, so a netlist that lost the framing read still passes ``structure``.
      - minor
      - Both names are removed from the allowance.
@@ -107,3 +107,27 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - minor
      - Sign-off, views and picture take the flow's final layout and ``signoff/shiojiri_me.toml``. The ECO's configuration is retired, and the ECO stage runs only while ``eco/`` holds a patch.
      - The clean-checkout release run of release 1.2 (run record r17).
+   * - Release 1.3: the flag register rises on the edge after the wrong ``tlast`` is taken, so a result pushed on that edge carries 0, and up to two results waiting in the buffer leave with 0 however long the sink stalls. A bench that compares every taken word exactly with the model, which has no cycle timing, either fails the framing cases or has to mask bit 39.
+     - major
+     - The rule at the ports, in the interface's result word: results taken on or before the edge that takes the first wrong ``tlast`` carry 0, at most the next two may still carry 0, and from the first result with 1 every result carries 1 until the core reset. The bench checks bit 39 by this rule and every other bit exactly against the model.
+     - The patched bench: ``test=stress`` and ``test=odd_rows`` put the wrong ``tlast`` of each stream in frame 1 while the last two results of frame 0 wait, ``test=core_reset`` drives a wrong ``tlast`` on the edge of a result push and resets with results waiting. ``make eco-bench-bad`` (in CI) plants bit 39 stuck at 0, taken from the flags at the port and stored from the flags' next state, and each fails its runs with the expected message.
+   * - Release 1.3: the reserved bit lies between ``early`` (``head[35]``) and ``column`` (``head[36]``). A patch that inserts ``framing`` there renumbers ``head[36..54]`` and ``tail[36..54]``, and the netlist step, which pairs registers by name, sees 38 changed registers and 20 changed ports, far beyond the spares near the result buffer.
+     - major
+     - The bit is stored as ``head[55]`` and ``tail[55]`` and wired to ``res_data[39]``.
+     - The ECO's comparison of the two synthesized netlists, which gives the one changed port ``res_data[39]`` and, register by register, the two new registers ``u_result.head[55]`` and ``u_result.tail[55]`` and no changed one; it fails on any changed register of the release (run record r18).
+   * - Release 1.3: ``res_data[39]`` stays allowed as a constant output in the configuration copied from release 1.1's ECO; once the bit switches, the name matches nothing and ``structure`` fails. In release 1.2 the port buffer of ``res_data[39]`` reads a tie net shared with bits 59 to 63.
+     - major
+     - The ECO's configuration drops ``res_data[39]`` from the allowance. The port buffer of ``res_data[39]`` takes the new driver at its input, and the tie net stays for bits 59 to 63.
+     - The ECO's sign-off, ``structure`` and ``electrical`` (run records r18 and r19).
+   * - Release 1.3: ``tail[55]`` to ``head[55]`` is one gate inside a cluster and each new flop's scan input is a bare wire, while the flops hang on gated leaf nets stretched to the cluster; release 1.2 has +17.6 ps of hold, and the metal-only mode runs no repair.
+     - major
+     - Each new flop on the same leaf net as a neighbouring ``head`` or ``tail`` bit and on the chain directly ahead of it, a spare buffer of the cluster kept for a hold delay, and hold timed at the fast corner on extracted wires before sign-off.
+     - The final stage's report of every new path at SS and FF in both modes on extracted wires (hold +25.8 ps at least, no spare buffer needed), then sign-off ``slack`` and ``corners`` (run records r18 and r19).
+   * - Release 1.3: synthesis never uses the scan cell and keeps register polarity, so a run restricted to the spare kinds yields plain flops that match no spare or no flop at all, and restricting the whole run would change the netlist that ``equiv`` compares with.
+     - major
+     - The patched RTL synthesized as the release was, as the reference of ``equiv``; only the new gates mapped again onto the spare kinds, and each new register onto a spare scan flop by the floorplan's swap rule (D, CLK and QN as the synthesized flop, SE and SI to scan).
+     - The committed mapping table ``eco/spare_map.tsv``, which the layout step checks against the routed release, sign-off ``equiv`` on the ECO's layout against the patched synthesis, and CI's proof of the rewired placed netlist against the patched RTL (``eco-equivalence``).
+   * - Release 1.3: checks that leave the spares out by the ``spare_`` name would leave out a used spare flop too, so a new register on a spare with its clock still tied or off the chains passes the flow, floorplan and scan checks.
+     - major
+     - The checks go by state: a spare is used once an input leaves the tie nets or an output drives a load, and a used spare flop counts as a register, held to a clock and to a chain. An unused spare flop has every input, its clock included, on a tie net. The architecture's shorter rule, that a spare flop with its clock on a tie net is unused, would take a used flop whose clock was left tied for an unused one, which is the fault to be caught.
+     - CI's planted faults ``flow-checks-spare-bad`` (a used spare flop with its clock tied fails the flow's clock check), ``spare-chain-bad`` (a used spare flop off the chains fails the floorplan and scan-count checks) and ``spares-moved-bad`` (the final spare check against a list of places fails on a moved and a flipped spare and lists a used one).
