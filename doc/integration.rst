@@ -3,12 +3,12 @@ Integration notes
 
 Shiojiri-ME is delivered as one hard macro, ``shiojiri_me``, of 300.78 by 152.55 um on ASAP7. Each encoder pipe holds one copy. It is clocked by ``clk_core`` at 1.12 GHz and by ``clk_fabric`` at 400 MHz for its AHB-Lite port, and it is fed from the chip's power mesh at its M9 pins. Ports, stream formats, registers and reset outcomes are given in the interface description, and the floorplan and clock tree in the specification, section "Floorplan and clocking".
 
-These notes describe release 1.2, which has the function of release 1.1 and is implemented again from synthesis, as the section "Release 1.2" describes. The figures come from the development build of the release 1.2 layout, run r16 at commit ``d95ef18``, which gave SIGNOFF PASS. The views and their read-back come from ``make views`` in the same run, and every read-back check passed. The release run r17 on commit ``74a43ca`` rebuilt the same final layout byte for byte, passed sign-off with the release bars and wrote and read back the views that are handed off, with the same reference registers and read-back figures.
+These notes describe release 1.3, which is release 1.2 with the framing state in result bit 39, made in metal alone on the routed database of release 1.2, as the section "Release 1.3" describes. Its figures come from run r18, the development build of the release 1.3 layout, which gave SIGNOFF PASS, and the views and their read-back from ``make views`` in the same run; the release run r19 rebuilt the same layout from a clean checkout. The base layers of release 1.3 are those of release 1.2, so the sections after "Release 1.2" keep the figures of release 1.2's layout (run r16, equal to the release run r17) where they name r16, and the section "Release 1.3" gives what the change moved.
 
 Views
 -----
 
-``make views`` writes the views into ``build/flow/views`` from the flow's final layout, ``build/flow/final``. Each text view carries the commit and run that wrote it in a comment at its top. GDS has no comment, so its provenance is the file ``MANIFEST`` beside it, which gives the commit, the run and the SHA-256 checksum of every view.
+``make views`` writes the views into ``build/flow/views`` from the released layout: the ECO's final layout, ``build/eco/final``, while ``eco/`` holds a patch, as in release 1.3, and otherwise the flow's own, ``build/flow/final``. Each text view carries the commit and run that wrote it in a comment at its top. GDS has no comment, so its provenance is the file ``MANIFEST`` beside it, which gives the commit, the run and the SHA-256 checksum of every view.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +34,7 @@ The constraints are those of sign-off, read on the final layout and written back
 
 Each port budget is given against a named register clock pin inside the block (``-reference_pin``). The written constraints name one register for each clock at both corners, while sign-off times one corner a session and counts each budget from the register nearest that corner's mean clock arrival. The named registers lie within the offsets below of each corner's mean, so the budgets of the written constraints agree with sign-off's within those offsets.
 
-.. list-table:: Reference registers of the port budgets, run r16
+.. list-table:: Reference registers of the port budgets, run r18
    :header-rows: 1
 
    * - clock
@@ -42,7 +42,7 @@ Each port budget is given against a named register clock pin inside the block (`
      - offset from the mean at SS
      - offset from the mean at FF
    * - ``clk_core``
-     - ``u_decision.weight_y[36]``
+     - ``u_sad.gen_position[8].accumulator_sum[4]``
      - +0.68 ps
      - -0.68 ps
    * - ``clk_fabric``
@@ -52,7 +52,54 @@ Each port budget is given against a named register clock pin inside the block (`
 
 An offset is the register's clock arrival less the mean, both taken midway between the early and late arrival.
 
-The behaviour of the netlist is covered by the sign-off command's gate-level simulation of the testbench on the final netlist, and is not repeated here. It passed in run r16.
+In release 1.2 (r16) the ``clk_core`` reference was ``u_decision.weight_y[36]``, at the same offsets: several registers share the arrival nearest the mean, and the one that is named changed with the new sinks.
+
+The behaviour of the netlist is covered by the sign-off command's gate-level simulation of the testbench on the final netlist, and is not repeated here. It passed in runs r16 and r18.
+
+Release 1.3
+-----------
+
+Result bit 39, reserved until release 1.2, is ``framing``: the OR of ``STATUS.ref_framing`` and ``STATUS.cur_framing`` in the cycle in which the result entered the two-entry result buffer, stored with the result so that ``res_data`` holds steady while ``res_valid`` is high. The stage that takes the results sees neither ``STATUS`` nor the fabric, and reads the bit as follows (interface description, result word): results taken on or before the ``clk_core`` edge that takes the first beat whose ``tlast`` disagrees with the engine's count carry 0; after that edge at most the next two results, which may already wait in the buffer, still carry 0; from the first result that carries 1, every result carries 1 until the core reset, which also empties the buffer. A receiving stage that wants every result computed on misaligned pixels marked must therefore treat the two results after the last 0 with care, or read ``STATUS``. ``STATUS`` and every other bit behave as in release 1.2, and bits 59 to 63 stay 0.
+
+The change was made on the routed database of release 1.2 with seven of its spare cells, in metal alone: no cell was added, removed, moved or resized, the fill stayed, and only 20 nets were routed, with 562 um of new wire on M2 to M7. The outline, the rows, the macro places, every pin and the abstract are those of release 1.2, and the chip that took release 1.2 can take release 1.3 in its place with the same floorplan. The views change as follows:
+
+- GDS, netlist and SPEF: the seven used spares are wired, the 20 nets are new, and the rest is release 1.2's.
+- Timing models: ``res_data[39]`` was driven from a tie net and had no arc. It is now a register output, with rising-edge arcs from ``clk_core`` like the other ``res_data`` bits. Its worst setup slack at SS in the block is +194.7 ps against the output budget, and its hold slack at FF +99.3 ps (run r18, the final stage's own report). ``res_ready`` loses setup slack: its paths run through the result buffer's select and that select's complement, which now also reach the OAI22 in cluster c44, and its worst setup slack at SS in the block falls from 119.5 ps to 85.2 ps, its hold slack at FF from 31.3 ps to 25.7 ps. The other port groups' worst slacks move by up to 6.6 ps at SS, in both directions; the cause of those small moves was not traced. These figures compare the read-back of r18's views with that of views written in the same build from the rebuilt release 1.2 layout, and the read-back of r18 found every model within its tolerance of 5 ps of the block.
+- Constraints: the same lines as release 1.2's but for the reference register of ``clk_core`` above. Abstract: the same lines as release 1.2's, with the two supply pins written in the other order.
+- Scan: chain 6 grows from 1,157 to 1,159 flops, with the two new flops just ahead of ``u_result.head[1]`` and ``u_result.tail[12]``; it still inverts. The other chains are unchanged. A chip's scan patterns must follow the new length.
+
+.. list-table:: Release 1.3 against release 1.2
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (r17)
+     - release 1.3 (r18)
+   * - setup slack at SS
+     - +53.1 ps
+     - +53.6 ps
+   * - hold slack at FF
+     - +17.6 ps
+     - +17.6 ps
+   * - ``clk_core`` insertion delay at SS, maximum
+     - 283.4 ps
+     - 283.4 ps
+   * - standard cells in the layout
+     - 64,084, of them 630 spares
+     - 64,084, of them 630 spares, 7 used
+   * - wire length
+     - 537,823 um
+     - 538,166 um
+   * - workload power at TT
+     - 96.03 mW
+     - 96.03 mW
+   * - static drop, VDD and VSS
+     - 2.69%, 2.62%
+     - 2.69%, 2.62%
+   * - scan flops
+     - 8,260 on eight chains, and 90 spare flops on none
+     - 8,262 on eight chains, 2 of them used spares, and 88 spare flops on none
+
+The used spares are ``spare_c44_sdfh_1`` (``head[55]``), ``spare_c44_sdfh_2`` (``tail[55]``), ``spare_c44_nand2_1``, ``spare_c44_inv_1``, ``spare_c44_oai22_1`` and ``spare_c44_inv_2`` in cluster c44 beside the candidate unit, and ``spare_c33_inv_1``. Cluster c44 keeps two buffers, a NAND2, two NOR2, the AOI22 and the XOR2, c33 keeps 12 gates and flops besides its tie cell, and the other 43 clusters are whole: 616 spare gates and flops stay free for later fixes, besides the 45 tie cells.
 
 Release 1.2
 -----------
@@ -463,7 +510,7 @@ Scan
 
 Scan is full on eight chains. ``scan_en`` is active high, and the chains shift at 200 MHz on both clocks with budgets of 1 ns on ``scan_in`` and ``scan_out``. Every clock gate is open while ``scan_en`` is high, and the functional budgets of the other ports hold in shift too. The scan flops have only an inverted output, so each stage inverts and a chain of odd length inverts its data.
 
-.. list-table:: Scan chains, run r16
+.. list-table:: Scan chains, run r18
    :header-rows: 1
 
    * - chain
@@ -498,7 +545,7 @@ Scan is full on eight chains. ``scan_en`` is active high, and the chains shift a
      - inverted
    * - 6
      - ``clk_core``
-     - 1,157
+     - 1,159
      - 1,157
      - inverted
    * - 7
@@ -507,14 +554,14 @@ Scan is full on eight chains. ``scan_en`` is active high, and the chains shift a
      - 162
      - not inverted
 
-The chains are stitched by location after global placement, and the spare cells are placed after the stitch, so the 90 spare flops are on no chain. Every chain keeps one clock. The chains hold 8,260 scan flops as in release 1.1, and the new placement orders them afresh, so chains 0, 4 and 5 differ in length from release 1.1 and chain 5 now inverts in place of chain 4. The scan shift test passed through every chain of the final netlist of run r16 without a mismatch, with the lengths and inversions of the table.
+The chains are stitched by location after global placement, and the spare cells are placed after the stitch, so the spare flops are on no chain until a fix uses them. Every chain keeps one clock. Release 1.2 holds 8,260 scan flops as release 1.1 did, and its new placement ordered them afresh, so chains 0, 4 and 5 differ in length from release 1.1 and chain 5 inverts in place of chain 4. Release 1.3 puts its two new registers, on spare flops, into chain 6 (8,262 scan flops; 88 spare flops stay on no chain). The scan shift test passed through every chain of the final netlist of run r18 without a mismatch, with the lengths and inversions of the table.
 
 In functional operation ``scan_out`` shows the last register of each chain. Every chain ends on a register with a synchronous reset, so ``scan_out`` is known once the engine has been reset. The chip must still not use it outside test.
 
 Spare cells
 -----------
 
-The block carries 630 spare cells in 45 clusters, so that a later fix can be made in metal alone. Each cluster holds 14 RVT cells, its tie cell included, which are placed side by side in one row before legalization. Their inputs are tied low by the cluster's own tie cell and their outputs are open. The spare flops are the design's own scan cell. Their clock pins are tied like the other inputs, so they are no sinks of the clock tree, and they are on no scan chain until a fix uses them. Every spare is named ``spare_`` with its cluster, kind and number (for example ``spare_c07_nand2_1``, and ``spare_c07_tie`` for the tie cell), and the final stage lists each with its place.
+The block carries 630 spare cells in 45 clusters, so that a later fix can be made in metal alone. Each cluster holds 14 RVT cells, its tie cell included, which are placed side by side in one row before legalization. Their inputs are tied low by the cluster's own tie cell and their outputs are open. The spare flops are the design's own scan cell. Their clock pins are tied like the other inputs, so they are no sinks of the clock tree, and they are on no scan chain until a fix uses them. A spare is used once an input leaves the tie nets or an output drives a load; release 1.3 uses seven (section "Release 1.3"). Every spare is named ``spare_`` with its cluster, kind and number (for example ``spare_c07_nand2_1``, and ``spare_c07_tie`` for the tie cell), and the final stage lists each with its place.
 
 .. list-table:: Cells of a cluster
    :header-rows: 1

@@ -145,6 +145,24 @@ Other checks of the same build
 - ``make eco-equivalence``: the placed release netlist, rewired by the same edit script with the two spare flops named as the patched registers, proved equal to the patched RTL in 25 seconds (``EQUIVALENT (exit 0)``). Before the flops took those names, the same proof ended INCONCLUSIVE after 875 seconds in a CI run, since it had to search for their partners.
 - The patched bench, in the simulator one thread a run: the twelve runs passed, each framing case printing where bit 39 turned to 1 (for example ``bit 39 is 0 on 2 results taken after the wrong tlast at 2295.457 ns, and 1 from result 35 on`` in ``test=odd_rows``, and the wrong ``tlast`` taken on the edge of a result push in ``test=core_reset``). ``make eco-bench-bad`` failed all three planted faults with their expected messages.
 
+Views against release 1.2
+-------------------------
+
+``make views VIEW_RUN=r18`` wrote the views from the ECO's final layout and read every one back (``views: 5 passed, 0 failed``, 1,210 slacks of 625 ports within 5 ps of the block, reset check on the netlist 3,152 passed). For comparison, the same command with ``VIEW_SOURCE_DIR=build/flow/final VIEW_DIR=build/views12`` wrote views of the rebuilt release 1.2 layout in the same build (also 5 passed). Against them:
+
+- The abstract has the same lines, with the VDD and VSS pins written in the other order. The two SDC files differ only in the reference register of ``clk_core`` (``u_sad.gen_position[8].accumulator_sum[4]`` for ``u_decision.weight_y[36]``, both 0.68 ps from the mean arrival).
+- ``res_data[39]`` gains rising-edge arcs from ``clk_core``; release 1.2's model has none for it.
+- The block's worst slacks by port group, setup at SS and hold at FF, from the read-back tables::
+
+      group          setup SS 1.2  setup SS 1.3   hold FF 1.2  hold FF 1.3
+      res_ input           119.48         85.17         31.31        25.74
+      res_ output          169.43        179.27         63.59        66.04
+      ref_ input            64.43         61.39         19.31        19.22
+      col_ output          166.78        160.16         59.63        59.69
+      cur_ output          152.95        146.35        136.63       136.49
+
+  ``res_ready``'s paths run through the result buffer's select (``net9047`` behind ``hold9243``) and its complement (``_043672_``), which now also reach ``spare_c44_oai22_1``. The other groups move by up to 6.6 ps at SS; their cause was not traced.
+
 Against release 1.2 (r17)
 -------------------------
 
