@@ -78,7 +78,7 @@ path                                          SS max  FF hold   FF hold
 ``head[55]`` to ``res_data[39]``              194.7   99.3
 ============================================  ======  ========  =========
 
-Each row is the worst path to or from that pin, so the D pins show the one flag or input whose path is worst. The worst new hold path, +25.8 ps, is above the design's worst hold slack of +17.6 ps. The flow's own report of the whole design: setup +42.8 ps and hold +18.9 ps, as for release 1.2 (+42.3 ps and +18.9 ps).
+The D and SI rows are the worst path to each of those pins (``report_checks -to`` the pin) and the others the worst through the new nets, so a D row shows the one flag or input whose path is worst. The path from ``tail[55]`` to ``head[55]`` (through ``spare_c44_inv_1``, the OAI22 and ``spare_c44_inv_2``), which the review singled out, ends on ``head[55]``'s D pin, whose worst hold path at FF is +25.8 ps, so its own hold slack is at least that. The worst new hold path, +25.8 ps, is above the design's worst hold slack of +17.6 ps. The flow's own report of the whole design: setup +42.8 ps and hold +18.9 ps, as for release 1.2 (+42.3 ps and +18.9 ps).
 
 Scan chains: chain 6 grows from 1,157 to 1,159 flops and still inverts; the other chains are unchanged. The chain report is traced from the final layout, and the scan shift test follows it.
 
