@@ -83,6 +83,9 @@ ifeq ($(ECO_LAYOUT),metal)
 # release, whose cells all stay as they are. The mapping is a committed table, so that CI rewires the placed design
 # alike; the layout step fails where the table no longer follows from the routed release.
 ECO_METAL_DIR := $(ECO_BUILD)/metal
+# reach of a spare: its cluster's centre within two cluster pitches (30 um tiles) of the cone's first cluster, so that
+# the new nets stay about as short as the patch's own cone
+ECO_SPARE_REACH := 60
 ECO_SPARE_KINDS := $(foreach entry,$(SPARE_CELLS),$(firstword $(subst :, ,$(entry))))
 ECO_MAP_TABLE := eco/spare_map.tsv
 ECO_FINAL_DIR := $(ECO_BUILD)/final
@@ -95,13 +98,15 @@ $(ECO_METAL_DIR)/cone.v: $(ECO_PLAN) eco/spare_map.py
 	python3 eco/spare_map.py cone $(ECO_NETLIST_DIR)/plan.json $(ECO_NETLIST_DIR)/base.txt $(SLOW_LIB_FILES) \
 	  --out $@ --ports $(ECO_METAL_DIR)/cone_ports.json
 
+# ECO_REMAP_DIR is a make variable for the command's log and an environment variable for the script
+$(ECO_METAL_DIR)/mapped.v: ECO_REMAP_DIR = $(ECO_METAL_DIR)
 $(ECO_METAL_DIR)/mapped.v: $(ECO_METAL_DIR)/cone.v $(ECO_REMAP_SCRIPT)
 	ECO_CONE=$(ECO_METAL_DIR)/cone.v ECO_REMAP_DIR=$(ECO_METAL_DIR) $(run_eco_remap)
 
 # the table as it follows from the routed release, and the committed one
-$(ECO_METAL_DIR)/spare_map.tsv: $(ECO_METAL_DIR)/mapped.v $(FINAL_DB)
+$(ECO_METAL_DIR)/spare_map.tsv: $(ECO_METAL_DIR)/mapped.v $(FINAL_DB) eco/spare_map.py
 	python3 eco/spare_map.py table $(ECO_NETLIST_DIR)/plan.json $(ECO_METAL_DIR)/cone_ports.json $(ECO_METAL_DIR)/mapped.v \
-	  $(FINAL_DIR)/$(DESIGN).def --kinds "$(ECO_SPARE_KINDS)" --table $@
+	  $(FINAL_DIR)/$(DESIGN).def --kinds "$(ECO_SPARE_KINDS)" --table $@ --reach $(ECO_SPARE_REACH)
 
 .PHONY: eco-map-table eco-map-check
 eco-map-table: $(ECO_METAL_DIR)/spare_map.tsv
@@ -110,6 +115,17 @@ eco-map-table: $(ECO_METAL_DIR)/spare_map.tsv
 eco-map-check: $(ECO_METAL_DIR)/spare_map.tsv
 	@diff -u $(ECO_MAP_TABLE) $< || { echo "eco: the committed mapping differs from the one the routed release gives (make eco-map-table)"; exit 1; }
 	@echo "eco: the committed mapping follows from the routed release"
+
+# planted fault, in CI: a reach shorter than the way from cluster c44 to c33, whose inverter the patch takes, must stop
+# the table with the gate's name; the placed release has the spares where the routed one has them
+ECO_CI_STEPS += eco-map-reach-bad
+.PHONY: eco-map-reach-bad
+eco-map-reach-bad: $(ECO_METAL_DIR)/mapped.v $(PLACE_DB)
+	@if python3 eco/spare_map.py table $(ECO_NETLIST_DIR)/plan.json $(ECO_METAL_DIR)/cone_ports.json $(ECO_METAL_DIR)/mapped.v \
+	  $(PLACE_DIR)/$(DESIGN).def --kinds "$(ECO_SPARE_KINDS)" --table $(ECO_METAL_DIR)/reach_bad.tsv --reach 5 \
+	  > $(ECO_METAL_DIR)/reach_bad.txt 2>&1; then echo "eco: the table passed with a reach of 5 um"; exit 1; fi
+	grep -x 'spare_map: no free spare INVx1_ASAP7_75t_R within 5 um of cluster c44 for _09_' $(ECO_METAL_DIR)/reach_bad.txt
+	@echo "eco: a gate with no spare in reach stops the table by name, as it must"
 
 $(ECO_METAL_DIR)/rewire.tcl: $(ECO_METAL_DIR)/mapped.v $(ECO_MAP_TABLE)
 	python3 eco/spare_map.py rewire $(ECO_NETLIST_DIR)/plan.json $(ECO_METAL_DIR)/cone_ports.json $(ECO_METAL_DIR)/mapped.v \

@@ -2,7 +2,7 @@
 """Maps a patch's cone onto the spare cells of a routed layout, for a change in metal alone.
 
     spare_map.py cone PLAN BASE LIBERTY... --out CONE_V --ports PORTS
-    spare_map.py table PLAN PORTS MAPPED_V DEF --kinds KINDS --table TABLE
+    spare_map.py table PLAN PORTS MAPPED_V DEF --kinds KINDS --table TABLE --reach UM
     spare_map.py rewire PLAN PORTS MAPPED_V TABLE --out REWIRE_TCL
 
 cone writes the cone cells of the plan as one module of plain logic, for synthesis onto the spare kinds alone.
@@ -11,7 +11,9 @@ the cone reads through the release's inverters and buffers to the nets behind th
 so that synthesis sees a signal and its complement as one.
 table gives each register of the plan a spare scan flop and each gate of the mapped cone a free spare of its cell,
 in the cluster nearest the pins that they join, and names the register of the same clock beside which each new
-register is clocked and scanned. rewire writes the edits of the layout from the plan, the mapped cone and the table.
+register is clocked and scanned. The first cluster is the one nearest the registers' neighbours, and a spare is in
+reach when its cluster's centre lies within UM of that cluster's centre; the step fails with the item's name when
+no free spare of its cell is in reach. rewire writes the edits of the layout from the plan, the mapped cone and the table.
 """
 import gzip
 import json
@@ -267,7 +269,7 @@ def read_layout(def_path):
     return components, pins, nets, pins_of
 
 
-def command_table(plan_path, ports_path, mapped_path, def_path, kinds, table_path):
+def command_table(plan_path, ports_path, mapped_path, def_path, kinds, table_path, reach):
     plan = json.load(open(plan_path))
     ports = json.load(open(ports_path))
     gates, _ = read_mapped(mapped_path, ports)
@@ -341,13 +343,16 @@ def command_table(plan_path, ports_path, mapped_path, def_path, kinds, table_pat
     order = sorted(centres, key=lambda cluster: (sum(distance(centres[cluster], anchor) for anchor in anchors), cluster))
     taken = set()
 
+    # A spare is in reach when its cluster's centre lies within reach um (Manhattan) of the cone's first cluster.
     def take(master, near, item):
         for cluster in sorted(order, key=lambda cluster: (distance(centres[cluster], near) + (0 if cluster == order[0] else 1e9), cluster)):
+            if distance(centres[cluster], near) > reach * dbu:
+                continue
             for name in sorted(spares):
                 if spares[name][0] == cluster and spares[name][1] == master and name not in taken and unused(name):
                     taken.add(name)
                     return name
-        fail(f"no free spare {master} in reach for {item}")
+        fail(f"no free spare {master} within {reach:g} um of cluster {order[0]} for {item}")
 
     rows = []
     centre = centres[order[0]]
@@ -464,7 +469,7 @@ def main(argv):
     if command == "cone" and len(positional) >= 3:
         command_cone(positional[0], positional[1], positional[2:], options["out"], options["ports"])
     elif command == "table" and len(positional) == 4:
-        command_table(*positional, options["kinds"].split(), options["table"])
+        command_table(*positional, options["kinds"].split(), options["table"], float(options["reach"]))
     elif command == "rewire" and len(positional) == 4:
         command_rewire(*positional, options["out"])
     else:
