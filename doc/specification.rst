@@ -360,7 +360,7 @@ Signal pins lie on M4 (east and west edges) and M5 (north and south). From relea
 
 The standard-cell area holds spare cells for fixes in metal alone, about 1% of the standard cells. They are placed in clusters after the scan stitch, one in each 30 um tile of the core outside the macro halos, the north strip and a 10 um margin along the die edges, and one beside each control unit (sequencer, decision unit, register file with its crossing, candidate unit). A cluster holds two inverters, two buffers, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2 and two scan flops, RVT cells of drive 1 or 2, with their inputs tied low by the cluster's own tie cell and their outputs open. The spare flops have their clocks tied and are on no scan chain until a fix uses them. The integration notes list the clusters.
 
-A fix in metal alone starts from the routed database of the release. The patched RTL is synthesized as the release was, and an equivalence comparison of the two synthesized netlists gives the changed ports and registers and the cones that feed them. The cone cells are synthesized again onto the spare kinds alone, reading through the release's inverters and buffers so that a signal and its complement count as one, and an inverter or buffer whose output the release already has is taken from the release. Each new register takes a spare scan flop, with the D, clock and inverted output of the synthesized flop and the scan pins of the scan cell, as the floorplan swaps every other flop. Each gate takes a free spare of its cell in the cluster nearest the pins that the patch joins, all in one cluster where it has the cells. The mapping is written as a table and kept in the repository, and the layout step fails where the table no longer follows from the routed release. A used spare's inputs leave the tie net for the signal nets, unused inputs stay tied, and a new flop is clocked from the leaf net of a register of its own gated tree and put on that register's chain just ahead of it. A net of the release that drives only a buffer of the repair is read at that buffer's output, where the release's own loads read it. Only the nets whose pins changed are routed, with every other net's wires held as fixed shapes, so no other wire moves. No cell is added, removed, moved or resized, and the fill stays.
+A fix in metal alone starts from the routed database of the release. The patched RTL is synthesized as the release was, and an equivalence comparison of the two synthesized netlists gives the changed ports and registers and the cones that feed them. The cone cells are synthesized again onto the spare kinds alone, reading through the release's inverters and buffers so that a signal and its complement count as one, and an inverter or buffer whose output the release already has is taken from the release. Each new register takes a spare scan flop, with the D, clock and inverted output of the synthesized flop and the scan pins of the scan cell, as the floorplan swaps every other flop. Each gate takes a free spare of its cell in the cluster nearest the pins that the patch joins, all in one cluster where it has the cells, and otherwise in the next cluster whose centre lies within 60 um of that one; where none is in reach, the mapping stops with the gate's name. The mapping is written as a table and kept in the repository, and the layout step fails where the table no longer follows from the routed release. A used spare's inputs leave the tie net for the signal nets, unused inputs stay tied, and a new flop is clocked from the leaf net of a register of its own gated tree and put on that register's chain just ahead of it. A net of the release that drives only a buffer of the repair is read at that buffer's output, where the release's own loads read it. Only the nets whose pins changed are routed, with every other net's wires held as fixed shapes, so no other wire moves. No cell is added, removed, moved or resized, and the fill stays.
 
 A spare is used once an input leaves the tie nets or an output drives a load. The flow's clock check, the floorplan and scan-count checks and the final stage's spare check go by that state: a used spare flop is a register, which must have a clock and be on a chain, and an unused one stays off the chains.
 
