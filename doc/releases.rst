@@ -10,6 +10,10 @@ Each release is rebuilt and signed off from its own commit, in a clean checkout 
      - commit
      - command
      - layout signed off
+   * - 1.3
+     - ``b69be32``
+     - ``make signoff SIGNOFF_FLAGS=--release`` then ``make views``
+     - ``build/eco/final``, the metal-only ECO on release 1.2, on ``signoff/shiojiri_me_eco.toml``
    * - 1.2
      - ``74a43ca``
      - ``make signoff SIGNOFF_FLAGS=--release`` then ``make views``
@@ -22,6 +26,21 @@ Each release is rebuilt and signed off from its own commit, in a clean checkout 
      - ``0d89cce``
      - ``make signoff SIGNOFF_FLAGS=--release`` then ``make views``
      - ``build/flow/final``, on ``signoff/shiojiri_me.toml``
+
+Release 1.3
+-----------
+
+Release 1.3 is commit ``b69be32``. Run r19 built it in a clean checkout with an empty build folder: ``make signoff`` rebuilt the routed database of release 1.2 from its sources, made the change on it in metal alone and, with ``--release`` passed to the sign-off command, gave SIGNOFF PASS on ``signoff/shiojiri_me_eco.toml``. The project's own checks passed on the same layout, and ``make views`` wrote the hand-off views and read every one of them back. Run r18 signed off the same layout and recorded its figures and the change.
+
+Release 1.3 gives the stage that takes the results the framing state in result bit 39, which release 1.2 kept reserved at 0: the OR of ``STATUS.ref_framing`` and ``STATUS.cur_framing`` when the result entered the result buffer, stored with the result. The interface description gives the rule at the ports. ``STATUS`` and every other bit stay as in release 1.2.
+
+The change is an ECO in metal alone on the routed database of release 1.2, so the RTL, testbench, model and flow of release 1.2 stand unchanged and ``make final`` still builds release 1.2:
+
+- ``eco/framing_result_rtl.patch`` and ``eco/framing_result_bench.patch`` hold the RTL and testbench changes, which make applies to a copy in ``build/eco/source``. The bit is stored as ``head[55]`` and ``tail[55]``, so that no register of release 1.2 is renamed.
+- The netlist step takes the changed port ``res_data[39]`` and the two new registers from an equivalence comparison of the two synthesized netlists, and synthesizes the cone's gates again onto the spare kinds alone.
+- The layout step (``ECO_LAYOUT = metal``) maps the gates and registers onto seven spares by the committed table ``eco/spare_map.tsv``, rewires them, clocks and scans each new flop beside its neighbouring ``head`` or ``tail`` bit, and routes only the 20 changed nets, around every other wire held fixed. No cell is added, removed, moved or resized, and the fill stays.
+- The flow's spare checks go by state: a used spare flop counts as a register, held to a clock and to a chain.
+- Its sign-off configuration, ``signoff/shiojiri_me_eco.toml``, includes the specification's limits, the ``[frozen]`` table with its start at the routed release 1.2 and ``base_layers`` kept, and goals of 0 cells added, removed, moved and resized and at most 20 nets rerouted.
 
 Release 1.2
 -----------

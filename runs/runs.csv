@@ -17,3 +17,4 @@ r15,236f8a1,development build of release 1.2 with spare cells to the final layou
 r16,d95ef18,sign-off of the release 1.2 layout (SIGNOFF PASS with --record; views read back 5 of 5),15,51491,+53.1,0,+17.6,0,0,23055,r16_release_1_2_signoff.rst
 r17,74a43ca,release 1.2 from a clean checkout (SIGNOFF PASS with --release; views read back 5 of 5),15,51491,+53.1,0,+17.6,0,0,23055,r17_release_1_2.rst
 r18,afe624f,metal-only ECO of release 1.3 on the rebuilt release 1.2 and its sign-off (SIGNOFF PASS with --record on the ECO configuration; views read back 5 of 5),15,51176,+53.6,0,+17.6,0,0,23055,r18_metal_eco.rst
+r19,b69be32,release 1.3 from a clean checkout (SIGNOFF PASS with --release on the ECO configuration; views read back 5 of 5),15,51176,+53.6,0,+17.6,0,0,23055,r19_release_1_3.rst
