@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later on the same terms. Each fault below was shown with a concrete case, and the plan was corrected without easing a requirement. The last column names the test or run that covers it. Bench runs are named by their plusargs (``test=wide`` is ``+test=wide`` of the top-level testbench).
+The plan was reviewed before design work against the requirements and the plan alone, and again later on the same terms. Each fault below was shown with a concrete case, and the plan was corrected without easing a requirement. The last column names the test or run that covers it. Bench runs are named by their plusargs (``test=wide`` is ``+test=wide`` of the top-level testbench).
 
 .. list-table::
    :header-rows: 1
