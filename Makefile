@@ -3,6 +3,10 @@ DESIGN_JSON ?= design.json
 BUILD ?= build/flow
 FLOW_THREADS ?= 8
 FLOW_DIR := flow
+# the layout is built for the 1.25 GHz grade and signed off at both grades, each with a configuration of its own
+SPEED_GRADE ?= 1250
+LEVEL := $(DESIGN)_1250
+LEVELS := $(DESIGN)_1250 $(DESIGN)
 .DEFAULT_GOAL := all
 
 include flow/config.mk
@@ -20,7 +24,7 @@ SHIFT_SDC := constraints/shift.sdc
 STAMP := python3 flow/stamp.py
 
 export DESIGN FLOW_THREADS FLOW_HOME FLOW_DIR PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS CORNERS SLOW_LIB_FILES FAST_LIB_FILES
-export DONT_USE_CELLS FUNC_SDC SHIFT_SDC SYNTH_LIB_FILES RTL_FILES RTL_INCLUDES
+export SPEED_GRADE DONT_USE_CELLS FUNC_SDC SHIFT_SDC SYNTH_LIB_FILES RTL_FILES RTL_INCLUDES
 export CLOCK_WIRE_LAYER TRUNK_BUFFER CLOCK_BUFFERS TRUNK_WIDTHS TRUNK_SPACING SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENTS ROUTE_SLACK_LIMIT FILL_CELLS
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CORE_WIDTH CORE_HEIGHT NORTH_STRIP BANK_CHANNEL SEQUENCER_GAP
 export PLACE_SITE MACRO_HALO CURRENT_COLUMN_X CURRENT_COLUMN_GAP TAP_DISTANCE TAP_CELL SIGNAL_LAYERS CLOCK_LAYERS
@@ -28,7 +32,7 @@ export PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PIN_TABLE SCAN_STITCH PLACE_DENSI
 export SPARE_PITCH SPARE_EDGE_MARGIN SPARE_UNITS SPARE_CELLS SPARE_TIE_CELL SPARE_TIE_LOAD
 export DECAP_CELLS DECAP_UNITS DECAP_BIN DECAP_FILL DECAP_MARGIN
 # inputs that the sign-off configuration allows unread, which the port-buffer rule leaves out
-PORT_UNREAD_INPUTS := $(shell python3 flow/unread_inputs.py signoff/$(DESIGN).toml)
+PORT_UNREAD_INPUTS := $(shell python3 flow/unread_inputs.py signoff/implementation.toml)
 export PORT_WIRE_LIMIT PORT_BUFFER_CELL PORT_UNREAD_INPUTS
 
 .PHONY: all signoff views synth floorplan place cts decap route final spares-bad image flow-checks flow-checks-bad ci-flow equivalence early floorplan-check ci-signoff ci model-test FORCE
@@ -40,7 +44,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 export SYNTH_DIR SYNTH_NETLIST
 SYNTH_PARAMETERS ?=
 export SYNTH_PARAMETERS
-SYNTH_SETTINGS := SYNTHESIS_VERSION DONT_USE_CELLS SYNTH_LIB_FILES RTL_INCLUDES SYNTH_PARAMETERS
+SYNTH_SETTINGS := SPEED_GRADE SYNTHESIS_VERSION DONT_USE_CELLS SYNTH_LIB_FILES RTL_INCLUDES SYNTH_PARAMETERS
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@$(STAMP) $@ $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) -- $(foreach v,$(SYNTH_SETTINGS),$(v)="$(strip $($(v)))")
@@ -65,7 +69,7 @@ FLOORPLAN_DIR := $(BUILD)/floorplan
 FLOORPLAN_DB := $(FLOORPLAN_DIR)/$(DESIGN).odb
 export FLOORPLAN_DB
 FLOORPLAN_SCRIPTS := $(addprefix flow/,load.tcl floorplan.tcl pins.tcl pdn.tcl scan.tcl)
-FLOORPLAN_SETTINGS := LAYOUT_VERSION PLACE_SITE CELL_LEFS MACRO_LEFS CORNERS SLOW_LIB_FILES FAST_LIB_FILES CORE_UTILIZATION CORE_ASPECT \
+FLOORPLAN_SETTINGS := SPEED_GRADE LAYOUT_VERSION PLACE_SITE CELL_LEFS MACRO_LEFS CORNERS SLOW_LIB_FILES FAST_LIB_FILES CORE_UTILIZATION CORE_ASPECT \
   CORE_MARGIN CORE_WIDTH CORE_HEIGHT NORTH_STRIP BANK_CHANNEL SEQUENCER_GAP MACRO_HALO CURRENT_COLUMN_X \
   CURRENT_COLUMN_GAP TAP_DISTANCE TAP_CELL SIGNAL_LAYERS CLOCK_LAYERS PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
 
@@ -81,7 +85,7 @@ floorplan: $(FLOORPLAN_DB)
 PLACE_DIR := $(BUILD)/place
 PLACE_DB := $(PLACE_DIR)/$(DESIGN).odb
 PLACE_SCRIPTS := flow/load.tcl flow/place.tcl flow/unit_slack.py $(SCAN_STITCH) flow/spares.tcl
-PLACE_SETTINGS := LAYOUT_VERSION DONT_USE_CELLS PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS NORTH_STRIP MACRO_HALO \
+PLACE_SETTINGS := SPEED_GRADE LAYOUT_VERSION DONT_USE_CELLS PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS NORTH_STRIP MACRO_HALO \
   SPARE_PITCH SPARE_EDGE_MARGIN SPARE_UNITS SPARE_CELLS SPARE_TIE_CELL SPARE_TIE_LOAD
 
 $(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DB) FORCE
@@ -97,7 +101,7 @@ place: $(PLACE_DB)
 CTS_DIR := $(BUILD)/cts
 CTS_DB := $(CTS_DIR)/$(DESIGN).odb
 CTS_SCRIPTS := flow/load.tcl flow/cts.tcl flow/port_buffers.tcl flow/modes.tcl flow/report.tcl
-CTS_SETTINGS := LAYOUT_VERSION DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS CLOCK_WIRE_LAYER TRUNK_BUFFER CLOCK_BUFFERS \
+CTS_SETTINGS := SPEED_GRADE LAYOUT_VERSION DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS CLOCK_WIRE_LAYER TRUNK_BUFFER CLOCK_BUFFERS \
   TRUNK_WIDTHS TRUNK_SPACING SETUP_MARGIN HOLD_MARGIN CLOCK_TREE_OPTIONS REPAIR_DESIGN_OPTIONS PORT_WIRE_LIMIT PORT_BUFFER_CELL PORT_UNREAD_INPUTS
 
 $(CTS_DIR)/inputs.sha256: $(PLACE_DB) FORCE
@@ -140,7 +144,7 @@ decap: $(DECAP_DB)
 ROUTE_DIR := $(BUILD)/route
 ROUTE_DB := $(ROUTE_DIR)/$(DESIGN).odb
 ROUTE_SCRIPTS := flow/load.tcl flow/route.tcl flow/modes.tcl flow/report.tcl
-ROUTE_SETTINGS := LAYOUT_VERSION DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENTS ROUTE_SLACK_LIMIT \
+ROUTE_SETTINGS := SPEED_GRADE LAYOUT_VERSION DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENTS ROUTE_SLACK_LIMIT \
   SETUP_MARGIN HOLD_MARGIN REPAIR_DESIGN_OPTIONS
 
 $(ROUTE_DIR)/inputs.sha256: $(DECAP_DB) FORCE
@@ -157,7 +161,7 @@ FINAL_DIR := $(BUILD)/final
 FINAL_DB := $(FINAL_DIR)/$(DESIGN).odb
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
 FINAL_SCRIPTS := flow/load.tcl flow/final.tcl flow/port_buffers.tcl flow/spare_check.tcl flow/modes.tcl flow/report.tcl
-FINAL_SETTINGS := LAYOUT_VERSION FILL_CELLS PORT_WIRE_LIMIT PORT_UNREAD_INPUTS
+FINAL_SETTINGS := SPEED_GRADE LAYOUT_VERSION FILL_CELLS PORT_WIRE_LIMIT PORT_UNREAD_INPUTS
 SPARE_LIST := $(PLACE_DIR)/spare_cells.txt
 
 $(FINAL_DIR)/inputs.sha256: $(ROUTE_DB) FORCE
@@ -210,7 +214,7 @@ spares-moved-bad: $(PLACE_DB)
 # the ECO stage, which runs only while eco/ holds a patch, and the layout and configuration that sign-off takes
 include eco/eco.mk
 RELEASE_DIR ?= $(FINAL_DIR)
-RELEASE_CONFIG ?= signoff/$(DESIGN).toml
+RELEASE_CONFIGS ?= $(LEVELS:%=signoff/%.toml)
 RELEASE_CHAINS ?= $(PLACE_DIR)/scan_chains.txt
 RELEASE_CHECK_DIR ?= $(BUILD)/checks
 
@@ -277,7 +281,7 @@ equivalence: $(PLACE_DB)
 
 # constraints and taps of the placed design against the sign-off limits
 early: $(PLACE_DB)
-	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --early $(PLACE_DIR)/$(DESIGN).def --out build/signoff/early
+	signoff run signoff/$(LEVEL).toml -j $(FLOW_THREADS) --early $(PLACE_DIR)/$(DESIGN).def --out build/signoff/early
 
 # floorplan and scan targets of the placed design
 FLOORPLAN_CHECK := python3 scripts/floorplan_check.py --config flow/config.mk --pdn flow/pdn.tcl --pins $(PIN_TABLE) \
@@ -325,7 +329,7 @@ CI_STEPS := model-test pixel-test fabric-test reset-check own-checks-bad ci-sign
   $(ECO_CI_STEPS)
 
 ci-signoff:
-	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	signoff run signoff/$(LEVEL).toml -j $(FLOW_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 ci: tools
 	@passed=0; failed=0; \
@@ -341,7 +345,8 @@ SIGNOFF_OUT := build/signoff/full
 FINAL_CHECKS := insertion-delay vt-mix scan-shift port-buffers-bad
 
 signoff: $(RELEASE_DIR)/$(DESIGN).gds
-	signoff run $(RELEASE_CONFIG) -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	$(foreach config,$(RELEASE_CONFIGS),signoff run $(config) -j $(FLOW_THREADS) --out $(SIGNOFF_OUT)/$(basename $(notdir $(config))) \
+	  $(SIGNOFF_FLAGS) &&) true
 	$(MAKE) --no-print-directory $(FINAL_CHECKS) OWN_CHECK_DEF=$(RELEASE_DIR)/$(DESIGN).def \
 	  OWN_CHECK_SPEF=$(RELEASE_DIR)/$(DESIGN).spef OWN_CHECK_DIR=$(RELEASE_CHECK_DIR)/final \
 	  SCAN_NETLIST=$(RELEASE_DIR)/$(DESIGN).v SCAN_CHAIN_REPORT=$(RELEASE_CHAINS) \

@@ -24,8 +24,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 0.893,
-      "target_ns": 0.893
+      "period_ns": 0.8,
+      "target_ns": 0.8
     },
     {
       "port": "clk_fabric",
@@ -60,12 +60,12 @@
     "plusargs": [
       "+test=workload",
       "+test=natural",
-      "+test=stress +seed=1 +framing=ref_inside",
+      "+test=stress +seed=1 +framing=ref_inside +framing_frame=1",
       "+test=stress +case=wide +seed=7 +framing=cur_last",
       "+test=wide",
       "+test=frames +case=edges+saturate+votes+stripes+slots",
       "+test=small +framing=ref_last",
-      "+test=odd_rows +framing=cur_inside",
+      "+test=odd_rows +framing=cur_inside +framing_frame=1",
       "+test=core_reset +case=reset+phantom+large +partial=large +framing=ref_inside+cur_last",
       "+test=fabric_reset",
       "+test=config",

@@ -1,7 +1,8 @@
 # functional mode of shiojiri_me, times in ps and capacitances in fF
 
-# clk_core
-create_clock -name clk_core -period 893 [get_ports clk_core]
+# clk_core, its period set by the speed grade (1250 or 1120)
+set clk_core_period [dict get {1250 800 1120 893} $::env(SPEED_GRADE)]
+create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
 set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
@@ -84,15 +85,15 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
 # reset
 # rst_core_n is asynchronous to clk_core and reaches only the clear pins of the two synchronizer stages. The ready
 # outputs and res_valid are gated by the registered core reset behind them, a clk_core path timed like any other.
-# The release is taken through the two stages, so only a bound on the wire is needed.
-set_max_delay 893 -ignore_clock_latency -from [get_ports rst_core_n]
+# The release is taken through the two stages, so only a bound on the wire is needed, one period of the faster grade.
+set_max_delay 800 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
 # clock crossings
 # clk_fabric and clk_core are asynchronous. Every path between them ends at a two-stage synchronizer or at a
 # register whose value is held until the synchronized request or acknowledge has been seen. The bound of one
-# clk_core period keeps the held bits from skewing past the handshake.
-set_max_delay 893 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+# clk_core period of the faster grade keeps the held bits from skewing past the handshake at either grade.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
-set_max_delay 893 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]

@@ -80,13 +80,14 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 # reset
 # rst_core_n is held high during a shift, but it stays an asynchronous input to the clear pins of the two
 # synchronizer stages. The ready outputs and res_valid follow the registered core reset.
-set_max_delay 893 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay 800 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
 # clock crossings
 # clk_fabric and clk_core stay asynchronous while shifting. Each chain lies in one domain, so the only paths between
-# the clocks are the functional synchronizer and held-data crossings, bounded as in the functional mode.
-set_max_delay 893 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+# the clocks are the functional synchronizer and held-data crossings, bounded as in the functional mode, by one
+# clk_core period of the faster grade.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
-set_max_delay 893 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]

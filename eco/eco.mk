@@ -13,7 +13,7 @@ ifneq ($(ECO_PATCHES),)
 ifndef ECO_SYNTHESIS
 ECO_CI_STEPS := eco-ci-signoff eco-reset-check eco-equivalence
 RELEASE_DIR = $(ECO_FINAL_DIR)
-RELEASE_CONFIG := signoff/$(DESIGN)_eco.toml
+RELEASE_CONFIGS := signoff/$(DESIGN)_eco.toml
 RELEASE_CHAINS = $(ECO_FINAL_DIR)/scan_chains.txt
 RELEASE_CHECK_DIR := $(ECO_BUILD)/checks
 ECO_SOURCE := $(ECO_BUILD)/source

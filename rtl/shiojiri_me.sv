@@ -405,6 +405,7 @@ module shiojiri_me #(
         .early      (result_early),
         .column     (block_column),
         .row        (block_row),
+        .framing    (ref_framing | cur_framing),
         .room       (result_room),
         .res_valid  (res_valid),
         .res_ready  (res_ready),

@@ -24,8 +24,9 @@ if {$spef ne ""} {
 # The limit is in ps, so the constraints must be too. A period read in other units stops the check.
 set clock [get_clocks clk_core]
 set period [get_property $clock period]
-if {abs($period - 893.0) > 0.5} {
-    error "clk_core has a period of $period, not 893 ps"
+set expected [dict get {1250 800.0 1120 893.0} $::env(SPEED_GRADE)]
+if {abs($period - $expected) > 0.5} {
+    error "clk_core has a period of $period, not $expected ps"
 }
 
 # The timing graph is built first, because a pin property query crashes without it when the parasitics come from a SPEF.

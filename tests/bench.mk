@@ -3,18 +3,18 @@
 
 BENCH_DIR := build/bench
 BENCH_TOP := shiojiri_me_tb
-BENCH_PERIOD := 0.893
+BENCH_PERIOD := 0.8
 BENCH_FILES := $(BENCH_DIR)/files.f
 BENCH_PROGRAM := $(BENCH_DIR)/obj/bench
 BENCH_SOURCES = $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard models/*.sv)) tb/stream_source.sv tb/shiojiri_me_tb.sv
 
 # one entry a run, in the order of design.json, with +test=NAME unless it has arguments of its own
 BENCH_RUNS := workload natural stress stress_wide wide frames small odd_rows core_reset fabric_reset config full_width
-BENCH_ARGS_stress := +test=stress +seed=1 +framing=ref_inside
+BENCH_ARGS_stress := +test=stress +seed=1 +framing=ref_inside +framing_frame=1
 BENCH_ARGS_stress_wide := +test=stress +case=wide +seed=7 +framing=cur_last
 BENCH_ARGS_frames := +test=frames +case=edges+saturate+votes+stripes+slots
 BENCH_ARGS_small := +test=small +framing=ref_last
-BENCH_ARGS_odd_rows := +test=odd_rows +framing=cur_inside
+BENCH_ARGS_odd_rows := +test=odd_rows +framing=cur_inside +framing_frame=1
 BENCH_ARGS_core_reset := +test=core_reset +case=reset+phantom+large +partial=large +framing=ref_inside+cur_last
 bench_args = $(or $(BENCH_ARGS_$(1)),+test=$(1)) +period_ns=$(BENCH_PERIOD)
 

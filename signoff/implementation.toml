@@ -1,52 +1,8 @@
-include = "signoff/shiojiri_me.limits.toml"
-name = "shiojiri_me"
-design = "build/eco/source/design.json"
-patience = 3
-
 [files]
-synth = "build/eco/patched/synth/shiojiri_me.v"
-def = "build/eco/final/shiojiri_me.def"
-gds = "build/eco/final/shiojiri_me.gds"
+synth = "build/flow/synth/shiojiri_me.v"
+def = "build/flow/final/shiojiri_me.def"
+gds = "build/flow/final/shiojiri_me.gds"
 
-# The routed release 1.2, rebuilt from its sources by the flow, which the change may alter in metal alone.
-[frozen]
-start = "build/flow/final/shiojiri_me.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-except = ["spare_c44_sdfh_1", "spare_c44_sdfh_2"]
-reason = "clock_tree: the two spare scan flops that hold head[55] and tail[55] become sinks, each on the leaf net of the result buffer's head or tail gated tree that clocks the register beside it (u_result.head[1] and u_result.tail[12]); no tree cell, place or other sink changes"
-
-# Size of the change: no cell of the base layers changes. Its nets, by the mapping table: the five used gates' outputs
-# and the two flops' outputs (7), the four nets of the release that the cone reads (both framing flags, the buffer
-# select behind its hold buffer and its complement), the clock, scan-enable and scan-in nets of the two flops (6),
-# the tie nets of the two clusters that give spares and the tie net that the port buffer of res_data[39] leaves (3):
-# 20 nets, and the router moves no other.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 20
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram7_256x256"

@@ -1,0 +1,12 @@
+include = ["signoff/shiojiri_me_1250.limits.toml", "signoff/implementation.toml"]
+design = "design.json"
+patience = 3
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { SPEED_GRADE = "1250" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
