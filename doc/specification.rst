@@ -178,15 +178,15 @@ A refinement cluster is centered on the block's running best, which must reach t
    * - 14
      - minimum over the cluster and the running best
    * - 15
-     - next center, clipped, and its first address
+     - next center, clipped, into the sequencer's command registers
    * - 16
-     - transport toward the bank address pins
+     - command taken by the window unit
    * - 17
-     - spare
+     - first row-pair address worked out and registered for the bank pins
    * - 18
      - first read of the block's next cluster
 
-No stage holds an absolute difference, a full reduction and a carry-propagate add together, because that is 1.2 ns of RVT logic at the slow corner.
+No stage holds an absolute difference, a full reduction and a carry-propagate add together, because that is 1.2 ns of RVT logic at the slow corner. Every cycle of the loop ends on a register, so a stage added anywhere in it would make the loop 19 cycles and break the 9-cycle slots of the two interleaved blocks. At 800 ps the SAD array's two stages therefore keep their split, and their paths are closed by sizing and threshold choice after the clock tree rather than by a third stage.
 
 Clocks, resets and modes
 ------------------------
