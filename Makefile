@@ -357,10 +357,15 @@ VIEW_DIR := $(BUILD)/views
 VIEW_WORK := $(VIEW_DIR)/work
 VIEW_CORNERS := slow fast
 VIEW_MODES := func shift
+# the stand-alone constraints of each mode for each speed grade, named DESIGN_GRADE_MODE.sdc
+VIEW_GRADES := 1250 1120
+VIEW_SDCS := $(foreach grade,$(VIEW_GRADES),$(VIEW_MODES:%=$(grade)_%))
 VIEW_LIBS_slow = $(SLOW_LIB_FILES)
 VIEW_LIBS_fast = $(FAST_LIB_FILES)
 VIEW_MODE_SDC_func = $(FUNC_SDC)
 VIEW_MODE_SDC_shift = $(SHIFT_SDC)
+view_grade = $(firstword $(subst _, ,$(1)))
+view_mode = $(lastword $(subst _, ,$(1)))
 VIEW_SOURCE_DIR := $(RELEASE_DIR)
 VIEW_SOURCE_DB := $(VIEW_SOURCE_DIR)/$(DESIGN).odb
 VIEW_SOURCE_GDS := $(VIEW_SOURCE_DIR)/$(DESIGN).gds
@@ -370,7 +375,7 @@ VIEW_COMMIT := $(shell git rev-parse --short=12 HEAD 2>/dev/null)$(shell git dif
 VIEW_STAMP = python3 scripts/view_stamp.py header --commit '$(VIEW_COMMIT)' --run '$(VIEW_RUN)'
 VIEW_CHECK := python3 scripts/view_check.py
 VIEW_FILES := $(DESIGN).gds $(DESIGN).lef $(VIEW_CORNERS:%=$(DESIGN)_%.lib) $(DESIGN).v $(DESIGN).spef \
-  $(VIEW_MODES:%=$(DESIGN)_%.sdc)
+  $(VIEW_SDCS:%=$(DESIGN)_%.sdc)
 
 $(VIEW_SOURCE_SPEF): $(VIEW_SOURCE_DB) ;
 
@@ -391,24 +396,24 @@ $(VIEW_WORK)/$(DESIGN).lef: $(VIEW_SOURCE_DB) flow/view_abstract.tcl
 # The driving cell loses its library name, which is the slow corner's, so that the file serves both corners.
 $(VIEW_WORK)/$(DESIGN)_%.sdc: $(VIEW_SOURCE_DB) $(VIEW_SOURCE_SPEF) $(FUNC_SDC) $(SHIFT_SDC) flow/view_constraints.tcl
 	mkdir -p $(VIEW_WORK)/$*
-	VIEW_MODE_SDC=$(VIEW_MODE_SDC_$*) VIEW_OUT=$@.written VIEW_REFERENCE_OUT=$(VIEW_DIR)/reference_$*.txt FINAL_DB=$(VIEW_SOURCE_DB) FINAL_SPEF=$(VIEW_SOURCE_SPEF) \
+	SPEED_GRADE=$(call view_grade,$*) VIEW_MODE_SDC=$(VIEW_MODE_SDC_$(call view_mode,$*)) VIEW_OUT=$@.written VIEW_REFERENCE_OUT=$(VIEW_DIR)/reference_$*.txt FINAL_DB=$(VIEW_SOURCE_DB) FINAL_SPEF=$(VIEW_SOURCE_SPEF) \
 	  $(call run_layout,$(VIEW_WORK)/$*,flow/view_constraints.tcl)
 	sed -e 's/ -library [^ ]*//' $@.written > $@
 	$(VIEW_CHECK) sdc $@ > $(VIEW_WORK)/$*/sdc_check.txt || { cat $(VIEW_WORK)/$*/sdc_check.txt; rm -f $@; exit 1; }
 
-views: $(VIEW_CORNERS:%=$(VIEW_WORK)/$(DESIGN)_%.lib) $(VIEW_MODES:%=$(VIEW_WORK)/$(DESIGN)_%.sdc) \
+views: $(VIEW_CORNERS:%=$(VIEW_WORK)/$(DESIGN)_%.lib) $(VIEW_SDCS:%=$(VIEW_WORK)/$(DESIGN)_%.sdc) \
   $(VIEW_WORK)/$(DESIGN).lef $(VIEW_SOURCE_GDS)
 	cp $(VIEW_SOURCE_GDS) $(VIEW_DIR)/
 	$(VIEW_STAMP) --format lef $(VIEW_WORK)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).lef
 	$(foreach corner,$(VIEW_CORNERS),$(VIEW_STAMP) --format liberty $(VIEW_WORK)/$(DESIGN)_$(corner).lib \
 	  $(VIEW_DIR)/$(DESIGN)_$(corner).lib &&) true
-	$(foreach mode,$(VIEW_MODES),$(VIEW_STAMP) --format sdc $(VIEW_WORK)/$(DESIGN)_$(mode).sdc \
-	  $(VIEW_DIR)/$(DESIGN)_$(mode).sdc &&) true
+	$(foreach sdc,$(VIEW_SDCS),$(VIEW_STAMP) --format sdc $(VIEW_WORK)/$(DESIGN)_$(sdc).sdc \
+	  $(VIEW_DIR)/$(DESIGN)_$(sdc).sdc &&) true
 	$(VIEW_STAMP) --format verilog $(VIEW_SOURCE_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).v
 	$(VIEW_STAMP) --format spef $(VIEW_SOURCE_SPEF) $(VIEW_DIR)/$(DESIGN).spef
 	python3 scripts/view_stamp.py manifest --commit '$(VIEW_COMMIT)' --run '$(VIEW_RUN)' --out $(VIEW_DIR)/MANIFEST \
 	  $(VIEW_FILES:%=$(VIEW_DIR)/%)
-	$(VIEW_CHECK) sdc $(VIEW_MODES:%=$(VIEW_DIR)/$(DESIGN)_%.sdc)
+	$(VIEW_CHECK) sdc $(VIEW_SDCS:%=$(VIEW_DIR)/$(DESIGN)_%.sdc)
 	@$(MAKE) --no-print-directory views-check
 
 # read-back of the views as the chip reads them; every step runs, so that one report shows all that fails
@@ -442,14 +447,14 @@ views-abstract:
 $(VIEW_CORNERS:%=views-timing-%): views-timing-%:
 	mkdir -p $(VIEW_READBACK)/block_$* $(VIEW_READBACK)/model_$*
 	VIEW_LIB_FILES="$(VIEW_LIBS_$*)" VIEW_TIMING_OF=block VIEW_NETLIST=$(VIEW_DIR)/$(DESIGN).v \
-	  VIEW_SPEF=$(VIEW_DIR)/$(DESIGN).spef VIEW_TIMING_SDC=$(FUNC_SDC) VIEW_REFERENCE_SDC=$(VIEW_DIR)/$(DESIGN)_func.sdc \
+	  VIEW_SPEF=$(VIEW_DIR)/$(DESIGN).spef VIEW_TIMING_SDC=$(FUNC_SDC) VIEW_REFERENCE_SDC=$(VIEW_DIR)/$(DESIGN)_1250_func.sdc \
 	  VIEW_TIMING_OUT=$(VIEW_READBACK)/block_$*/report.txt $(call run_layout,$(VIEW_READBACK)/block_$*,flow/view_timing.tcl)
-	$(VIEW_CHECK) wrapper --netlist $(VIEW_DIR)/$(DESIGN).v --sdc $(VIEW_DIR)/$(DESIGN)_func.sdc \
+	$(VIEW_CHECK) wrapper --netlist $(VIEW_DIR)/$(DESIGN).v --sdc $(VIEW_DIR)/$(DESIGN)_1250_func.sdc \
 	  --block $(VIEW_READBACK)/block_$*/report.txt --verilog $(VIEW_READBACK)/wrapper.v \
 	  --constraints $(VIEW_READBACK)/wrapper_$*.sdc
 	$(call view_model_timing,$*,$(VIEW_DIR)/$(DESIGN)_$*.lib,$(VIEW_READBACK)/model_$*/report.txt)
 	$(VIEW_CHECK) slack --block $(VIEW_READBACK)/block_$*/report.txt --model $(VIEW_READBACK)/model_$*/report.txt \
-	  --sdc $(VIEW_DIR)/$(DESIGN)_func.sdc --tolerance $(VIEW_SLACK_TOLERANCE) > $(VIEW_READBACK)/slack_$*.txt; \
+	  --sdc $(VIEW_DIR)/$(DESIGN)_1250_func.sdc --tolerance $(VIEW_SLACK_TOLERANCE) > $(VIEW_READBACK)/slack_$*.txt; \
 	  status=$$?; cat $(VIEW_READBACK)/slack_$*.txt; exit $$status
 
 # Planted faults, each in a copy: a pin of the abstract moved 2 um north, the clock-to-output arcs of res_valid made
@@ -470,11 +475,11 @@ views-bad:
 	  table && /}/ { table = 0 } { print }' $(VIEW_DIR)/$(DESIGN)_slow.lib > $(VIEW_BAD)/$(DESIGN)_slow.lib
 	$(call view_model_timing,slow,$(VIEW_BAD)/$(DESIGN)_slow.lib,$(VIEW_BAD)/model_slow/report.txt)
 	@if $(VIEW_CHECK) slack --block $(VIEW_READBACK)/block_slow/report.txt --model $(VIEW_BAD)/model_slow/report.txt \
-	  --sdc $(VIEW_DIR)/$(DESIGN)_func.sdc --tolerance $(VIEW_SLACK_TOLERANCE) > $(VIEW_BAD)/slack.txt; then \
+	  --sdc $(VIEW_DIR)/$(DESIGN)_1250_func.sdc --tolerance $(VIEW_SLACK_TOLERANCE) > $(VIEW_BAD)/slack.txt; then \
 	  echo "timing model: the planted fault passed"; exit 1; fi
 	grep '^FAIL setup slack of res_valid:' $(VIEW_BAD)/slack.txt
-	{ echo 'source extra_constraints.sdc'; cat $(VIEW_DIR)/$(DESIGN)_func.sdc; } > $(VIEW_BAD)/$(DESIGN)_func.sdc
-	@if $(VIEW_CHECK) sdc $(VIEW_BAD)/$(DESIGN)_func.sdc > $(VIEW_BAD)/sdc.txt; then \
+	{ echo 'source extra_constraints.sdc'; cat $(VIEW_DIR)/$(DESIGN)_1250_func.sdc; } > $(VIEW_BAD)/$(DESIGN)_1250_func.sdc
+	@if $(VIEW_CHECK) sdc $(VIEW_BAD)/$(DESIGN)_1250_func.sdc > $(VIEW_BAD)/sdc.txt; then \
 	  echo "constraints: the planted fault passed"; exit 1; fi
 	grep "'source' is no constraint" $(VIEW_BAD)/sdc.txt
 	@echo "views: every read-back check fails on its planted fault, as it must"
