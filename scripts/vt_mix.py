@@ -3,8 +3,9 @@
 
 Every standard cell instance in COMPONENTS is counted, tie cells, clock tree buffers and spare cells included. Taps,
 fillers and decaps are left out because they are physical-only and hold no logic. Macros are left out too. The mix is
-also given without the spare cells (named spare_), which hold no logic until a fix uses them, but only the mix of all
-cells is judged.
+also given without the unused spare cells, which hold no logic until a fix uses them, but only the mix of all cells is
+judged. A spare (named spare_) is unused while each of its pins is open, on a tie net or alone on its net, so a spare
+that a fix has wired in counts as logic, as it does in the flow's and floorplan's checks.
 """
 import re
 import sys
@@ -39,7 +40,28 @@ def read_masters(path):
         masters.append((words[1], words[2]))
     if len(masters) != declared:
         raise InputError(f"COMPONENTS declares {declared} components but holds {len(masters)}")
-    return masters
+
+    nets = re.search(r"^NETS\s+(\d+)\s*;(.*?)^END\s+NETS", text, re.S | re.M)
+    if not nets:
+        raise InputError("no NETS section")
+    connections = []
+    for statement in nets.group(2).split(";"):
+        if statement.strip():
+            connections.append(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0]))
+    if len(connections) != int(nets.group(1)):
+        raise InputError(f"NETS declares {nets.group(1)} nets but holds {len(connections)}")
+    return masters, connections
+
+
+def used_spares(masters, connections):
+    kind = dict(masters)
+    used = set()
+    for pins in connections:
+        tied = any(kind.get(name, "").startswith(("TIELO", "TIEHI")) for name, _ in pins)
+        if tied or len(pins) < 2:
+            continue
+        used.update(name for name, _ in pins if name.startswith("spare_"))
+    return used
 
 
 def main():
@@ -48,10 +70,12 @@ def main():
         return 2
     path = sys.argv[1]
     try:
-        masters = read_masters(path)
+        masters, connections = read_masters(path)
     except (OSError, UnicodeDecodeError, InputError) as error:
         print(f"vt mix: cannot read {path}: {error}")
         return 2
+
+    used = used_spares(masters, connections)
 
     # sort by master name
     counts = {flavor: 0 for flavor in FLAVORS.values()}
@@ -70,7 +94,7 @@ def main():
             print(f"vt mix: cannot read {path}: {master} has no known threshold flavor")
             return 2
         counts[FLAVORS[match.group(2)]] += 1
-        if name.startswith("spare_"):
+        if name.startswith("spare_") and name not in used:
             spares[FLAVORS[match.group(2)]] += 1
 
     total = sum(counts.values())
@@ -82,10 +106,10 @@ def main():
     # report
     listed = ", ".join(f"{count} {name}" for name, count in sorted(macros.items())) or "none"
     print(f"vt mix of {path}")
-    print(f"{total} standard cells counted, {spare_total} of them spares; left out: {physical} taps, fillers and decaps, "
-          f"macros {listed}")
+    print(f"{total} standard cells counted, {spare_total} of them unused spares and {len(used)} used spares; left out: "
+          f"{physical} taps, fillers and decaps, macros {listed}")
     shares = {flavor: 100.0 * count / total for flavor, count in counts.items()}
-    print(f"  {'':5} {'all cells':>15}  {'without spares':>15}")
+    print(f"  {'':5} {'all cells':>15}  {'without unused spares':>22}")
     for flavor, count in counts.items():
         logic = count - spares[flavor]
         print(f"  {flavor:5} {count:7d}  {shares[flavor]:5.1f}%  {logic:7d}  {100.0 * logic / (total - spare_total):5.1f}%")

@@ -19,4 +19,6 @@ COMPONENTS 13 ;
     - u_low_2 XOR2x1_ASAP7_75t_L + PLACED ( 4590 2430 ) FS ;
     - u_ram fakeram_256x64 + FIXED ( 10000 2160 ) N ;
 END COMPONENTS
+NETS 0 ;
+END NETS
 END DESIGN
