@@ -146,6 +146,7 @@ detailed_placement
 
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/modes.tcl
+source $::env(FLOW_DIR)/port_skew.tcl
 
 # repair in both modes, setup at the slow corner and hold at the fast one
 repair_design {*}$::env(REPAIR_DESIGN_OPTIONS)
