@@ -9,6 +9,7 @@
     "rtl/decision.sv",
     "rtl/register_file.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_synchronizer.sv",
     "rtl/result_port.sv",
     "rtl/sad.sv",
     "rtl/sequencer.sv",

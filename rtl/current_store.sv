@@ -1,6 +1,7 @@
 module current_store (
     input  logic         clk,
     input  logic         reset,
+    input  logic         released,
     input  logic         scan_en,
 
     // frame
@@ -136,7 +137,7 @@ module current_store (
         beat_data <= cur_tdata;
     end
 
-    assign cur_tready = ready && !reset;
+    assign cur_tready = ready && released && !reset;
 
     // framing check, sticky until the core reset
     always_ff @(posedge clk) begin

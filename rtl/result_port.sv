@@ -1,6 +1,7 @@
 module result_port (
     input  logic              clk,
     input  logic              core_reset,
+    input  logic              released,
     input  logic              scan_en,
     input  logic [1:0]        push,
     input  logic              last,
@@ -33,6 +34,7 @@ module result_port (
 
     // two-entry buffer
     logic [1:0]       count;
+    logic             offered;
     logic             pop;
     logic [1:0]       kept;
     logic [WIDTH-1:0] first_push;
@@ -44,7 +46,10 @@ module result_port (
     logic             head_clk;
     logic             tail_clk;
 
-    assign pop = res_valid & res_ready;
+    // pop is taken from offered, not from the port, because released clears asynchronously and must reach
+    // no register or clock gate
+    assign offered = (count != 2'd0) & ~core_reset;
+    assign pop = offered & res_ready;
     assign kept = count - 2'(pop);
     assign first_push = push[0] ? word[0] : word[1];
     assign second_push = word[1];
@@ -90,7 +95,7 @@ module result_port (
     end
 
     assign room = 2'd2 - count;
-    assign res_valid = (count != 2'd0) & ~core_reset;
+    assign res_valid = offered & released;
     assign res_data = {5'd0, head[54:36], head[WIDTH], head[35:13], 8'(signed'(head[12:7])), 8'(signed'(head[6:0]))};
 
     buffer_overflow : assert property (@(posedge clk) disable iff (core_reset !== 1'b0) 2'(push[0]) + 2'(push[1]) <= room);

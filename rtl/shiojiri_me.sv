@@ -41,6 +41,8 @@ module shiojiri_me #(
 
     // reset and configuration
     logic        core_reset;
+    logic        core_released;
+    logic        north_released;
     logic [62:0] config_image;
     logic        config_written;
     logic        pending;
@@ -56,7 +58,15 @@ module shiojiri_me #(
         .clk        (clk_core),
         .reset_n    (rst_core_n),
         .scan_en    (scan_en),
+        .released   (core_released),
         .core_reset (core_reset)
+    );
+
+    // release of the north handshakes, placed beside their pins
+    reset_synchronizer u_north_reset (
+        .clk      (clk_core),
+        .reset_n  (rst_core_n),
+        .released (north_released)
     );
 
     register_file u_regs (
@@ -209,6 +219,7 @@ module shiojiri_me #(
     vectors u_vectors (
         .clk           (clk_core),
         .core_reset    (core_reset),
+        .released      (north_released),
         .scan_en       (scan_en),
         .col_valid     (col_valid),
         .col_ready     (col_ready),
@@ -269,6 +280,7 @@ module shiojiri_me #(
     ) u_window (
         .clk              (clk_core),
         .reset            (core_reset),
+        .released         (north_released),
         .scan_en          (scan_en),
         .frame_start      (frame_start),
         .frame_width      (frame_width),
@@ -318,6 +330,7 @@ module shiojiri_me #(
     current_store u_current (
         .clk              (clk_core),
         .reset            (core_reset),
+        .released         (core_released),
         .scan_en          (scan_en),
         .frame_start      (frame_start),
         .frame_blocks     (frame_blocks),
@@ -396,6 +409,7 @@ module shiojiri_me #(
     result_port u_result (
         .clk        (clk_core),
         .core_reset (core_reset),
+        .released   (core_released),
         .scan_en    (scan_en),
         .push       (result_push),
         .last       (result_last),

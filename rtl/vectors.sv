@@ -1,6 +1,7 @@
 module vectors (
     input  logic                   clk,
     input  logic                   core_reset,
+    input  logic                   released,
     input  logic                   scan_en,
     input  logic                   col_valid,
     output logic                   col_ready,
@@ -200,8 +201,10 @@ module vectors (
     logic        capture_block;
     logic [63:0] ring_read_data;
 
-    assign col_ready = ready & ~core_reset;
-    assign accept = col_valid & col_ready;
+    // accept is taken from ready, not from the port, because released clears asynchronously and must reach
+    // no register or clock gate
+    assign col_ready = ready & released & ~core_reset;
+    assign accept = col_valid & ready & ~core_reset;
 
     clock_gate u_hold_gate (
         .clk         (clk),

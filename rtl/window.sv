@@ -3,6 +3,7 @@ module window #(
 ) (
     input  logic         clk,
     input  logic         reset,
+    input  logic         released,
     input  logic         scan_en,
 
     // frame
@@ -227,7 +228,7 @@ module window #(
         beat_data <= ref_tdata;
     end
 
-    assign ref_tready = ready && !reset;
+    assign ref_tready = ready && released && !reset;
 
     // framing check, sticky until the core reset
     always_ff @(posedge clk) begin

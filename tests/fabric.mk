@@ -2,8 +2,8 @@
 # SIM_RUN, LINT_BUILD and LINT_RUN come from the tools' make include
 
 FABRIC_DIR := build/fabric
-FABRIC_SOURCES := rtl/clock_gate.sv models/ICGx1_ASAP7_75t_R.sv rtl/reset_sync.sv rtl/register_file.sv \
-  rtl/config_sync.sv tests/fabric_tb.sv
+FABRIC_SOURCES := rtl/clock_gate.sv models/ICGx1_ASAP7_75t_R.sv rtl/reset_sync.sv rtl/reset_synchronizer.sv \
+  rtl/register_file.sv rtl/config_sync.sv tests/fabric_tb.sv
 
 # Each test runs twice: with the synchronizer as built, and with every crossing as late as its delay bound allows.
 FABRIC_SYNCHRONIZER_plain := rtl/synchronizer.sv

@@ -18,12 +18,12 @@ reset-check:
 	@if $(call reset_check_run,$(RESET_CHECK_DIR),$(RESET_CHECK_DESIGN)); then echo "reset check: pass"; \
 	  else tail -n 3 $(RESET_CHECK_DIR)/sim.log; echo "reset check: FAIL, see $(RESET_CHECK_DIR)/sim.log"; exit 1; fi
 
-# The synchronizer of this case never resets the engine, so the check must fail on it with unknown outputs.
+# The synchronizers of this case never reset the engine, so the check must fail on it with unknown outputs.
 RESET_CHECK_BAD_DIR := $(RESET_CHECK_DIR)-bad
 
 reset-check-bad:
-	@if $(call reset_check_run,$(RESET_CHECK_BAD_DIR),$(filter-out rtl/reset_sync.sv,$(RESET_CHECK_DESIGN)) \
-	  tests/cases/reset_sync_stuck.sv); then echo "reset check: the planted fault passed"; exit 1; fi
+	@if $(call reset_check_run,$(RESET_CHECK_BAD_DIR),$(filter-out rtl/reset_synchronizer.sv,$(RESET_CHECK_DESIGN)) \
+	  tests/cases/reset_synchronizer_stuck.sv); then echo "reset check: the planted fault passed"; exit 1; fi
 	@grep -q 'is unknown' $(RESET_CHECK_BAD_DIR)/sim.log \
 	  || { echo "reset check: the planted fault failed for another reason, see $(RESET_CHECK_BAD_DIR)/sim.log"; exit 1; }
 	@echo "reset check: fails on the planted fault, as it must"

@@ -1,8 +1,7 @@
-module reset_sync (
+module reset_synchronizer (
     input  logic clk,
     input  logic reset_n,
-    input  logic scan_en,
-    output logic core_reset
+    output logic released
 );
 
     logic first_stage;
@@ -14,8 +13,6 @@ module reset_sync (
         second_stage <= first_stage;
     end
 
-    always_ff @(posedge clk) begin
-        core_reset <= ~second_stage;
-    end
+    assign released = second_stage;
 
 endmodule
