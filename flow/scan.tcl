@@ -1,6 +1,7 @@
 # scan flops in place of plain ones; the chains are stitched after global placement
 #
-# ASAP7 has no scan flop with an asynchronous reset, so the reset synchronizer's flops stay as they are.
+# ASAP7 has no scan flop with an asynchronous reset, so the stages of both reset synchronizers (u_reset_sync and
+# u_north_reset) stay as they are.
 # The scan flops have QN alone, like the plain flops that they replace, so shifting inverts at every stage.
 
 set block [ord::get_db_block]

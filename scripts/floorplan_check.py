@@ -28,7 +28,8 @@ ORIENTATIONS = {
     "fakeregfile_64x64": {"FN"},
 }
 MACRO_COUNTS = {"fakeram7_256x256": 4, "fakeram_256x64": 2, "fakeregfile_64x64": 4}
-SYNCHRONIZER_FLOPS = 2
+# the two stages of u_reset_sync and of u_north_reset, whose asynchronous clear has no scan twin in the kit
+SYNCHRONIZER_FLOPS = 4
 UTILIZATION_TOLERANCE = 4.0
 ASPECT_TOLERANCE = 0.1
 
@@ -331,7 +332,7 @@ def main():
     flops = [component for component in flops if component not in unused]
     plain = [component for component in flops if not component[1].startswith("SDF")]
     record("scan flops", len(plain) <= SYNCHRONIZER_FLOPS,
-           f"{len(flops) - len(plain)} scan flops, {len(plain)} plain (reset synchronizer), {len(used)} used spare flops "
+           f"{len(flops) - len(plain)} scan flops, {len(plain)} plain (reset synchronizers), {len(used)} used spare flops "
            f"counted in, {len(unused)} unused spare flops apart")
     unclocked = [name for name, *_ in used if net_of.get((name, "CLK")) in ties | {None}]
     record("spare flop clocks", not unclocked, f"{len(used) - len(unclocked)} of {len(used)} used spare flops clocked"

@@ -81,7 +81,7 @@ load_ff = 10
 scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func"]
-reason = "asynchronous core reset, asserted at once and released through the two-stage reset synchronizer"
+reason = "asynchronous core reset into two two-stage reset synchronizers, asserted at once and released through them (u_reset_sync for the engine, cur_tready and res_valid, u_north_reset for ref_tready and col_ready)"
 
 [[crossing]]
 scheme = "synchroniser"
