@@ -83,9 +83,12 @@ set_output_delay {*}$fabric -max 320 [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
 
 # reset
-# rst_core_n is asynchronous to clk_core and reaches only the clear pins of the two synchronizer stages. The ready
-# outputs and res_valid are gated by the registered core reset behind them, a clk_core path timed like any other.
-# The release is taken through the two stages, so only a bound on the wire is needed, one period of the faster grade.
+# rst_core_n is asynchronous to clk_core and reaches only the clear pins of two reset synchronizers, u_reset_sync and
+# u_north_reset beside the north pins. Their outputs gate ref_tready, col_ready, cur_tready and res_valid together
+# with the registered core reset, so the four fall through the clear pins without waiting for a clock edge. One
+# period of the faster grade bounds the wire to the clear pins and the path on to the four ports, less each port's
+# output delay. A timer sees that second part only when it follows preset and clear arcs, which it leaves out by
+# default. The release is taken through the two stages and needs no other bound.
 set_max_delay 800 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 

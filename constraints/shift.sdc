@@ -78,8 +78,10 @@ set_output_delay {*}$fabric -max 1100 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # reset
-# rst_core_n is held high during a shift, but it stays an asynchronous input to the clear pins of the two
-# synchronizer stages. The ready outputs and res_valid follow the registered core reset.
+# rst_core_n is held high during a shift, but it stays an asynchronous input to the clear pins of the two reset
+# synchronizers, whose outputs gate ref_tready, col_ready, cur_tready and res_valid together with the registered
+# core reset. The bound covers the path through the clear pins to those ports as in the functional mode, where the
+# timer follows the clear arcs.
 set_max_delay 800 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 

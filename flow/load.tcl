@@ -13,3 +13,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
 foreach lib $::env(FAST_LIB_FILES) {
     read_liberty -corner fast $lib
 }
+
+# Follow the clear arcs of the reset synchronizers, because the four handshake ports fall through them when
+# rst_core_n is asserted and the timer leaves such arcs out by default.
+set ::sta_preset_clear_arcs_enabled 1
