@@ -285,11 +285,11 @@ Resets
 
 The two resets are independent, and either can be asserted alone at any time.
 
-``rst_core_n`` low resets the engine. Its assertion is taken through a two-stage synchronizer with asynchronous assertion and then a plain register, so ``ref_tready``, ``col_ready``, ``cur_tready`` and ``res_valid`` fall just after the first rising edge of ``clk_core`` after ``rst_core_n`` falls (the second, when it falls within a setup time of the first), together with the internal reset. A transfer on that edge is the last one taken, and it is dropped with the frame. No transfer is accepted after it. The engine leaves reset at the third or fourth rising edge of ``clk_core`` after ``rst_core_n`` rises. The frame in progress is abandoned with every stored pixel, vector and result, and both framing flags are cleared. The register file is unchanged. On leaving reset the engine asks for an image, and once it holds one it starts a new frame if ``enable`` is set. Because every partial frame is lost, the stream sources, the co-located source and the result sink must also drop held beats and partial frames while ``rst_core_n`` is low, and all three input streams must restart at the first item of a frame.
+``rst_core_n`` low resets the engine. It holds ``ref_tready``, ``col_ready``, ``cur_tready`` and ``res_valid`` low from the moment it falls, without waiting for an edge of ``clk_core``. No transfer completes on any of the four handshakes at a rising edge of ``clk_core`` at which ``rst_core_n`` is low, and that includes the first edge after it falls. In the RTL the fall is immediate. In the layout it takes a combinational path from the pin, which is bounded so that a receiving register sees the outputs low within 800 ps of the fall of ``rst_core_n`` at the pin. The engine leaves reset at the third or fourth rising edge of ``clk_core`` after ``rst_core_n`` rises, and the four outputs stay low until then. From that edge on the engine behaves as after any reset, and a transfer offered in the first cycle after it is taken as soon as its port is ready. The frame in progress is abandoned with every stored pixel, vector and result, and both framing flags are cleared. The register file is unchanged. On leaving reset the engine asks for an image, and once it holds one it starts a new frame if ``enable`` is set. Because every partial frame is lost, the stream sources, the co-located source and the result sink must also drop held beats and partial frames while ``rst_core_n`` is low, and all three input streams must restart at the first item of a frame.
 
 ``ahb_hresetn`` low resets the register file to its reset values, as a synchronous input on ``clk_fabric``. The transfer in the first cycle after ``ahb_hresetn`` rises is taken. The engine keeps its pending and applied images and keeps running. The holding register is not reset, so an image already in flight still arrives with the values from before the reset. No new image is sent until the engine's acknowledge of the last one has returned low and four more ``clk_fabric`` cycles have passed. After this reset the register file no longer matches the engine's image, and the next write sends the whole file, reset values included.
 
 Scan
 ----
 
-In scan shift (``scan_en`` high) every register but the two stages of the reset synchronizer lies on one of eight chains. Chains 0 to 6 hold ``clk_core`` registers and chain 7 the ``clk_fabric`` registers. ``scan_out`` is low while scan is not stitched, as in the RTL. In the stitched netlist every chain ends on a register with a synchronous reset, so in functional mode each ``scan_out`` bit follows that register and is known once the reset of its clock's domain has acted. Its value outside a shift carries no meaning.
+In scan shift (``scan_en`` high) every register but the four stages of the two reset synchronizers lies on one of eight chains. Chains 0 to 6 hold ``clk_core`` registers and chain 7 the ``clk_fabric`` registers. ``scan_out`` is low while scan is not stitched, as in the RTL. In the stitched netlist every chain ends on a register with a synchronous reset, so in functional mode each ``scan_out`` bit follows that register and is known once the reset of its clock's domain has acted. Its value outside a shift carries no meaning.

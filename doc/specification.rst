@@ -204,9 +204,23 @@ Clocks, resets and modes
      - 2.5 ns, asynchronous to ``clk_core``
      - AHB-Lite and its registers
 
-``rst_core_n`` is asserted asynchronously into a two-stage synchronizer on ``clk_core``, whose output is registered once more. That register resets every other ``clk_core`` register synchronously, because ASAP7's scan flops have no asynchronous reset, and gates the ready outputs and ``res_valid``, so the handshakes and the internal reset change on the same clock edge. ``ahb_hresetn`` resets the register file directly as a synchronous input. Configuration crosses to ``clk_core`` as a held image with a four-phase request and acknowledge, each through a two-stage synchronizer, and status crosses back the same way.
+``rst_core_n`` is asserted asynchronously into a two-stage synchronizer on ``clk_core``, whose output is registered once more. That register, ``core_reset``, resets every other ``clk_core`` register synchronously, because ASAP7's scan flops have no asynchronous reset. A second synchronizer of the same kind lies beside the north pins. Each handshake output is the AND of its unit's handshake register, ``~core_reset`` and the output of one synchronizer, which is low from the moment ``rst_core_n`` falls:
 
-Sign-off has two modes: ``func``, and ``shift`` with both clocks at 200 MHz and ``scan_en`` high. Scan is full on eight chains, and every register bank has a clock gate behind a wrapper, whose test enable is tied to ``scan_en``.
+.. list-table::
+   :header-rows: 1
+
+   * - synchronizer
+     - outputs gated
+   * - ``u_reset_sync`` (two stages, then ``core_reset``)
+     - ``cur_tready`` (west), ``res_valid`` (east)
+   * - ``u_north_reset``
+     - ``ref_tready``, ``col_ready`` (north)
+
+The four outputs therefore fall as soon as the clear reaches the stages, with no clock edge, while the rest of the engine, the accept and pop terms behind the ports included, follows ``core_reset`` from the next edge. After ``rst_core_n`` rises, each synchronizer releases on the second edge of ``clk_core``, or on the third when the rise comes within a setup time of an edge, and ``core_reset`` falls one edge after ``u_reset_sync`` releases. The outputs stay low until both synchronizers and ``core_reset`` have released. The path from ``rst_core_n`` through the clear pins to each of the four ports is held to 800 ps less that port's output delay. The layout timer is set to follow the clear arcs of the stages, because by default it leaves them out and the path would go untimed.
+
+``ahb_hresetn`` resets the register file directly as a synchronous input. Configuration crosses to ``clk_core`` as a held image with a four-phase request and acknowledge, each through a two-stage synchronizer, and status crosses back the same way.
+
+Sign-off has two modes: ``func``, and ``shift`` with both clocks at 200 MHz and ``scan_en`` high. Scan is full on eight chains, and every register bank has a clock gate behind a wrapper, whose test enable is tied to ``scan_en``. The four stages of the two reset synchronizers are the only registers off the chains. ASAP7 has no scan flop with an asynchronous clear, so they are DFFASRHQNx1 cells.
 
 Units
 -----
@@ -222,6 +236,9 @@ The engine is one flat block with the units below. The RTL parameter ``POSITIONS
    * - ``u_reset_sync``
      - ``reset_sync``
      - reset synchronizer and the registered core reset
+   * - ``u_north_reset``
+     - ``reset_synchronizer``
+     - reset synchronizer of ``ref_tready`` and ``col_ready``, beside the north pins
    * - ``u_regs``
      - ``register_file``
      - AHB-Lite register file on ``clk_fabric``
@@ -256,7 +273,7 @@ The engine is one flat block with the units below. The RTL parameter ``POSITIONS
      - ``current_store``
      - current-block RAMs
 
-Every ``clk_core`` unit has the inputs ``clk``, ``core_reset`` (active high, synchronous, from ``u_reset_sync``) and ``scan_en``, the test enable of its clock gates. Every register bank with a load enable is clocked through ``clock_gate``. SRAMs are used only through ``sram_window_bank``, ``sram_vector`` and ``sram_current``, whose read data is valid in the cycle after a read and undefined otherwise, and synchronizers only through ``synchronizer``, except for the reset synchronizer inside ``u_reset_sync``, which is the only logic with an asynchronous reset. A unit that drives a ready or valid port holds it low while ``core_reset`` is high.
+Every ``clk_core`` unit has the inputs ``clk``, ``core_reset`` (active high, synchronous, from ``u_reset_sync``) and ``scan_en``, the test enable of its clock gates. Every register bank with a load enable is clocked through ``clock_gate``. SRAMs are used only through ``sram_window_bank``, ``sram_vector`` and ``sram_current``, whose read data is valid in the cycle after a read and undefined otherwise, and synchronizers only through ``synchronizer``, except for the reset synchronizers. These are ``reset_synchronizer`` inside ``u_reset_sync`` and as ``u_north_reset``, and they are the only logic with an asynchronous reset. A unit that drives a ready or valid port also has the input ``released`` from one of them, and holds the port low while ``released`` is low or ``core_reset`` is high. Its accept or pop term leaves ``released`` out, so the asynchronous clear reaches no register or clock gate.
 
 Window and current store
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -297,7 +314,7 @@ With ``cmd_valid`` high in cycle ``t``, the addresses of the nine row pairs (row
 Register file and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``reset_sync`` turns ``rst_core_n`` into ``core_reset``. ``register_file`` drives ``config_image`` and a one-cycle ``config_written`` on any write to an RW register, and takes ``pending`` and ``status_image`` (``frames``, ``busy``, ``configured`` from bit 17 down). ``config_sync`` carries the image to ``clk_core`` as ``image`` with ``image_valid`` (the engine holds an image since its reset), and takes ``core_busy`` and ``core_frames`` back.
+``reset_sync`` turns ``rst_core_n`` into ``released`` and ``core_reset``, and ``u_north_reset`` gives the north ports a ``released`` of their own. ``register_file`` drives ``config_image`` and a one-cycle ``config_written`` on any write to an RW register, and takes ``pending`` and ``status_image`` (``frames``, ``busy``, ``configured`` from bit 17 down). ``config_sync`` carries the image to ``clk_core`` as ``image`` with ``image_valid`` (the engine holds an image since its reset), and takes ``core_busy`` and ``core_frames`` back.
 
 .. list-table::
    :header-rows: 1
