@@ -324,7 +324,7 @@ model-test:
 	cd model && python3 -m unittest -q
 
 # every step runs, so that one report shows all that fails
-CI_STEPS := model-test pixel-test fabric-test reset-check own-checks-bad ci-signoff ci-flow flow-checks-spare-bad \
+CI_STEPS := model-test pixel-test fabric-test reset-check reset-ports reset-ports-bad own-checks-bad ci-signoff ci-flow flow-checks-spare-bad \
   spares-bad spares-moved-bad scan-shift scan-shift-bad equivalence early floorplan-check spare-chain-bad \
   $(ECO_CI_STEPS)
 
