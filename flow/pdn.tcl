@@ -23,7 +23,14 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# every macro has its supply rails on M4, reached from the M5 straps above
+# The current-block RAMs drew the worst static drop of release 1.3 at their M4 rails, which met only one or two
+# core straps each. Straps five times as dense over them carry their current up to the M6 straps.
+define_pdn_grid -name current_rams -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo 0
+add_pdn_stripe -grid current_rams -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid current_rams -layers {M4 M5}
+add_pdn_connect -grid current_rams -layers {M5 M6}
+
+# every other macro has its supply rails on M4, reached from the M5 straps above
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $::env(MACRO_HALO)
 add_pdn_connect -grid macros -layers {M4 M5}
 
