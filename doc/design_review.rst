@@ -33,8 +33,8 @@ The plan was reviewed before design work against the requirements and the plan a
      - Bench ``test=fabric_reset``: a write in the first cycle after the reset, read back.
    * - ``rst_core_n`` falls while a stream handshake is high, the sender sees a transfer, and the same edge resets the input register.
      - major
-     - Every ready output and ``res_valid`` is held low by the core reset.
-     - Bench ``test=core_reset``, with the assertion that no handshake completes during the reset and a beat offered in the first cycle after it.
+     - Every ready output and ``res_valid`` is held low by the core reset. From release 2.0 each is also gated by a reset synchronizer's output, so it falls with ``rst_core_n`` itself (release 2.0 finding on the ready gate below).
+     - Bench ``test=core_reset``, with the assertion that no handshake completes during the reset and a beat offered in the first cycle after it, and from release 2.0 the reset-port unit test (``make reset-ports``).
    * - At 3 block columns the top-right neighbor is not final, and a frame 16 pixels high has no legal cluster center.
      - major
      - The smallest frame is 4 by 2 blocks, and the frame-size register clamps smaller values.
@@ -53,8 +53,8 @@ The plan was reviewed before design work against the requirements and the plan a
      - The insertion-delay script on the first clock-tree run.
    * - ``rst_core_n`` falls 200 ps before a clock edge. An asynchronously cleared ready falls inside the source's 320 ps input path, so the source counts a beat that the engine's registers then discard.
      - major
-     - The synchronizer output is registered once more, and that register drives both the synchronous resets and the ready and valid gating, so both change on one clock edge.
-     - Fabric unit test (``make fabric-test``, reset asserted between edges) and bench ``test=core_reset``.
+     - The synchronizer output is registered once more, and that register drives both the synchronous resets and the ready and valid gating, so both change on one clock edge. Release 2.0 gates the four outputs by the synchronizers' own outputs as well, because a transfer on the first edge after the assertion must not be taken. A source that samples ``ready`` as it falls may then count a beat that the engine drops, which the interface already covers: every stream neighbor drops held beats and partial frames while ``rst_core_n`` is low.
+     - Fabric unit test (``make fabric-test``, reset asserted between edges), bench ``test=core_reset``, and from release 2.0 the reset-port unit test with the assertion at four phases of the cycle.
    * - A fabric-only reset during a configuration transfer returns the request to 0 (a new toggle) or changes the holding register while the core copies it.
      - major
      - Four-phase level handshake, the holding register outside the fabric reset, and no new transfer until the synchronized acknowledge is low.
@@ -129,5 +129,21 @@ The plan was reviewed before design work against the requirements and the plan a
      - The committed mapping table ``eco/spare_map.tsv``, which the layout step checks against the routed release, sign-off ``equiv`` on the ECO's layout against the patched synthesis, and CI's proof of the rewired placed netlist against the patched RTL (``eco-equivalence``).
    * - Release 1.3: checks that leave the spares out by the ``spare_`` name would leave out a used spare flop too, so a new register on a spare with its clock still tied or off the chains passes the flow, floorplan and scan checks.
      - major
-     - The checks go by state: a spare is used once an input leaves the tie nets or an output drives a load, and a used spare flop counts as a register, held to a clock and to a chain. An unused spare flop has every input, its clock included, on a tie net. The architecture's shorter rule, that a spare flop with its clock on a tie net is unused, would take a used flop whose clock was left tied for an unused one, which is the fault to be caught.
+     - The checks go by state: a spare is used once an input leaves the tie nets or an output drives a load, and a used spare flop counts as a register, held to a clock and to a chain. An unused spare flop has every input, its clock included, on a tie net. The plan's shorter rule, that a spare flop with its clock on a tie net is unused, would take a used flop whose clock was left tied for an unused one, which is the fault to be caught.
      - CI's planted faults ``flow-checks-spare-bad`` (a used spare flop with its clock tied fails the flow's clock check), ``spare-chain-bad`` (a used spare flop off the chains fails the floorplan and scan-count checks) and ``spares-moved-bad`` (the final spare check against a list of places fails on a moved and a flipped spare and lists a used one).
+   * - Release 2.0: two frames back to back. A ``ref_tready`` registered behind a skid buffer that shows only its own free space takes two beats of frame 1 while frame 0's last steps still run, and the frame-order check of the testbench fails; the ``tlast`` check behind the skid would also move the edge from which bit 39's rule counts.
+     - major
+     - The plan was a ``ref_tready`` register whose next value comes from the window's own acceptance conditions a cycle ahead. The first placement at 800 ps did not call for the change: ``ref_tready`` stays the window unit's own register, with the ``tlast`` check on the accepted beat as before, and the reference port's paths close after the tree (run records r20 and r21), so the case cannot arise.
+     - The locked testbench at 800 ps: ``test=frames``, ``test=stress`` and ``test=odd_rows`` with their framing cases (run record r21).
+   * - Release 2.0: ``rst_core_n`` falls 0.37 of a cycle after an edge with ``ref_tvalid`` and ``ref_tready`` high. A ready gated by a register of scan flops without an asynchronous clear still holds 1 at the next edge, so the source completes a transfer that the engine throws away, although no port may accept a transfer while the logic behind it is in reset.
+     - major
+     - A reset synchronizer of its own, ``u_north_reset``, with both stages cleared asynchronously and off the chains, gates ``ref_tready`` and ``col_ready`` beside the north pins, and the stage output of ``u_reset_sync`` gates ``cur_tready`` and ``res_valid``, each with ``~core_reset``. The outputs fall as soon as ``rst_core_n`` falls and rise once both synchronizers and ``core_reset`` have released. The layout timer follows the stages' clear arcs, so the path from ``rst_core_n`` to the four ports is held to its bound.
+     - The reset-port unit test (``make reset-ports``, in CI): 19 cases at four phases of the cycle, each stream alone in mid-transfer and the results with every stream running, no transfer at any edge with ``rst_core_n`` low, the outputs low until the engine leaves reset, and the first item offered after it taken. ``make reset-ports-bad`` gates ``cur_tready`` by ``core_reset`` alone and must fail at edge 1. Bench ``test=core_reset`` at 800 ps.
+   * - Release 2.0: moving the pairwise compares of a cluster's costs into cycle 13 puts about 450 ps behind the resolve, the rate add and the 18-bit saturation, which need about 350 ps themselves, against about 690 ps at 800 ps.
+     - major
+     - The plan spent the loop's spare cycle 17 on the decision. A trace of the workload run found no spare cycle: cycle 17 is the window unit's first-address stage, and every cycle of the 18-cycle loop ends on a register, so the specification's loop table was corrected. The decision unit passes at 800 ps without the split (+6.4 ps placed, +25.3 ps routed), so cycle 13 keeps the resolve, the rate add and the saturation alone, as before.
+     - Placed timing by unit at 800 ps and the workload's ``FIGURE cycles_per_block`` of 122.93 (run record r20).
+   * - Release 2.0: a locked ``tb/`` without ``tb/pending`` counts as an empty list, to which the project may add only ``tool:`` rows, so a miss in changed RTL, a drop over the limit or an own check's miss could be neither fixed in the locked bench nor listed.
+     - major
+     - The locked ``tb/pending`` holds the one row ``*``, so any item can be listed with its reason. At the release nothing is open.
+     - ``signoff lock`` on a copy of the project: a project row ``shiojiri_me_1250:ir`` passes against the locked list with ``*`` (with or without ``*`` in the project's copy) and fails against a locked list that is empty or missing (``fail pending: 1 pending rows are not on the locked list``).

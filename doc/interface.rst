@@ -20,7 +20,7 @@ All ports are synchronous to ``clk_core`` except the AHB-Lite port and ``ahb_hre
      - in
      - 1
      - south
-     - engine clock, 1.12 GHz
+     - engine clock, 1.25 GHz or 1.12 GHz by grade
    * - ``rst_core_n``
      - in
      - 1

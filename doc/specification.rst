@@ -1,7 +1,7 @@
 Shiojiri-ME specification
 =========================
 
-Shiojiri-ME is the integer motion-estimation engine of one pipe of a real-time HEVC encoder. For every 16x16 block of the current frame it runs a predictive zonal search with candidate voting over a reference window of plus or minus 64 pixels across and 32 up and down, and returns the best integer-pel vector and its cost to the fractional-refinement stage. It is one flat block, ``shiojiri_me``, on ASAP7 at 1.12 GHz (``clk_core``, 893 ps), and it sustains one block every 144 cycles, which is the 8K60 rate of 7.78 million blocks a second. Ports, stream formats, registers and reset outcomes are given in the interface description.
+Shiojiri-ME is the integer motion-estimation engine of one pipe of a real-time HEVC encoder. For every 16x16 block of the current frame it runs a predictive zonal search with candidate voting over a reference window of plus or minus 64 pixels across and 32 up and down, and returns the best integer-pel vector and its cost to the fractional-refinement stage. It is one flat block, ``shiojiri_me``, on ASAP7, made in two speed grades from one layout: 1.25 GHz (``clk_core`` at 800 ps, level ``shiojiri_me_1250``) and 1.12 GHz (893 ps, level ``shiojiri_me``). It sustains one block every 144 cycles, which is the 8K60 rate of 7.78 million blocks a second at 1.12 GHz and 8.68 million at 1.25 GHz. Ports, stream formats, registers and reset outcomes are given in the interface description.
 
 Block order
 -----------
@@ -198,7 +198,7 @@ Clocks, resets and modes
      - period
      - domain
    * - ``clk_core``
-     - 893 ps
+     - 800 ps (1.25 GHz grade) or 893 ps (1.12 GHz grade)
      - everything but the register file
    * - ``clk_fabric``
      - 2.5 ns, asynchronous to ``clk_core``

@@ -82,6 +82,7 @@ module pixel_path_tb;
     ) u_window (
         .clk              (clk),
         .reset            (reset),
+        .released         (~reset),
         .scan_en          (1'b0),
         .frame_start      (frame_start),
         .frame_width      (frame_width),
@@ -129,6 +130,7 @@ module pixel_path_tb;
     current_store u_current (
         .clk              (clk),
         .reset            (reset),
+        .released         (~reset),
         .scan_en          (1'b0),
         .frame_start      (frame_start),
         .frame_blocks     (frame_blocks),
