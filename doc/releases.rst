@@ -1,7 +1,7 @@
 Releases
 ========
 
-Each release is rebuilt and signed off from its own commit, in a clean checkout with an empty build folder:
+Each release is rebuilt and signed off from its own commit, in a clean checkout with an empty build folder. Since release 2.0 the locked files also hold the testbench, its list of open items and the limits of the 1.25 GHz grade, so the sign-off command's ``lock`` item fails in a checkout of releases 1.0 to 1.3, which compared the lock of their time. Every other check of those releases is unchanged.
 
 .. list-table::
    :header-rows: 1

@@ -8,7 +8,7 @@ proc port_registers {clock} {
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         dict set clock_pins [get_full_name [get_cells -of_objects $pin]] $pin
     }
-    set interfaces {ref_* col_* cur_* res_* ahb_*}
+    set interfaces {ref_* col_* cur_* res_* ahb_* scan_*}
     set pins [get_fanout -from [get_ports -filter "direction == input" $interfaces] -endpoints_only -flat]
     lappend pins {*}[get_fanin -to [get_ports -filter "direction == output" $interfaces] -startpoints_only -flat]
     set registers {}
