@@ -9,6 +9,9 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_MODE_SDC)
 set_propagated_clock [all_clocks]
 
+# The timer's clear-arc setting is not a constraint, and the written file would carry it as a variable of this
+# timer. It is turned off for the write, and the integration notes give the path that it times.
+set ::sta_preset_clear_arcs_enabled 0
 write_sdc $::env(VIEW_OUT)
 
 # reference registers of the port budgets against the mean arrival at each corner
