@@ -381,16 +381,16 @@ A fix in metal alone starts from the routed database of the release. The patched
 
 A spare is used once an input leaves the tie nets or an output drives a load. The flow's clock check, the floorplan and scan-count checks and the final stage's spare check go by that state: a used spare flop is a register, which must have a clock and be on a chain, and an unused one stays off the chains.
 
-Signals route on M2 to M7. The power grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch over the cells and the macros' M4 supply pins, M7 straps 0.544 um wide at a 10.8 um pitch, and an M8 and M9 mesh at a 21.6 um pitch for power alone, fed at the block's M9 pins. The M7 straps carry the current from M6 to M8, because a via stack from M5 straight to M8 breaks the M6 width and V7 enclosure rules. 
+Signals route on M2 to M7. The power grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch over the cells and the macros' M4 supply pins, M7 straps 0.544 um wide at a 10.8 um pitch, and an M8 and M9 mesh at a 21.6 um pitch for power alone, fed at the block's M9 pins. The M7 straps carry the current from M6 to M8, because a via stack from M5 straight to M8 breaks the M6 width and V7 enclosure rules. From release 2.0 each current-block RAM has M5 straps of its own at a 1.08 um pitch over its M4 rails, joined to the M6 straps, because its 8.36 um width met only one or two core straps and its pins drew the worst static drop. 
 
 Decap cells are placed after the clock tree and before routing, where the switching current is highest: in the SAD array, in the decision unit and beside the cells of the clock tree. A stretch of free sites in a row is filled with decaps over 90% of its length times its weight, one site being left free at each end. The weight is the share of the registers in the stretch's 10 um bin that belong to the SAD array or the decision unit (only registers keep their unit's name after synthesis), or 1 within 10 um of a clock tree cell in the same row. What is left of each stretch stays free for the repair buffers of routing and for an ECO. Only the static drop is analysed. The dynamic drop, and with it the effect of the decaps, is not analysed.
 
-``clk_core`` enters at the middle of the south edge. A trunk of BUFx16f buffers on M5 to M7, at double spacing, runs to the center of the core and splits into an H-tree of four taps whose arms lie in the two bank channels. The layers' width tables have no double width, so the trunk is drawn 0.12 um wide on M5 and 0.16 um on M6 and M7. Below the taps the tree builder balances the registers and the clock gates. Each SRAM takes its clock from the nearest tap through a buffer of its own, so the SRAMs are clocked 60 to 80 ps ahead of the registers, which covers their 50 ps input hold without hold buffers. The tree uses LVT buffers, because an RVT tree over the 296 um from the clock pin to the far corners comes close to the 350 ps insertion cap. The plan is 300 ps of insertion at the slow corner. ``clk_fabric`` enters on the west edge beside the AHB-Lite pins and drives only the register file and the crossings.
+``clk_core`` enters at the middle of the south edge. A trunk of BUFx16f buffers on M5 to M7, at double spacing, runs to the center of the core and splits into an H-tree of four taps whose arms lie in the two bank channels. The layers' width tables have no double width, so the trunk is drawn 0.12 um wide on M5 and 0.16 um on M6 and M7. Below the taps the tree builder balances the registers and the clock gates. Each SRAM takes its clock from the nearest tap through a buffer of its own, so the SRAMs are clocked 60 to 80 ps ahead of the registers, which covers their 50 ps input hold without hold buffers. The tree uses LVT buffers, because an RVT tree over the 296 um from the clock pin to the far corners comes close to the 350 ps insertion cap. The plan is 300 ps of insertion at the slow corner. The registers on port paths must lie within 5% of the period of the mean arrival, 40 ps at 800 ps, so after the tree is built a leaf whose port registers arrive more than 30 ps early gets one buffer after its driver. ``clk_fabric`` enters on the west edge beside the AHB-Lite pins and drives only the register file and the crossings.
 
 Power
 -----
 
-Power is taken at the typical corner (TT, 0.7 V, 25 C) with the activity of the testbench's sustained workload (``test=workload``) on the final netlist, over its 8,884 ns, and the extracted parasitics. Run r10 gave 96.5 mW, release 1.1, whose patched workload run takes 8,892 ns, 96.48 mW (run r13), and release 1.2 96.03 mW (run r16). The breakdown below is that of r10.
+Power is taken at the typical corner (TT, 0.7 V, 25 C) with the activity of the testbench's sustained workload (``test=workload``) on the final netlist, over its 8,884 ns, and the extracted parasitics. Run r10 gave 96.5 mW, release 1.1, whose patched workload run takes 8,892 ns, 96.48 mW (run r13), and release 1.2 96.03 mW (run r16). Release 2.0 at 1.25 GHz gives 107.25 mW (run r23), of which 91.0 mW lie in the SRAMs, whose assumed figures scale with the clock (6.7, 3.35 and 2.24 mW). The breakdown below is that of r10.
 
 .. list-table::
    :header-rows: 1
@@ -419,4 +419,4 @@ Power is taken at the typical corner (TT, 0.7 V, 25 C) with the activity of the 
 
 Each SRAM thus counts with its view's power and with the assumed figure, so 81.6 mW of the 96.5 mW rest on SRAM figures that are estimates, and the standard cells take 14.9 mW.
 
-The static IR drop is analysed at that power, with each rail fed over its 14 M9 straps as ideal sources along their whole length. The figure is therefore the block's own drop from its M9 straps to the pins of its cells and macros. In run r10 it is 2.69% of the supply on VDD (18.8 mV) and 2.61% on VSS (18.3 mV), and in run r16 of release 1.2 2.69% and 2.62%, both at the pins of the four current-block RAMs, and at most 1.01% (7.1 mV) at the standard cells in r10 and 1.02% (7.2 mV) in r16. The chip's drop up to the M9 straps comes on top of it, since the drops of the two levels add. The specification limits the static drop to 3% of the supply on each rail and does not set how the chip and the block share it. The dynamic drop is not analysed.
+The static IR drop is analysed at that power, with each rail fed over its 14 M9 straps as ideal sources along their whole length. The figure is therefore the block's own drop from its M9 straps to the pins of its cells and macros. In run r10 it is 2.69% of the supply on VDD (18.8 mV) and 2.61% on VSS (18.3 mV), and in run r16 of release 1.2 2.69% and 2.62%, both at the pins of the four current-block RAMs, and at most 1.01% (7.1 mV) at the standard cells in r10 and 1.02% (7.2 mV) in r16. At 1.25 GHz with the grid of release 1.3 it reached 3.00% on VDD and 2.92% on VSS (run r21), again at the current-block RAMs, and with their own M5 straps it is 2.28% (16.0 mV) and 1.99% (13.9 mV) in run r23, with at most 1.21% (8.45 mV) at the standard cells. The chip's drop up to the M9 straps comes on top of it, since the drops of the two levels add. The specification limits the static drop to 3% of the supply on each rail and does not set how the chip and the block share it. The dynamic drop is not analysed.

@@ -5,15 +5,15 @@ At 800 ps the workload power rose from 96.0 mW to 107.1 mW and the static drop o
 
 The M9 straps, which are the block's supply pins in the abstract, keep their places and widths, and M8, M7 and M6 are unchanged. The four RAMs get a grid of their own (``current_rams`` in ``flow/pdn.tcl``): M5 straps of 0.12 um at a 1.08 um pitch over each RAM, five times as dense as the core's, joined down to the M4 rails and up to the M6 straps. The grid's halo is 0, so the core's straps run up to the RAM's edge, because with the macro halo of 2 um two row rails beside ``u_ram0`` and ``u_ram3`` were left without a via (PDN-0257). The added straps lie over the RAMs, where no standard cell stands.
 
-The layout of ``7917569``, which also holds the reset gating and the port-register step, was signed off with ``--record`` (run record r23). Its drop, with the same macro figures and at the same power:
+The layout of ``7917569``, which also holds the reset gating and the port-register step, was built to GDS and signed off whole on ``signoff/shiojiri_me_1250.toml`` with ``--record``. Every check passed but ``clocks``, on the skew of one register of a port path (run record r23). Its drop, with the same macro figures and at the same power:
 
 .. list-table::
    :header-rows: 1
 
    * - rail
      - r21, worst point
-     - r23, worst point
-     - worst standard cell, r23
+     - r22, worst point
+     - worst standard cell, r22
    * - VDD
      - 3.00% (21.0 mV), ``u_current.u_ram1``
      - 2.28% (16.0 mV), ``u_current.u_ram1``
@@ -23,4 +23,4 @@ The layout of ``7917569``, which also holds the reset gating and the port-regist
      - 1.99% (13.9 mV)
      -
 
-Both rails are under the plan's 2.7%. The worst point is still at the RAMs, now 7.5 mV below the worst standard cell. The figures rest on the SRAMs' power, which is an estimate.
+Both rails are under the plan's 2.7%, and the layout signed off in run record r23 has the same figures. The worst point is still at the RAMs, now 7.5 mV below the worst standard cell. The figures rest on the SRAMs' power, which is an estimate.

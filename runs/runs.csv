@@ -18,3 +18,7 @@ r16,d95ef18,sign-off of the release 1.2 layout (SIGNOFF PASS with --record; view
 r17,74a43ca,release 1.2 from a clean checkout (SIGNOFF PASS with --release; views read back 5 of 5),15,51491,+53.1,0,+17.6,0,0,23055,r17_release_1_2.rst
 r18,afe624f,metal-only ECO of release 1.3 on the rebuilt release 1.2 and its sign-off (SIGNOFF PASS with --record on the ECO configuration; views read back 5 of 5),15,51176,+53.6,0,+17.6,0,0,23055,r18_metal_eco.rst
 r19,b69be32,release 1.3 from a clean checkout (SIGNOFF PASS with --release on the ECO configuration; views read back 5 of 5),15,51176,+53.6,0,+17.6,0,0,23055,r19_release_1_3.rst
+r20,e2a286a,placement at 800 ps of the rolled-in sources of release 1.3 (no setup or hold repair),15,52643,-75.9,-1375.3,,,,,r20_first_placement_800.rst
+r21,e2a286a,final at 800 ps and sign-off on the 1.25 GHz configuration (SIGNOFF FAIL: clocks on port skew 45.2 ps; record not yet written),15,52633,+25.1,0,+12.9,0,0,23224,r21_first_route_800.rst
+r22,7917569,final with the current-block RAM grid and sign-off on the 1.25 GHz configuration with --record (SIGNOFF FAIL: clocks on port skew 48.2 ps; drop 2.28% and 1.99%),15,52905,+20.2,0,+16.4,0,0,23306,r22_power_grid.rst
+r23,b618951,development sign-off of the release 2.0 layout on the 1.25 GHz configuration (SIGNOFF PASS with --record; views read back 5 of 5),15,52905,+21.4,0,+16.8,0,0,23293,r23_signoff_1250.rst
