@@ -10,6 +10,10 @@ Each release is rebuilt and signed off from its own commit, in a clean checkout 
      - commit
      - command
      - layout signed off
+   * - 2.0
+     - ``RELEASE_COMMIT``
+     - ``make signoff SIGNOFF_FLAGS=--release`` then ``make views``
+     - ``build/flow/final``, on ``signoff/shiojiri_me_1250.toml`` and ``signoff/shiojiri_me.toml``
    * - 1.3
      - ``b69be32``
      - ``make signoff SIGNOFF_FLAGS=--release`` then ``make views``
@@ -26,6 +30,21 @@ Each release is rebuilt and signed off from its own commit, in a clean checkout 
      - ``0d89cce``
      - ``make signoff SIGNOFF_FLAGS=--release`` then ``make views``
      - ``build/flow/final``, on ``signoff/shiojiri_me.toml``
+
+Release 2.0
+-----------
+
+Release 2.0 is commit ``RELEASE_COMMIT``. Run r25 built it in a clean checkout with an empty build folder: ``make signoff`` with ``--release`` passed to the sign-off command gave SIGNOFF PASS on ``signoff/shiojiri_me_1250.toml`` (``clk_core`` at 800 ps) and on ``signoff/shiojiri_me.toml`` (893 ps) for the same layout, the project's own checks passed on that layout, and ``make views`` wrote the hand-off views and read every one of them back. Runs r23 and r24 signed off the same layout at each grade and recorded its figures.
+
+Release 2.0 is the 1.25 GHz speed grade of the engine, with the function of release 1.3, implemented again from synthesis in the outline, macro places, pins and spare clusters of releases 1.2 and 1.3, so that its abstract equals release 1.3's and it can replace release 1.3 at either clock:
+
+- ``rtl/``, the testbench, ``design.json`` and the bench's run list take release 1.3's two patches unchanged, and the RTL equals the patched copy that release 1.3 signed off. The patches, the mapping table and the ECO's configuration are retired. The ECO stage stays and runs only while ``eco/`` holds a patch.
+- The testbench is locked as release 1.3's patched bench, and ``tb/pending`` is the list of open items, which is empty of project rows at the release.
+- ``signoff/shiojiri_me_1250.toml`` and ``signoff/shiojiri_me.toml`` share ``signoff/implementation.toml``. The functional constraints take ``clk_core``'s period from the speed grade, and ``make views`` writes the stand-alone constraints of both modes for each grade.
+- ``ref_tready``, ``col_ready``, ``cur_tready`` and ``res_valid`` fall as soon as ``rst_core_n`` falls, gated by the reset synchronizer ``u_reset_sync`` and a second one, ``u_north_reset``, beside the north pins, so no transfer is taken at an edge while ``rst_core_n`` is low. The interface description gives the rule.
+- The four current-block RAMs have M5 straps of their own, which bring the static drop at 1.25 GHz from 3.00% to 2.28%.
+- After the clock tree, a leaf whose registers on port paths come more than 30 ps ahead of the mean arrival gets one buffer, to hold sign-off's port skew within 5% of the shorter period.
+- The Vt-mix script takes spares by state, as the other checks do.
 
 Release 1.3
 -----------
