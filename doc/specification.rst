@@ -341,7 +341,7 @@ Register file and crossings
 Floorplan and clocking
 ----------------------
 
-The outline follows from the first synthesis at ``POSITIONS`` = 15: 7,555 um2 of standard cells and 13,513 um2 of macros, at the specification's starting utilization of 48%, give a core of 43,890 um2. At an aspect of 2:1, wide side north, and snapped to the rows (0.27 um) and sites (0.054 um), that is 296.46 by 148.23 um, inside a die of 300.78 by 152.55 um. These figures are frozen with the RTL, which is frozen at commit ``de69aee``: from there on an RTL change needs a reason from a sign-off report, a review finding or a failing test, and the outline stays as given here. One change followed, at ``5f6077e``, because the equivalence reference built from the RTL held an index past the end of the lambda table in the decision unit and x defaults in three registers of the crossings and one of the sequencer. The table now has four entries and those registers are written as plain next-state terms, with no change of behavior. Release 1.1 left the frozen RTL as it was, and made its framing check as an ECO on the routed database of release 1.0 inside the same outline. Release 1.2 takes the two patches of that ECO into ``rtl/`` and the testbench unchanged, because a released ECO is rolled into the sources before the block is implemented again. Its sources are equal to the patched copy that release 1.1 signed off, and its synthesized netlist is equal to the one that release 1.1 synthesized from that copy. The outline, the macro places and the pins stay those of release 1.1. Release 1.3 adds the framing state to the result word after the freeze, because the fractional-refinement stage that takes the results sees neither ``STATUS`` nor the fabric and would go on refining vectors found on misaligned pixels. The change lies in ``eco/`` as patches and is made in metal alone on the routed database of release 1.2, with its spare cells, so ``rtl/`` stays as released.
+The outline follows from the first synthesis at ``POSITIONS`` = 15: 7,555 um2 of standard cells and 13,513 um2 of macros, at the specification's starting utilization of 48%, give a core of 43,890 um2. At an aspect of 2:1, wide side north, and snapped to the rows (0.27 um) and sites (0.054 um), that is 296.46 by 148.23 um, inside a die of 300.78 by 152.55 um. These figures are frozen with the RTL, which is frozen at commit ``de69aee``: from there on an RTL change needs a reason from a sign-off report, a review finding or a failing test, and the outline stays as given here. One change followed, at ``5f6077e``, because the equivalence reference built from the RTL held an index past the end of the lambda table in the decision unit and x defaults in three registers of the crossings and one of the sequencer. The table now has four entries and those registers are written as plain next-state terms, with no change of behavior. Release 1.1 left the frozen RTL as it was, and made its framing check as an ECO on the routed database of release 1.0 inside the same outline. Release 1.2 takes the two patches of that ECO into ``rtl/`` and the testbench unchanged, because a released ECO is rolled into the sources before the block is implemented again. Its sources are equal to the patched copy that release 1.1 signed off, and its synthesized netlist is equal to the one that release 1.1 synthesized from that copy. The outline, the macro places and the pins stay those of release 1.1. Release 1.3 adds the framing state to the result word after the freeze, because the fractional-refinement stage that takes the results sees neither ``STATUS`` nor the fabric and would go on refining vectors found on misaligned pixels. The change lies in ``eco/`` as patches and is made in metal alone on the routed database of release 1.2, with its spare cells, so ``rtl/`` stays as released. Release 2.0, the 1.25 GHz grade, takes release 1.3's two patches into ``rtl/`` and the testbench unchanged and is implemented again from synthesis in the same outline. Its one change to the RTL after the freeze gates the four handshake outputs by the reset synchronizers, because a transfer on the first edge after ``rst_core_n`` falls must not be taken. The placed timing at 800 ps called for no other change (run record r20).
 
 .. list-table::
    :header-rows: 1
