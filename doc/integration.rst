@@ -1,14 +1,14 @@
 Integration notes
 =================
 
-Shiojiri-ME is delivered as one hard macro, ``shiojiri_me``, of 300.78 by 152.55 um on ASAP7. Each encoder pipe holds one copy. It is clocked by ``clk_core`` at 1.12 GHz and by ``clk_fabric`` at 400 MHz for its AHB-Lite port, and it is fed from the chip's power mesh at its M9 pins. Ports, stream formats, registers and reset outcomes are given in the interface description, and the floorplan and clock tree in the specification, section "Floorplan and clocking".
+Shiojiri-ME is delivered as one hard macro, ``shiojiri_me``, of 300.78 by 152.55 um on ASAP7. Each encoder pipe holds one copy. It is clocked by ``clk_core`` at 1.25 GHz or 1.12 GHz, as the speed grade sets, and by ``clk_fabric`` at 400 MHz for its AHB-Lite port, and it is fed from the chip's power mesh at its M9 pins. Ports, stream formats, registers and reset outcomes are given in the interface description, and the floorplan and clock tree in the specification, section "Floorplan and clocking".
 
-These notes describe release 1.3, which is release 1.2 with the framing state in result bit 39, made in metal alone on the routed database of release 1.2, as the section "Release 1.3" describes. Its figures come from run r18, the development build of the release 1.3 layout, which gave SIGNOFF PASS, and the views and their read-back from ``make views`` in the same run; the release run r19 rebuilt the same layout from a clean checkout. The base layers of release 1.3 are those of release 1.2, so the sections after "Release 1.2" keep the figures of release 1.2's layout (run r16, equal to the release run r17) where they name r16, and the section "Release 1.3" gives what the change moved.
+These notes describe release 2.0. It has the function of release 1.3 and is implemented again from synthesis with ``clk_core`` at 800 ps, in the outline, pins and spare clusters of release 1.3. The one layout is signed off at both grades: 1.25 GHz (800 ps, sign-off level ``shiojiri_me_1250``) and 1.12 GHz (893 ps, level ``shiojiri_me``). The figures come from the development build of that layout. Run r23 signed it off at 1.25 GHz with SIGNOFF PASS, and ``make views`` in the same build wrote the views and read them back. Run r24 signed off the same layout at 1.12 GHz, also with SIGNOFF PASS. Timing figures are those of the 1.25 GHz grade where no grade is named. The section "Release 2.0" gives what changed against release 1.3.
 
 Views
 -----
 
-``make views`` writes the views into ``build/flow/views`` from the released layout: the ECO's final layout, ``build/eco/final``, while ``eco/`` holds a patch, as in release 1.3, and otherwise the flow's own, ``build/flow/final``. Each text view carries the commit and run that wrote it in a comment at its top. GDS has no comment, so its provenance is the file ``MANIFEST`` beside it, which gives the commit, the run and the SHA-256 checksum of every view.
+``make views`` writes the views into ``build/flow/views`` from the released layout: the ECO's final layout, ``build/eco/final``, while ``eco/`` holds a patch, and otherwise the flow's own, ``build/flow/final``. Release 2.0 has no patch in ``eco/``, so its views come from ``build/flow/final``. Each text view carries the commit and run that wrote it in a comment at its top. GDS has no comment, so its provenance is the file ``MANIFEST`` beside it, which gives the commit, the run and the SHA-256 checksum of every view.
 
 .. list-table::
    :header-rows: 1
@@ -20,21 +20,25 @@ Views
    * - ``shiojiri_me.lef``
      - abstract with pins and obstructions
    * - ``shiojiri_me_slow.lib``, ``shiojiri_me_fast.lib``
-     - timing models at SS (0.63 V, 100 C) and FF, functional mode, each written in a session of its own
+     - timing models at SS (0.63 V, 100 C) and FF, functional mode of the 1.25 GHz grade, each written in a session of its own
    * - ``shiojiri_me.v``
      - final netlist, with fill and tap cells
    * - ``shiojiri_me.spef``
      - parasitics extracted from the final layout
-   * - ``shiojiri_me_func.sdc``, ``shiojiri_me_shift.sdc``
-     - the block's constraints of both modes, with every value written out
+   * - ``shiojiri_me_1250_func.sdc``, ``shiojiri_me_1250_shift.sdc``
+     - the block's constraints of both modes at 1.25 GHz, with every value written out
+   * - ``shiojiri_me_1120_func.sdc``, ``shiojiri_me_1120_shift.sdc``
+     - the same at 1.12 GHz
    * - ``MANIFEST``
      - commit, run and checksums
 
-The constraints are those of sign-off, read on the final layout and written back by the timing tool, so they source no file. They time the block alone from its netlist and SPEF. The driving cells carry no library name and so serve at either corner.
+The constraint files are named after the design, the grade and the mode. The functional files of the two grades differ only in the period of ``clk_core``, and the shift files of the two grades are equal, because shift runs both clocks at 200 MHz at either grade.
 
-Each port budget is given against a named register clock pin inside the block (``-reference_pin``). The written constraints name one register for each clock at both corners, while sign-off times one corner a session and counts each budget from the register nearest that corner's mean clock arrival. The named registers lie within the offsets below of each corner's mean, so the budgets of the written constraints agree with sign-off's within those offsets.
+The constraints are those of sign-off, read on the final layout and written back by the layout timer, so they source no file. They time the block alone from its netlist and SPEF. The driving cells carry no library name and so serve at either corner. The timer's setting that follows preset and clear arcs is not written, because it is a variable of the timer and no constraint. The section "Resets and configuration" gives the path that needs it.
 
-.. list-table:: Reference registers of the port budgets, run r18
+Each port budget is given against a named register clock pin inside the block (``-reference_pin``). The written constraints name one register for each clock at both corners, while sign-off times one corner a session and counts each budget from the register nearest that corner's mean clock arrival. The named registers lie within the offsets below of each corner's mean, so the budgets of the written constraints agree with sign-off's within those offsets. The constraints of both grades name the same registers.
+
+.. list-table:: Reference registers of the port budgets, run r23
    :header-rows: 1
 
    * - clock
@@ -42,71 +46,148 @@ Each port budget is given against a named register clock pin inside the block (`
      - offset from the mean at SS
      - offset from the mean at FF
    * - ``clk_core``
-     - ``u_sad.gen_position[8].accumulator_sum[4]``
-     - +0.68 ps
-     - -0.68 ps
+     - ``u_sequencer.block_need[6]``
+     - -1.00 ps
+     - +1.02 ps
    * - ``clk_fabric``
-     - ``u_regs.frame_width[5]``
-     - -0.13 ps
-     - +0.13 ps
+     - ``u_config_sync.holdoff[0]``
+     - +0.07 ps
+     - +0.06 ps
 
 An offset is the register's clock arrival less the mean, both taken midway between the early and late arrival.
 
-In release 1.2 (r16) the ``clk_core`` reference was ``u_decision.weight_y[36]``, at the same offsets: several registers share the arrival nearest the mean, and the one that is named changed with the new sinks.
+In release 1.3 (r19) the references were ``u_sad.gen_position[8].accumulator_sum[4]`` and ``u_regs.frame_width[5]``, within 0.68 ps of the mean. The new clock tree put other registers nearest the mean.
 
-The behaviour of the netlist is covered by the sign-off command's gate-level simulation of the testbench on the final netlist, and is not repeated here. It passed in runs r16 and r18.
+The behaviour of the netlist is covered by the sign-off command's gate-level simulation of the testbench on the synthesized and the final netlist, and is not repeated here. It passed in runs r23 and r24.
+
+Release 2.0
+-----------
+
+Release 2.0 adds the 1.25 GHz grade to the function of release 1.3. Its sources hold release 1.3's change, and the four handshake outputs now fall as soon as ``rst_core_n`` falls (section "Resets and configuration"). The block is implemented afresh at 800 ps, from synthesis to routing. The die, the rows, the macro places and every pin are those of release 1.3, so the chip that took release 1.3 can take release 2.0 in its place with the same floorplan. The views change as follows:
+
+- GDS, netlist and SPEF: new throughout, because synthesis, placement, clock tree and routing are new.
+- Abstract: compared with release 1.3's pin by pin. The size, all 631 pins and the obstructions are equal, and only the order of the two supply pins in the file differs.
+- Timing models: written from the functional constraints of the 1.25 GHz grade. Their arcs and checks are those of the new layout. The table below gives how the worst port slacks moved, and the section "Timing models" gives their values.
+- Constraints: four files, ``shiojiri_me_1250_func.sdc``, ``shiojiri_me_1250_shift.sdc``, ``shiojiri_me_1120_func.sdc`` and ``shiojiri_me_1120_shift.sdc``, take the place of ``shiojiri_me_func.sdc`` and ``shiojiri_me_shift.sdc``. The maximum delay from ``rst_core_n`` and between the two clocks is 800 ps in the files of both grades, where release 1.3 had 893 ps, and the reference registers are new.
+- Clocks: the tree has the structure of release 1.3. The registers on port paths are now held near the mean arrival by the clock-tree stage, and the latencies, the clock tree delay stated by the models and the port-register skew change as the section "Clocks" gives.
+- Power and drop: the workload power rises with the clock. The four current-block RAMs have M5 straps of their own, so the static drop falls although the power rises (section "Power").
+- Scan: every chain is ordered afresh, five of the eight change in length, and the four reset synchronizer stages are on no chain. A chip's scan patterns must follow the new chains (section "Scan").
+- Spare cells: the same 630 cells in the same 45 clusters with the same names, none used. The four clusters beside control units follow their units to new places (section "Spare cells").
+
+.. list-table:: Change of the worst port slack in ps from release 1.3 (r19) to release 2.0 (r23), block without reconvergence credit
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - SS setup
+     - FF hold
+   * - ``ref_``
+     - in
+     - -40.27
+     - +5.49
+   * - ``col_``
+     - in
+     - -55.83
+     - -9.86
+   * - ``cur_``
+     - in
+     - -31.88
+     - +8.76
+   * - ``res_ready``
+     - in
+     - -28.89
+     - +6.18
+   * - ``ahb_``
+     - in
+     - -76.65
+     - -12.94
+   * - ``scan_in``
+     - in
+     - -90.88
+     - -5.95
+   * - ``ref_tready``
+     - out
+     - +6.79
+     - -30.01
+   * - ``col_ready``
+     - out
+     - -68.65
+     - -12.94
+   * - ``cur_tready``
+     - out
+     - -48.21
+     - -30.43
+   * - ``res_``
+     - out
+     - -55.62
+     - -5.16
+   * - ``ahb_``
+     - out
+     - +56.78
+     - +5.32
+   * - ``scan_out``
+     - out
+     - -12.22
+     - +1.94
+
+The ``clk_core`` ports lose setup slack with the 93 ps shorter period. The ``clk_fabric`` ports keep their period, and their slacks move with the new placement and clock tree. The causes of the individual moves were not traced.
+
+.. list-table:: Release 2.0 against release 1.3
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (r19)
+     - release 2.0 (r23, r24)
+   * - ``clk_core`` period
+     - 893 ps
+     - 800 ps, and 893 ps at the 1.12 GHz grade
+   * - cells after synthesis, by sign-off's count
+     - 51,176
+     - 52,905
+   * - standard cells in the layout
+     - 64,084, of them 630 spares, 7 used
+     - 66,859, of them 630 spares, none used
+   * - Vt mix (RVT, LVT, SLVT) of the standard cells
+     - 60.5%, 24.5%, 15.0%
+     - 51.7%, 30.4%, 17.9%, and 51.2%, 30.7%, 18.1% without the spares
+   * - cell area
+     - 9,363.6 um2
+     - 9,601.3 um2
+   * - wire length
+     - 538,166 um
+     - 557,492 um
+   * - setup slack at SS
+     - +53.6 ps
+     - +21.4 ps at 800 ps, +114.4 ps at 893 ps
+   * - hold slack at FF
+     - +17.6 ps
+     - +16.8 ps at 800 ps, +16.8 ps at 893 ps
+   * - ``clk_core`` insertion delay at SS, maximum
+     - 283.4 ps
+     - 285.1 ps
+   * - workload power at TT
+     - 96.03 mW
+     - 107.25 mW at 1.25 GHz, 96.21 mW at 1.12 GHz
+   * - static drop, VDD and VSS
+     - 2.69%, 2.62%
+     - 2.28%, 1.99% at 1.25 GHz, 2.04%, 1.79% at 1.12 GHz
+   * - scan flops
+     - 8,262 on eight chains, 2 of them used spares, and 88 spare flops on none
+     - 8,262 on eight chains, and 4 synchronizer stages and 90 spare flops on none
+
+The Vt mix is counted in the routed design and meets the specification's limits.
 
 Release 1.3
 -----------
 
-Result bit 39, reserved until release 1.2, is ``framing``: the OR of ``STATUS.ref_framing`` and ``STATUS.cur_framing`` in the cycle in which the result entered the two-entry result buffer, stored with the result so that ``res_data`` holds steady while ``res_valid`` is high. The stage that takes the results sees neither ``STATUS`` nor the fabric, and reads the bit as follows (interface description, result word): results taken on or before the ``clk_core`` edge that takes the first beat whose ``tlast`` disagrees with the engine's count carry 0; after that edge at most the next two results, which may already wait in the buffer, still carry 0; from the first result that carries 1, every result carries 1 until the core reset, which also empties the buffer. A receiving stage that wants every result computed on misaligned pixels marked must therefore treat the two results after the last 0 with care, or read ``STATUS``. ``STATUS`` and every other bit behave as in release 1.2, and bits 59 to 63 stay 0.
-
-The change was made on the routed database of release 1.2 with seven of its spare cells, in metal alone: no cell was added, removed, moved or resized, the fill stayed, and only 20 nets were routed, with 562 um of new wire on M2 to M7. The outline, the rows, the macro places, every pin and the abstract are those of release 1.2, and the chip that took release 1.2 can take release 1.3 in its place with the same floorplan. The views change as follows:
-
-- GDS, netlist and SPEF: the seven used spares are wired, the 20 nets are new, and the rest is release 1.2's.
-- Timing models: ``res_data[39]`` was driven from a tie net and had no arc. It is now a register output, with rising-edge arcs from ``clk_core`` like the other ``res_data`` bits. Its worst setup slack at SS in the block is +194.7 ps against the output budget, and its hold slack at FF +99.3 ps (run r18, the final stage's own report). ``res_ready`` loses setup slack: its paths run through the result buffer's select and that select's complement, which now also reach the OAI22 in cluster c44, and its worst setup slack at SS in the block falls from 119.5 ps to 85.2 ps, its hold slack at FF from 31.3 ps to 25.7 ps. The other port groups' worst slacks move by up to 6.6 ps at SS, in both directions; the cause of those small moves was not traced. These figures compare the read-back of r18's views with that of views written in the same build from the rebuilt release 1.2 layout, and the read-back of r18 found every model within its tolerance of 5 ps of the block.
-- Constraints: the same lines as release 1.2's but for the reference register of ``clk_core`` above. Abstract: the same lines as release 1.2's, with the two supply pins written in the other order.
-- Scan: chain 6 grows from 1,157 to 1,159 flops, with the two new flops just ahead of ``u_result.head[1]`` and ``u_result.tail[12]``; it still inverts. The other chains are unchanged. A chip's scan patterns must follow the new length.
-
-.. list-table:: Release 1.3 against release 1.2
-   :header-rows: 1
-
-   * - figure
-     - release 1.2 (r17)
-     - release 1.3 (r18)
-   * - setup slack at SS
-     - +53.1 ps
-     - +53.6 ps
-   * - hold slack at FF
-     - +17.6 ps
-     - +17.6 ps
-   * - ``clk_core`` insertion delay at SS, maximum
-     - 283.4 ps
-     - 283.4 ps
-   * - standard cells in the layout
-     - 64,084, of them 630 spares
-     - 64,084, of them 630 spares, 7 used
-   * - wire length
-     - 537,823 um
-     - 538,166 um
-   * - workload power at TT
-     - 96.03 mW
-     - 96.03 mW
-   * - static drop, VDD and VSS
-     - 2.69%, 2.62%
-     - 2.69%, 2.62%
-   * - scan flops
-     - 8,260 on eight chains, and 90 spare flops on none
-     - 8,262 on eight chains, 2 of them used spares, and 88 spare flops on none
-
-The used spares are ``spare_c44_sdfh_1`` (``head[55]``), ``spare_c44_sdfh_2`` (``tail[55]``), ``spare_c44_nand2_1``, ``spare_c44_inv_1``, ``spare_c44_oai22_1`` and ``spare_c44_inv_2`` in cluster c44 beside the candidate unit, and ``spare_c33_inv_1``. Cluster c44 keeps two buffers, a NAND2, two NOR2, the AOI22 and the XOR2, c33 keeps 12 gates and flops besides its tie cell, and the other 43 clusters are whole: 616 spare gates and flops stay free for later fixes, besides the 45 tie cells.
+Release 1.3 added the framing state as result bit 39, made in metal alone with seven spare cells on the routed database of release 1.2 (runs r18 and r19). Release 2.0 has that change in its sources, so bit 39 is synthesized from the stored framing state and uses no spare. The interface description gives its behaviour at the port.
 
 Release 1.2
 -----------
 
 Release 1.1 added a check of ``ref_tlast`` and ``cur_tlast`` against the engine's beat count, which reports a mismatch in ``STATUS`` bits 3 (``ref_framing``) and 4 (``cur_framing``) as the interface description gives. It was made as an ECO on the routed database of release 1.0. Release 1.2 has that check in its sources and is implemented again from synthesis. Its sources are equal to the patched sources that release 1.1 signed off, and its synthesized netlist is the one that release 1.1 synthesized from them (51,491 cells by sign-off's count).
 
-The outline, the rows, the macro places and every pin are those of release 1.1, and every port behaves as in release 1.1. The chip that took release 1.1 can take release 1.2 in its place with the same floorplan and the same pins. The abstract keeps its size and its pins, and the other views are new, because the placement, the clock tree and the routing are new. The netlist, the parasitics, the timing models, the clock latencies and the scan chains change as the sections below give, and the block now carries 630 spare cells for fixes in metal alone.
+The outline, the rows, the macro places and every pin are those of release 1.1, and every port behaves as in release 1.1. The chip that took release 1.1 can take release 1.2 in its place with the same floorplan and the same pins. The abstract kept its size and its pins, and the other views were new, because the placement, the clock tree and the routing were new. Release 1.2 was the first to carry the 630 spare cells for fixes in metal alone.
 
 .. list-table:: Release 1.2 against release 1.1
    :header-rows: 1
@@ -147,9 +228,9 @@ Outline and pins
 
 The die is 300.78 by 152.55 um (45,884 um2) with its origin at the lower left corner. The core is 296.46 by 148.23 um, 2.16 um inside the die on every side. Signal pins are 24 nm by 84 nm, on M4 on the east and west edges and on M5 on the north and south edges. Positions are the pin centers, along the edge, in um from the die's lower left corner.
 
-Every pin is placed from the committed pin table, ``flow/pins.tsv``, and fixed in the floorplan stage, before placement. The table is generated from the final DEF of release 1.1 (``make pin-table``), so the pins stay where the chip's abstract of release 1.1 has them whatever the placement does. In run r16 the pins of the final DEF equal those of release 1.1 on layer, place and size, and every one is fixed.
+Every pin is placed from the committed pin table, ``flow/pins.tsv``, and fixed in the floorplan stage, before placement. The table is generated from the final DEF of release 1.1 (``make pin-table``), so the pins stay where the chip's abstract of release 1.1 has them whatever the placement does. In run r23 every pin of the final DEF is fixed, and its layer, place and size equal those of release 1.3, which kept the pins of release 1.1.
 
-.. list-table:: Signal pins, run r16, unchanged from release 1.1
+.. list-table:: Signal pins, run r23, unchanged from release 1.1
    :header-rows: 1
 
    * - edge
@@ -218,7 +299,7 @@ The read-back of ``make views`` holds the abstract to the final DEF. The abstrac
 Port buffers
 ------------
 
-Every input that the block reads is buffered beside its pin, and the first cell behind every input pin must lie within 40 um of it, because a Liberty model lumps the port wire into one pin capacitance. The clock inputs drive the root buffers of their trees instead, within the same distance. The final stage checks the rule. In run r16 all 504 read inputs are buffered, and the longest distance from a pin to its first cell is 8.06 um (``ref_tdata[64]``), or 12.95 um to the root buffer of ``clk_fabric``. The 13 inputs that the block does not read have no cell behind them.
+Every input that the block reads is buffered beside its pin, and the first cell behind every input pin must lie within 40 um of it, because a Liberty model lumps the port wire into one pin capacitance. The clock inputs drive the root buffers of their trees instead, within the same distance. The final stage checks the rule. In run r23 all 504 read inputs are buffered, and the longest distance from a pin to its first cell is 7.92 um (``res_ready``). The root buffers lie 4.76 um from ``clk_core`` and 2.63 um from ``clk_fabric``. The 13 inputs that the block does not read have no cell behind them.
 
 Blockages and routing over the block
 ------------------------------------
@@ -230,9 +311,9 @@ Clocks
 
 ``clk_core`` enters at the middle of the south edge and drives every register but the AHB-Lite register file, the ten SRAMs included. ``clk_fabric`` enters on the west edge and drives the register file and the crossings. The two are asynchronous and every crossing between them is inside the block. The specification caps the insertion delay of ``clk_core`` at 350 ps at the slow corner, SRAM clock pins included, because the reference cache and the fractional-refinement stage time their ports against the same tree.
 
-The table gives the latency of the rising edge from the clock port to the clock pins, driven by the constraints' BUFx4 cell and timed with the extracted SPEF and the 5% on-chip variation (10% on the SRAMs). The minimum is the earliest early arrival, the maximum the latest late arrival, and the mean the mean of each register's midpoint, which is what the port budgets count from. Clock gates are not sinks. The SRAM clock pins are shown apart, and their figures are estimates, because the SRAMs have a single typical timing view.
+The table gives the latency of the rising edge from the clock port to the clock pins, driven by the constraints' BUFx4 cell and timed with the extracted SPEF and the 5% on-chip variation (10% on the SRAMs). The minimum is the earliest early arrival, the maximum the latest late arrival, and the mean the mean of each register's midpoint, which is what the port budgets count from. Clock gates are not sinks. The SRAM clock pins are shown apart, and their figures are estimates, because the SRAMs have a single typical timing view. The latencies do not depend on the grade.
 
-.. list-table:: Clock latency in ps, run r16
+.. list-table:: Clock latency in ps, run r23
    :header-rows: 1
 
    * - clock
@@ -244,38 +325,40 @@ The table gives the latency of the rising edge from the clock port to the clock 
      - SRAM clock pins
    * - ``clk_core``
      - SS
-     - 8,100
-     - 181.27
-     - 246.99
-     - 283.43
-     - 147.25 to 200.10
+     - 8,104
+     - 186.17
+     - 247.69
+     - 285.12
+     - 145.22 to 200.07
    * - ``clk_core``
      - FF
-     - 8,100
-     - 109.26
-     - 150.53
-     - 178.55
-     - 88.92 to 125.15
+     - 8,104
+     - 108.61
+     - 150.40
+     - 179.86
+     - 86.98 to 124.78
    * - ``clk_fabric``
      - SS
      - 162
-     - 147.91
-     - 164.72
-     - 179.89
+     - 167.12
+     - 184.96
+     - 201.94
      - none
    * - ``clk_fabric``
      - FF
      - 162
-     - 92.94
-     - 104.01
-     - 114.08
+     - 106.29
+     - 116.86
+     - 127.49
      - none
 
-The read-back's timing of the block, which gives these figures, counts only the SRAM clock pins that the timing tool takes as register clock pins, which are 10 of the 14. The insertion-delay check of the same layout takes all 14 at their late arrival and gives 168.8 to 200.8 ps at SS, also an estimate. The largest ``clk_core`` insertion delay at SS is 283.43 ps, at ``u_sad.gen_position[11].half_rows_q[21]``, against the cap of 350 ps, and the insertion-delay check gives 283.4 ps. Release 1.1 had 299.13 ps. The sign-off command, which extracts the parasitics afresh, gave a mean ``clk_core`` latency of 250.1 ps and a skew of 67.9 ps in run r16, against 249.8 ps and 99.1 ps on release 1.1.
+The read-back's timing of the block, which gives these figures, counts only the SRAM clock pins that the layout timer takes as register clock pins, which are 10 of the 14. The insertion-delay check of the same layout takes all 14 at their late arrival and gives 166.7 to 200.1 ps at SS, also an estimate. The largest ``clk_core`` insertion delay at SS is 285.12 ps, at ``u_sad.gen_position[1].accumulator_carry[9]``, against the cap of 350 ps, and the insertion-delay check gives 285.1 ps. Release 1.3 had 283.43 ps. The sign-off command, which extracts the parasitics afresh, gave a mean ``clk_core`` latency of 250.7 ps and a skew of 66.5 ps in run r23, against 250.1 ps and 67.9 ps in release 1.3 (r19).
 
-The Liberty models state the clock tree delay inside the block as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin, without on-chip variation. These are the latencies that the chip's tree balances against. Read by the timing tool with the BUFx4 driver on the clock port, they give the figures below, driver included.
+Sign-off holds every register on a port path within 5% of the period of the mean arrival of its clock's registers, at every corner, which is 40 ps at 800 ps and 44.65 ps at 893 ps. The clock-tree stage measures the 685 port registers of ``clk_core`` against the mean at SS once the tree is built, and gives any leaf whose registers lie more than 30 ps early (the window less a margin of 10 ps) one buffer after its driver. In the release 2.0 layout it delayed one leaf, ``clknet_leaf_4_clock_tap_west_north``, on which ``u_window.bank_read_last[1]`` was clocked at 198.2 ps against a mean of 242.5 ps. On the routed layout sign-off found the port registers of ``clk_core`` within 23.5 ps of the mean at SS (runs r23 and r24), where release 1.3 had 41.4 ps.
 
-.. list-table:: Clock tree delay stated by the models in ps, run r16
+The Liberty models state the clock tree delay inside the block as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin, without on-chip variation. These are the latencies that the chip's tree balances against. Read by the layout timer with the BUFx4 driver on the clock port, they give the figures below, driver included.
+
+.. list-table:: Clock tree delay stated by the models in ps, run r23
    :header-rows: 1
 
    * - clock
@@ -284,32 +367,32 @@ The Liberty models state the clock tree delay inside the block as ``min_clock_tr
      - FF minimum
      - FF maximum
    * - ``clk_core``
-     - 155.03
-     - 270.48
-     - 93.64
-     - 170.38
+     - 152.89
+     - 272.09
+     - 91.60
+     - 171.62
    * - ``clk_fabric``
-     - 155.75
-     - 171.84
-     - 97.87
-     - 108.92
+     - 175.93
+     - 192.83
+     - 111.90
+     - 121.71
 
 The minimum of ``clk_core`` is an SRAM clock pin, so it is an estimate.
 
 Timing models
 -------------
 
-Each model is written in a session of its own, because with several corners loaded the fast model takes the slow clock-to-output times and hides hold misses at the chip. The models are written from the functional constraints without the outside driving cells, since a model counts the clock port's driver into every arc. ``scan_en`` is held low in them, so they serve functional timing only.
+Each model is written in a session of its own, because with several corners loaded the fast model takes the slow clock-to-output times and hides hold misses at the chip. The models are written from the functional constraints of the 1.25 GHz grade without the outside driving cells, since a model counts the clock port's driver into every arc. ``scan_en`` is held low in them, so they serve functional timing only.
 
-Where two inputs of a gate carry one signal, the gate is timed one input at a time, both when the models are written and when they are read back. This is how the sign-off command and any reader of a Liberty model time it. Timed as switching together, which is the timing tool's default, the model writer widens the clock-to-output arcs of every output behind such a gate, and no table can carry the effect on the other ports. On an earlier layout this widened the ``ahb_hrdata`` arcs by up to 46 ps at SS and took up to 9.4 ps of setup from ``cur_tvalid`` and 12.5 ps of hold from ``ahb_hrdata[16]``, which neither the block's sign-off nor the chip counts. These figures were not measured again on the layout of release 1.2.
+Where two inputs of a gate carry one signal, the gate is timed one input at a time, both when the models are written and when they are read back. This is how the sign-off command and any reader of a Liberty model time it. Timed as switching together, which is the layout timer's default, the model writer widens the clock-to-output arcs of every output behind such a gate, and no table can carry the effect on the other ports. On an earlier layout this widened the ``ahb_hrdata`` arcs by up to 46 ps at SS and took up to 9.4 ps of setup from ``cur_tvalid`` and 12.5 ps of hold from ``ahb_hrdata[16]``, which neither the block's sign-off nor the chip counts. These figures were not measured again on later layouts.
 
 The setup and hold checks of a model carry the block's on-chip variation, but its clock-to-output arcs do not. The chip must therefore apply its own cell-delay derate (5% early and late) to the block's instance, and must not derate the model's checks, as ``set_timing_derate -cell_check`` would.
 
-The block's own output slacks contain credit for clock reconvergence on the clock path that the launching register shares with the reference register of the budget. A register of the chip shares none of that path, so the model gives the slack without this credit. In run r16 that is up to 14.82 ps lower at SS on the stream and scan outputs, and up to 25.75 ps lower on ``ahb_hrdata``. The read-back holds each model to the block's slacks without the credit.
+The block's own output slacks contain credit for clock reconvergence on the clock path that the launching register shares with the reference register of the budget. A register of the chip shares none of that path, so the model gives the slack without this credit. In run r23 that is up to 28.56 ps lower at SS on the stream and scan outputs, and up to 18.03 ps lower on ``ahb_hrdata``. The read-back holds each model to the block's slacks without the credit.
 
-The read-back of ``make views`` instantiates the block in a wrapper netlist, with the handed-off constraints at its ports. Each budget that counts from a register inside the block becomes a plain port delay, with the clock arrival of that register added, because the model's clock pin is where the block's tree starts. The wrapper is timed with the model at its corner and compared port by port with the block's own timing at the same corner from the handed-off netlist and SPEF with the sign-off constraints. The tolerance is 5 ps. The block is also timed without the arcs from one output of a cell to another, and the delay of each input's driving cell is taken on both sides, so that a port that misses the tolerance through one of the two faults below is named with its cause. It still fails.
+The read-back of ``make views`` instantiates the block in a wrapper netlist, with the handed-off constraints of the 1.25 GHz grade at its ports. Each budget that counts from a register inside the block becomes a plain port delay, with the clock arrival of that register added, because the model's clock pin is where the block's tree starts. The wrapper is timed with the model at its corner and compared port by port with the block's own timing at the same corner from the handed-off netlist and SPEF with the sign-off constraints. The tolerance is 5 ps. The block is also timed without the arcs from one output of a cell to another, and the delay of each input's driving cell is taken on both sides, so that a port that misses the tolerance through one of the two faults below is named with its cause. It still fails. The read-back runs at the 1.25 GHz grade alone.
 
-.. list-table:: Worst port slack in ps, block without reconvergence credit against model, run r16
+.. list-table:: Worst port slack in ps, block without reconvergence credit against model, run r23
    :header-rows: 1
 
    * - ports
@@ -320,122 +403,96 @@ The read-back of ``make views`` instantiates the block in a wrapper netlist, wit
      - FF hold
    * - ``ref_``
      - in
-     - 64.43 / 63.03
-     - 56.80 / 56.37
-     - 200.37 / 201.87
-     - 19.31 / 19.22
+     - 21.12 / 21.48
+     - 53.54 / 51.45
+     - 148.77 / 148.09
+     - 24.71 / 25.81
    * - ``col_``
      - in
-     - 120.97 / 119.56
-     - 99.39 / 98.92
-     - 266.74 / 268.22
-     - 35.64 / 35.58
+     - 62.56 / 62.90
+     - 60.51 / 58.42
+     - 202.20 / 201.51
+     - 25.68 / 26.76
    * - ``cur_``
      - in
-     - 104.99 / 103.58
-     - 89.83 / 89.38
-     - 297.97 / 299.46
-     - 29.83 / 29.70
+     - 70.53 / 70.90
+     - 109.54 / 107.44
+     - 226.02 / 225.34
+     - 38.50 / 39.57
    * - ``res_ready``
      - in
-     - 119.48 / 117.89
-     - 87.01 / 86.64
-     - 303.94 / 305.32
-     - 31.31 / 31.21
+     - 56.28 / 56.51
+     - 76.46 / 74.48
+     - 228.00 / 227.28
+     - 31.92 / 33.02
    * - ``ahb_``
      - in
-     - 782.50 / 783.09
-     - 96.98 / 96.85
-     - 1041.66 / 1041.58
-     - 39.76 / 39.73
+     - 705.85 / 705.48
+     - 70.34 / 69.80
+     - 990.01 / 989.65
+     - 26.82 / 26.37
    * - ``scan_in``
      - in
-     - 286.12 / 284.70
-     - 83.45 / 82.98
-     - 408.39 / 409.85
-     - 31.30 / 31.17
+     - 192.20 / 192.56
+     - 59.49 / 57.42
+     - 318.39 / 317.70
+     - 25.26 / 26.35
    * - ``ref_tready``
      - out
-     - 84.47 / 83.64
-     - 101.99 / 100.57
-     - 219.25 / 218.97
-     - 49.58 / 50.88
+     - 88.28 / 86.02
+     - 46.20 / 46.50
+     - 174.52 / 175.48
+     - 19.63 / 18.87
    * - ``col_ready``
      - out
-     - 151.97 / 151.17
-     - 100.06 / 98.58
-     - 275.12 / 274.79
-     - 44.86 / 46.16
+     - 80.34 / 78.08
+     - 67.49 / 67.68
+     - 187.70 / 188.68
+     - 31.98 / 31.05
    * - ``cur_tready``
      - out
-     - 138.13 / 137.33
-     - 266.30 / 264.54
-     - 322.87 / 322.55
-     - 130.35 / 131.60
+     - 86.96 / 84.44
+     - 187.62 / 187.49
+     - 245.63 / 246.43
+     - 99.78 / 98.84
    * - ``res_``
      - out
-     - 158.25 / 157.46
-     - 118.64 / 116.77
-     - 334.96 / 334.55
-     - 48.82 / 50.02
+     - 99.35 / 96.97
+     - 102.39 / 102.54
+     - 241.44 / 242.21
+     - 46.11 / 45.13
    * - ``ahb_``
      - out
-     - 525.94 / 525.32
-     - 279.01 / 279.64
-     - 921.66 / 921.36
-     - 148.87 / 148.77
+     - 582.72 / 581.80
+     - 274.93 / 274.25
+     - 936.26 / 935.67
+     - 154.19 / 153.66
    * - ``scan_out``
      - out
-     - 126.66 / 125.77
-     - 178.18 / 178.58
-     - 335.57 / 335.26
-     - 71.51 / 71.36
+     - 111.48 / 109.13
+     - 160.39 / 160.40
+     - 257.52 / 258.43
+     - 73.45 / 72.54
 
-Every port agrees within 2.08 ps at SS and 1.50 ps at FF, against the tolerance of 5 ps, so both comparisons pass. The constraints, the abstract and the reset check on the netlist passed as well.
-
-The framing flags take the core reset from the reset's buffer tree like every other register, and the core reset register's own net drives only the three buffers of that tree. In release 1.1 the ECO had hung the framing gates on that net, which took about 27 ps of setup at SS from ``res_valid`` and ``ref_tready``. In release 1.2 ``res_valid``, ``ref_tready`` and ``col_ready`` are above their release 1.0 figures, while ``cur_tready`` stays near its release 1.1 figure, 12 ps below release 1.0. Its worst path is the core reset itself, which reaches the gate beside the west-edge pin through four stages of the reset tree (the core reset register's clock pin at 260.6 ps, the port at 635.9 ps, at SS in a timing session of the r16 layout), so the depth of the tree to the west edge, not the framing logic, sets it.
-
-.. list-table:: Setup slack of the handshake outputs at SS in ps, block without reconvergence credit
-   :header-rows: 1
-
-   * - port
-     - release 1.0 (r11)
-     - release 1.1 (r14)
-     - release 1.2 (r16)
-   * - ``res_valid``
-     - 128.85
-     - 102.13
-     - 158.25
-   * - ``ref_tready``
-     - 77.61
-     - 50.59
-     - 84.47
-   * - ``col_ready``
-     - 105.78
-     - 79.08
-     - 151.97
-   * - ``cur_tready``
-     - 150.11
-     - 137.19
-     - 138.13
+Every port agrees within 2.52 ps at SS and 1.20 ps at FF, against the tolerance of 5 ps, so both comparisons pass. The constraints, the abstract and the reset check on the netlist passed as well.
 
 Faults of the models
 ~~~~~~~~~~~~~~~~~~~~
 
 No setting of the model writer avoids the two faults below.
 
-The writer leaves out the arcs from one output of a cell to another, which the kit has from ``CON`` to ``SN`` of ``FAx1`` and ``HAxp5``. A port whose worst path in the block runs through such an arc is optimistic in the model by the delay that the arc adds. On an earlier layout ``res_ready`` was 12.9 ps optimistic in setup at SS (126.3 ps in the block, 139.2 ps in the model). Its falling input reached ``u_result.count[1]`` through a full adder from ``A`` over ``CON`` to ``SN``, and the block's path gives a setup constraint of 123.1 ps at the clock pin (315.9 ps of data from the port, 219.3 ps of capture clock and 26.5 ps of library setup), where the model's ``setup_rising`` table gives 110.4 ps at zero slew. With those arcs disabled in the writing session the ``res_ready`` tables came out unchanged. The same port agreed at FF, where its worst path holds no full adder. In run r16 no port's slack moved at either corner when those arcs were disabled, and no port misses the tolerance. Should the read-back name this fault on a port, the chip must take the margin that it states off that port's slack.
+The writer leaves out the arcs from one output of a cell to another, which the kit has from ``CON`` to ``SN`` of ``FAx1`` and ``HAxp5``. A port whose worst path in the block runs through such an arc is optimistic in the model by the delay that the arc adds. On an earlier layout ``res_ready`` was 12.9 ps optimistic in setup at SS (126.3 ps in the block, 139.2 ps in the model). Its falling input reached ``u_result.count[1]`` through a full adder from ``A`` over ``CON`` to ``SN``, and the block's path gives a setup constraint of 123.1 ps at the clock pin (315.9 ps of data from the port, 219.3 ps of capture clock and 26.5 ps of library setup), where the model's ``setup_rising`` table gives 110.4 ps at zero slew. With those arcs disabled in the writing session the ``res_ready`` tables came out unchanged. The same port agreed at FF, where its worst path holds no full adder. In run r23, with those arcs disabled, no port's setup slack moved at either corner and the hold slack of ``res_ready`` rose by 0.85 ps at SS and 0.31 ps at FF, so no port misses the tolerance. Should the read-back name this fault on a port, the chip must take the margin that it states off that port's slack.
 
-A Liberty pin has one lumped capacitance, while the block's port wire is resistive, so the port's driver takes longer into the model than into the block, the more so the longer the wire. In release 1.0 four ``ahb_hwdata`` pins and two ``scan_in`` pins lay 72 to 94 um from their first gates. On ``ahb_hwdata[3]``, with 16.4 fF behind the pin, the BUFx4 of the constraints took 27.90 ps into the model and 22.80 ps into the block at SS, so the model was 5.34 ps pessimistic in setup and up to 4.56 ps optimistic in hold. The port-buffer rule of the section "Port buffers" keeps every first cell within 40 um of its pin, and in run r16 the ``ahb_`` and ``scan_in`` inputs agree within 0.64 and 1.48 ps at either corner, so the chip needs no margin of its own on them.
+A Liberty pin has one lumped capacitance, while the block's port wire is resistive, so the port's driver takes longer into the model than into the block, the more so the longer the wire. In release 1.0 four ``ahb_hwdata`` pins and two ``scan_in`` pins lay 72 to 94 um from their first gates. On ``ahb_hwdata[3]``, with 16.4 fF behind the pin, the BUFx4 of the constraints took 27.90 ps into the model and 22.80 ps into the block at SS, so the model was 5.34 ps pessimistic in setup and up to 4.56 ps optimistic in hold. The port-buffer rule of the section "Port buffers" keeps every first cell within 40 um of its pin, and in run r23 the ``ahb_`` and ``scan_in`` inputs agree within 0.55 and 2.08 ps at either corner, so the chip needs no margin of its own on them.
 
-``rst_core_n`` has no budget. It is bounded by a maximum delay of 893 ps from the port, which the model carries as a setup check against ``clk_core``.
+``rst_core_n`` has no budget. The model carries it only as a setup check against ``clk_core``, and has no arc from it to the four handshake outputs that it clears (section "Resets and configuration").
 
 Power
 -----
 
 The block has one supply pair, VDD and VSS, on M9 pins that run the full height of the core. The chip's M9 mesh must land on these straps at their pitch and offset.
 
-.. list-table:: Supply pins on M9, run r16, unchanged from release 1.1
+.. list-table:: Supply pins on M9, run r23, unchanged from release 1.1
    :header-rows: 1
 
    * - net
@@ -460,39 +517,47 @@ The block has one supply pair, VDD and VSS, on M9 pins that run the full height 
      - x = 286.96 um
      - 2.151 to 150.399 um
 
-The static IR drop was measured by the sign-off command at the typical corner (0.7 V) with the power of the testbench's sustained workload on the final netlist. Each rail was fed over its 14 M9 straps as ideal sources along their full length. The figures are therefore the block's own drop from its M9 straps to its cells and macro pins, and hold nothing of the chip's grid.
+Inside the block, the four current-block RAMs (``u_current.u_ram0`` to ``u_ram3``) have M5 straps of 0.12 um at a 1.08 um pitch over them since release 2.0, joined down to their M4 rails and up to the M6 straps. In release 1.3 the M4 rails of each of them met only one or two of the core's M5 straps, and at 800 ps the static drop on VDD reached 3.00% at their pins (run records r21 and r22). The added straps lie over the RAMs, and the M8 and M9 mesh and the pins are unchanged.
 
-The SRAMs have typical views only. Each SRAM is counted at the power of its Liberty view at the workload's activity (43.6 mW for the ten), and the command adds to each instance the power that the specification assumes (6 mW for each 256x256 macro, 3 mW for each 256x64 and 2 mW for each two-port macro, 38.0 mW in all). The SRAM currents are therefore above the specification's assumption, and every figure below is an estimate.
+The static IR drop was measured by the sign-off command at the typical corner (0.7 V) with the power of the testbench's sustained workload on the final netlist, at each grade's clock. Each rail was fed over its 14 M9 straps as ideal sources along their full length. The figures are therefore the block's own drop from its M9 straps to its cells and macro pins, and hold nothing of the chip's grid.
+
+The SRAMs have typical views only. Each SRAM is counted at the power of its Liberty view at the workload's activity (48.5 mW for the ten at 1.25 GHz, 43.6 mW at 1.12 GHz), and the command adds to each instance the power that the specification assumes. That is 6 mW for each 256x256 macro, 3 mW for each 256x64 and 2 mW for each two-port macro at 1.12 GHz (38.0 mW in all), and the same figures scaled by the clock, 1.25/1.12, at 1.25 GHz (6.7, 3.35 and 2.24 mW, 42.46 mW in all). The SRAM currents are therefore above the specification's assumption, and every figure below is an estimate.
 
 .. list-table:: Static IR drop, estimates
    :header-rows: 1
 
    * - figure
-     - release 1.2 (r16)
-     - release 1.1 (r12)
-     - at, in run r16
+     - release 2.0 at 1.25 GHz (r23)
+     - release 2.0 at 1.12 GHz (r24)
+     - release 1.3 (r19)
+     - at, in run r23
    * - worst drop on VDD
-     - 2.69% (18.8 mV)
+     - 2.28% (15.95 mV)
+     - 2.04% (14.30 mV)
      - 2.69% (18.8 mV)
      - pins of ``u_current.u_ram1``
    * - worst rise on VSS
+     - 1.99% (13.95 mV)
+     - 1.79% (12.51 mV)
      - 2.62% (18.3 mV)
-     - 2.61% (18.3 mV)
-     - pins of ``u_current.u_ram2``
+     - pins of ``u_current.u_ram1``
    * - worst drop on VDD at a standard cell
+     - 1.21% (8.45 mV)
+     - 1.08% (7.58 mV)
      - 1.02% (7.15 mV)
-     - not read out
-     - clock buffer of ``u_current.u_ram3``
+     - clock buffer of ``u_current.u_ram1``
    * - worst rise on VSS at a standard cell
+     - 1.07% (7.50 mV)
+     - 0.96% (6.72 mV)
      - 0.96% (6.74 mV)
-     - not read out
      - clock buffer of ``u_current.u_ram2``
    * - workload power at TT
+     - 107.25 mW
+     - 96.21 mW
      - 96.03 mW
-     - 96.48 mW
-     - 81.59 mW of it in the SRAMs
+     - 90.97 mW of it in the SRAMs
 
-The worst points of both rails are the pins of the four current-block RAMs (``u_current.u_ram0`` to ``u_ram3``), from 18.1 to 18.8 mV on VDD and from 17.1 to 18.3 mV on VSS in run r16. Each of them draws 6.16 to 6.18 mW by its Liberty view, to which the specification's 2 mW is added.
+The worst points of both rails are still the pins of the four current-block RAMs, from 13.66 to 15.95 mV on VDD and from 13.40 to 13.95 mV on VSS in run r23, where the drop is 7.5 mV on VDD and 6.5 mV on VSS larger than at the worst standard cell. Each of them draws 6.87 to 6.89 mW by its Liberty view at 1.25 GHz, to which the 2.24 mW above is added.
 
 The specification limits the static IR drop to 3% on each rail. In a hierarchy that limit is shared out between the levels, since their drops add, and the specification does not set the split. The chip's own drop from its supply to the block's M9 straps comes on top of the figures above, and the chip must hold the sum within 3% on each rail.
 
@@ -503,6 +568,44 @@ Resets and configuration
 
 A core reset abandons the frame in progress with every stored pixel, vector and result. While ``rst_core_n`` is low the reference stream source, the current-block source, the co-located source and the result sink must drop their held beats and partial frames, and the three input streams must restart at the first item of a frame once the engine runs again. The register file keeps its contents through a core reset, and the engine asks for a new image on leaving reset.
 
+Since release 2.0, ``ref_tready``, ``col_ready``, ``cur_tready`` and ``res_valid`` fall as soon as ``rst_core_n`` falls, without a clock edge. ``rst_core_n`` reaches only the asynchronous clear pins of the stages of two reset synchronizers, ``u_reset_sync`` and ``u_north_reset`` beside the north pins, and each of the four outputs is gated by a stage output of one of them. The path from ``rst_core_n`` through the clear pins to each port is bounded by a maximum delay of 800 ps from the port, less that port's output delay, in the constraints of both grades. The layout timer follows the clear arcs (``sta_preset_clear_arcs_enabled`` in ``flow/load.tcl``), and the final stage's report gives the figures below at SS. The sign-off command's timer does not follow these arcs and checks only the recovery of the synchronizer stages.
+
+.. list-table:: Paths from ``rst_core_n`` to the handshake outputs at SS, final stage of run r23
+   :header-rows: 1
+
+   * - port
+     - gated by
+     - output delay
+     - bound
+     - delay
+     - slack
+   * - ``ref_tready``
+     - ``u_north_reset``
+     - 480 ps
+     - 320 ps
+     - 237.51 ps
+     - +82.49 ps
+   * - ``col_ready``
+     - ``u_north_reset``
+     - 440 ps
+     - 360 ps
+     - 260.88 ps
+     - +99.12 ps
+   * - ``cur_tready``
+     - ``u_reset_sync``
+     - 320 ps
+     - 480 ps
+     - 387.99 ps
+     - +92.01 ps
+   * - ``res_valid``
+     - ``u_reset_sync``
+     - 350 ps
+     - 450 ps
+     - 313.80 ps
+     - +136.20 ps
+
+The hand-off constraints carry the bound but not the timer's setting. The layout timer leaves preset and clear arcs out by default, and a chip that times the block flat from its netlist and SPEF must set its own timer to follow them, or the path goes untimed. The timing models have no arc for this path, so a chip that times the block by its models must rely on the figures above.
+
 The engine is configured over AHB-Lite as the interface description gives in sections "Registers" and "Configuration transfer". A frame starts as soon as an image with ``enable`` set is applied, and an idle engine applies its pending image at once, so the frame size, lambda, cluster limit and early-stop registers are written before ``CONTROL.enable``. Frames then run back to back while ``enable`` is set, each with the image that was acknowledged before its start.
 
 Scan
@@ -510,43 +613,48 @@ Scan
 
 Scan is full on eight chains. ``scan_en`` is active high, and the chains shift at 200 MHz on both clocks with budgets of 1 ns on ``scan_in`` and ``scan_out``. Every clock gate is open while ``scan_en`` is high, and the functional budgets of the other ports hold in shift too. The scan flops have only an inverted output, so each stage inverts and a chain of odd length inverts its data.
 
-.. list-table:: Scan chains, run r18
+.. list-table:: Scan chains, run r23
    :header-rows: 1
 
    * - chain
      - clock
      - length
-     - release 1.1
+     - release 1.3
      - from input to output
    * - 0
      - ``clk_core``
      - 1,158
-     - 1,156
+     - 1,158
      - not inverted
    * - 1
      - ``clk_core``
+     - 1,157
      - 1,158
-     - 1,158
-     - not inverted
-   * - 2, 3
-     - ``clk_core``
-     - 1,156
-     - 1,156
-     - not inverted
-   * - 4
-     - ``clk_core``
-     - 1,156
-     - 1,159
-     - not inverted
-   * - 5
+     - inverted
+   * - 2
      - ``clk_core``
      - 1,157
      - 1,156
      - inverted
-   * - 6
+   * - 3
      - ``clk_core``
      - 1,159
+     - 1,156
+     - inverted
+   * - 4
+     - ``clk_core``
+     - 1,155
+     - 1,156
+     - inverted
+   * - 5
+     - ``clk_core``
      - 1,157
+     - 1,157
+     - inverted
+   * - 6
+     - ``clk_core``
+     - 1,157
+     - 1,159
      - inverted
    * - 7
      - ``clk_fabric``
@@ -554,14 +662,14 @@ Scan is full on eight chains. ``scan_en`` is active high, and the chains shift a
      - 162
      - not inverted
 
-The chains are stitched by location after global placement, and the spare cells are placed after the stitch, so the spare flops are on no chain until a fix uses them. Every chain keeps one clock. Release 1.2 holds 8,260 scan flops as release 1.1 did, and its new placement ordered them afresh, so chains 0, 4 and 5 differ in length from release 1.1 and chain 5 inverts in place of chain 4. Release 1.3 puts its two new registers, on spare flops, into chain 6 (8,262 scan flops; 88 spare flops stay on no chain). The scan shift test passed through every chain of the final netlist of run r18 without a mismatch, with the lengths and inversions of the table.
+The chains are stitched by location after global placement, and the spare cells are placed after the stitch, so the spare flops are on no chain until a fix uses them. Every chain keeps one clock. Release 2.0 holds 8,262 scan flops, as many as release 1.3 with its two used spares, and its new placement ordered them afresh, so chains 1, 2, 3, 4 and 6 differ in length from release 1.3 and chains 1 to 4 now invert as well. The four stages of the two reset synchronizers are on no chain, because ASAP7 has no scan flop with an asynchronous clear. The 90 spare flops are on none either. The scan shift test passed through every chain of the final netlist of run r23 without a mismatch, with the lengths and inversions of the table.
 
 In functional operation ``scan_out`` shows the last register of each chain. Every chain ends on a register with a synchronous reset, so ``scan_out`` is known once the engine has been reset. The chip must still not use it outside test.
 
 Spare cells
 -----------
 
-The block carries 630 spare cells in 45 clusters, so that a later fix can be made in metal alone. Each cluster holds 14 RVT cells, its tie cell included, which are placed side by side in one row before legalization. Their inputs are tied low by the cluster's own tie cell and their outputs are open. The spare flops are the design's own scan cell. Their clock pins are tied like the other inputs, so they are no sinks of the clock tree, and they are on no scan chain until a fix uses them. A spare is used once an input leaves the tie nets or an output drives a load; release 1.3 uses seven (section "Release 1.3"). Every spare is named ``spare_`` with its cluster, kind and number (for example ``spare_c07_nand2_1``, and ``spare_c07_tie`` for the tie cell), and the final stage lists each with its place.
+The block carries 630 spare cells in 45 clusters, so that a later fix can be made in metal alone. Each cluster holds 14 RVT cells, its tie cell included, which are placed side by side in one row before legalization. Their inputs are tied low by the cluster's own tie cell and their outputs are open. The spare flops are the design's own scan cell. Their clock pins are tied like the other inputs, so they are no sinks of the clock tree, and they are on no scan chain until a fix uses them. A spare is used once an input leaves the tie nets or an output drives a load. Release 2.0 uses none, so all 585 spare gates and flops are free for later fixes, besides the 45 tie cells. Every spare is named ``spare_`` with its cluster, kind and number (for example ``spare_c07_nand2_1``, and ``spare_c07_tie`` for the tie cell), and the final stage lists each with its place.
 
 .. list-table:: Cells of a cluster
    :header-rows: 1
@@ -597,9 +705,9 @@ The block carries 630 spare cells in 45 clusters, so that a later fix can be mad
      - ``TIELOx1_ASAP7_75t_R``
      - 1
 
-Each tie cell drives 30 inputs, a load of 25.5 fF at placement in run r16. Clusters ``c00`` to ``c40`` take the free point nearest the centre of each 30 um tile of the core, outside the macro halos, the north strip and 10 um along the die edges, and no two of them lie closer than 15 um. Clusters ``c41`` to ``c44`` take the free point nearest the centre of the placed cells of a control unit. The table gives the centre of each cluster as placed before legalization, which moved no spare by more than 0.9 um in run r16. The unit clusters follow their units' placement and move with it.
+Each tie cell drives 30 inputs, a load of 25.5 fF at placement in run r23. Clusters ``c00`` to ``c40`` take the free point nearest the centre of each 30 um tile of the core, outside the macro halos, the north strip and 10 um along the die edges, and no two of them lie closer than 15 um. Clusters ``c41`` to ``c44`` take the free point nearest the centre of the placed cells of a control unit. The table gives the centre of each cluster as placed before legalization. The tile clusters lie where release 1.3 has them, and the unit clusters follow their units' placement, so all four moved in release 2.0.
 
-.. list-table:: Cluster centres in um, run r16
+.. list-table:: Cluster centres in um, run r23
    :header-rows: 1
 
    * - y
@@ -614,16 +722,16 @@ Each tie cell drives 30 inputs, a load of 25.5 fF at placement in run r16. Clust
      - ``c03`` 32.16, ``c08`` 47.16, ``c15`` 103.16, ``c20`` 148.16, ``c27`` 197.16, ``c34`` 257.16, ``c39`` 276.16
    * - 137.16
      - ``c04`` 32.16, ``c09`` 47.16, ``c16`` 103.16, ``c21`` 148.16, ``c28`` 197.16, ``c35`` 257.16, ``c40`` 276.16
-   * - 93.05
-     - ``c41`` 251.74, beside ``u_sequencer``
-   * - 23.57
-     - ``c42`` 201.74, beside ``u_decision``
-   * - 48.67
-     - ``c43`` 214.61, beside ``u_regs`` and ``u_config_sync``
-   * - 71.14
-     - ``c44`` 258.76, beside ``u_candidate``
+   * - 96.02
+     - ``c41`` 251.60, beside ``u_sequencer``
+   * - 23.69
+     - ``c42`` 205.26, beside ``u_decision``
+   * - 50.50
+     - ``c43`` 216.13, beside ``u_regs`` and ``u_config_sync``
+   * - 71.75
+     - ``c44`` 259.91, beside ``u_candidate``
 
 Four-state reset check on the netlist
 -------------------------------------
 
-The four-state reset check of the control outputs, which the RTL passes, also runs on the final netlist with the kit's cell models at zero delay. In run r16 it passes, with 3,152 checks and none failed. The ready outputs, ``res_valid``, ``ahb_hreadyout`` and ``ahb_hresp`` are known from the first clock edges of the reset on, and so is ``scan_out``. On earlier builds six chains ended on registers without reset, and ``scan_out`` was unknown in 551 samples.
+The four-state reset check of the control outputs, which the RTL passes, also runs on the final netlist with the kit's cell models at zero delay. In run r23 it passes, with 3,152 checks and none failed. The ready outputs, ``res_valid``, ``ahb_hreadyout`` and ``ahb_hresp`` are known from the first clock edges of the reset on, and so is ``scan_out``. On earlier builds six chains ended on registers without reset, and ``scan_out`` was unknown in 551 samples.
