@@ -11,7 +11,7 @@ Each release is rebuilt and signed off from its own commit, in a clean checkout 
      - command
      - layout signed off
    * - 2.0
-     - ``RELEASE_COMMIT``
+     - ``506ef1c``
      - ``make signoff SIGNOFF_FLAGS=--release`` then ``make views``
      - ``build/flow/final``, on ``signoff/shiojiri_me_1250.toml`` and ``signoff/shiojiri_me.toml``
    * - 1.3
@@ -34,7 +34,7 @@ Each release is rebuilt and signed off from its own commit, in a clean checkout 
 Release 2.0
 -----------
 
-Release 2.0 is commit ``RELEASE_COMMIT``. Run r25 built it in a clean checkout with an empty build folder: ``make signoff`` with ``--release`` passed to the sign-off command gave SIGNOFF PASS on ``signoff/shiojiri_me_1250.toml`` (``clk_core`` at 800 ps) and on ``signoff/shiojiri_me.toml`` (893 ps) for the same layout, the project's own checks passed on that layout, and ``make views`` wrote the hand-off views and read every one of them back. Runs r23 and r24 signed off the same layout at each grade and recorded its figures.
+Release 2.0 is commit ``506ef1c``. Run r25 built it in a clean checkout with an empty build folder: ``make signoff`` with ``--release`` passed to the sign-off command gave SIGNOFF PASS on ``signoff/shiojiri_me_1250.toml`` (``clk_core`` at 800 ps) and on ``signoff/shiojiri_me.toml`` (893 ps) for the same layout, the project's own checks passed on that layout, and ``make views`` wrote the hand-off views and read every one of them back. Runs r23 and r24 signed off the same layout at each grade and recorded its figures.
 
 Release 2.0 is the 1.25 GHz speed grade of the engine, with the function of release 1.3, implemented again from synthesis in the outline, macro places, pins and spare clusters of releases 1.2 and 1.3, so that its abstract equals release 1.3's and it can replace release 1.3 at either clock:
 

@@ -23,3 +23,4 @@ r21,e2a286a,final at 800 ps and sign-off on the 1.25 GHz configuration (SIGNOFF 
 r22,7917569,final with the current-block RAM grid and sign-off on the 1.25 GHz configuration with --record (SIGNOFF FAIL: clocks on port skew 48.2 ps; drop 2.28% and 1.99%),15,52905,+20.2,0,+16.4,0,0,23306,r22_power_grid.rst
 r23,b618951,development sign-off of the release 2.0 layout on the 1.25 GHz configuration (SIGNOFF PASS with --record; views read back 5 of 5),15,52905,+21.4,0,+16.8,0,0,23293,r23_signoff_1250.rst
 r24,b618951,sign-off of the release 2.0 layout on the 1.12 GHz configuration (SIGNOFF PASS with --record),15,52905,+114.4,0,+16.8,0,0,23293,r24_signoff_1120.rst
+r25,506ef1c,release 2.0 from a clean checkout (SIGNOFF PASS with --release on both configurations; views read back 5 of 5),15,52905,+21.4,0,+16.8,0,0,23293,r25_release_2_0.rst
