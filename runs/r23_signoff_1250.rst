@@ -14,6 +14,8 @@ The layout of ``b618951``, with the reset gating, the current-block RAM grid and
     N/A   record       14 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS shiojiri_me_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+Placed at the slow corner before the tree, the layout had -41.9 ps WNS and -827.9 ps TNS (``u_sad`` -41.9 ps over 55 endpoints, ``u_align_even`` -35.7 ps, ``u_decision`` -32.6 ps over 16, ``u_sequencer`` -5.7 ps, every other unit passing), against -75.9 ps for the first placement of r20. No RTL change aimed at these units, so the gain comes from the synthesis of the changed sources, and the SAD array is still the worst unit.
+
 Mutants: 29 of 30 caught over all modules and 19 of 20 in control, with the two survivors of release 1.3 (``rtl/config_sync.sv`` line 134 and ``rtl/current_store.sv`` line 167, whose reasons stand in run record r04). Coverage: 992 of 992 lines and 363 of 363 branches.
 
 The clock-tree stage found one register of a port path, the chain end ``u_window.bank_read_last[1]``, 44 ps ahead of the mean arrival, and delayed its leaf by one buffer (``port_skew.txt``). Sign-off's port skew was then 23.5 ps against the limit of 40 ps, where the layout of ``7917569`` had failed with 48.2 ps on the same register. The project's own checks passed on the same layout: insertion delay at most 285.1 ps (registers 215.6 to 285.1 ps, SRAM clock pins 166.7 to 200.1 ps), Vt mix RVT 51.7%, LVT 30.4% and SLVT 17.9% of 66,859 cells, scan shift through all eight chains (8,262 scan flops, 1,155 to 1,159 on each ``clk_core`` chain and 162 on the ``clk_fabric`` chain), and the port-buffer check on its planted fault.
