@@ -14,7 +14,7 @@ The layout of ``b618951``, with the reset gating, the current-block RAM grid and
     N/A   record       14 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS shiojiri_me_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Placed at the slow corner before the tree, the layout had -41.9 ps WNS and -827.9 ps TNS (``u_sad`` -41.9 ps over 55 endpoints, ``u_align_even`` -35.7 ps, ``u_decision`` -32.6 ps over 16, ``u_sequencer`` -5.7 ps, every other unit passing), against -75.9 ps for the first placement of r20. No RTL change aimed at these units, so the gain comes from the synthesis of the changed sources, and the SAD array is still the worst unit.
+Placed at the slow corner before the tree, the layout had -41.9 ps WNS and -827.9 ps TNS (``u_sad`` -41.9 ps over 55 endpoints, ``u_align_even`` -35.7 ps, ``u_decision`` -32.6 ps over 16, ``u_sequencer`` -5.7 ps, every other unit passing), against -75.9 ps for the first placement of r20. No RTL change aimed at these units. The sources changed only in the reset gating and the layout timer now follows clear arcs, and synthesis and the timing-driven placement of that design gave this result, with the SAD array still the worst unit.
 
 Mutants: 29 of 30 caught over all modules and 19 of 20 in control, with the two survivors of release 1.3 (``rtl/config_sync.sv`` line 134 and ``rtl/current_store.sv`` line 167, whose reasons stand in run record r04). Coverage: 992 of 992 lines and 363 of 363 branches.
 
