@@ -1,9 +1,3 @@
-[files]
-synth = "build/flow/synth/shiojiri_me.v"
-def = "build/flow/final/shiojiri_me.def"
-gds = "build/flow/final/shiojiri_me.gds"
-
-
 [[macro]]
 name = "fakeram7_256x256"
 model = ["models/fakeram7_256x256.sv"]

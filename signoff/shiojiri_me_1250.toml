@@ -15,3 +15,8 @@ sdc = ["constraints/shift.sdc"]
 [[goal]]
 figure = "power_mw"
 max = 85
+
+[files]
+synth = "build/flow/synth/shiojiri_me.v"
+def = "build/flow/final/shiojiri_me.def"
+gds = "build/flow/final/shiojiri_me.gds"

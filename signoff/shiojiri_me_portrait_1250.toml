@@ -1,0 +1,22 @@
+include = ["signoff/shiojiri_me_portrait_1250.limits.toml", "signoff/implementation.toml"]
+design = "design.json"
+patience = 3
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { SPEED_GRADE = "1250" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# workload power after the SRAM and register clock gates of release 2.1
+[[goal]]
+figure = "power_mw"
+max = 85
+
+[files]
+synth = "build/flow/synth/shiojiri_me.v"
+def = "build/portrait/final/shiojiri_me.def"
+gds = "build/portrait/final/shiojiri_me.gds"
