@@ -27,23 +27,32 @@ ORIENTATIONS = {
     "fakeram_256x64": {"N"},
     "fakeregfile_64x64": {"FN"},
 }
+# the portrait's: west banks FN and east banks N, S and FS for a mirrored upper pair, current-block RAMs facing
+# east and vector RAMs facing west
+PORTRAIT_ORIENTATIONS = {
+    "fakeram7_256x256": {"N", "FN", "S", "FS"},
+    "fakeram_256x64": {"N", "FS"},
+    "fakeregfile_64x64": {"FN", "S"},
+}
 MACRO_COUNTS = {"fakeram7_256x256": 4, "fakeram_256x64": 2, "fakeregfile_64x64": 4}
 # the two stages of u_reset_sync and of u_north_reset, whose asynchronous clear has no scan twin in the kit
 SYNCHRONIZER_FLOPS = 4
 UTILIZATION_TOLERANCE = 4.0
 ASPECT_TOLERANCE = 0.1
+PLACE_TOLERANCE = 0.5
 
 
 class InputError(Exception):
     pass
 
 
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    for line in open(path):
-        match = re.match(r"^([A-Z_]+)\s*:?=\s*(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"^([A-Z_]+)\s*:?=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -76,6 +85,15 @@ def read_cells(paths):
             if re.match(rf"^\s*END\s+{re.escape(pin or '')}\s*$", line):
                 pin = None
     return sizes, directions
+
+
+def read_site(paths, name):
+    for path in paths:
+        text = open(path).read()
+        match = re.search(rf"^\s*SITE\s+{re.escape(name)}\s*$.*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S | re.M)
+        if match:
+            return float(match.group(1)), float(match.group(2))
+    raise InputError(f"no LEF defines the site {name}")
 
 
 def section(text, name):
@@ -198,9 +216,92 @@ def side_of(point, die, margin=0.5):
     return "inside"
 
 
+def check_portrait_macros(settings, macros, box_of, core, record):
+    """Window banks in facing pairs at the core edges or on the centre line, r0 under the north strip and r1 below,
+    current-block RAMs in two columns and vector RAMs at the east core edge."""
+    left, bottom, right, top = core
+    stacked = settings["BANK_ARRANGEMENT"] == "stacked"
+    mirrored = settings.get("UPPER_BANKS_MIRRORED", "0") == "1"
+    channel = float(settings["BANK_CHANNEL"])
+    bank_rows = {}
+    unnamed = []
+    for bank in (component for component in macros if component[1] == "fakeram7_256x256"):
+        match = re.search(r"_r(\d+)_q\d+\b", bank[0])
+        if match:
+            bank_rows.setdefault(int(match.group(1)), []).append(bank)
+        else:
+            unnamed.append(bank[0])
+
+    # pairs: the west bank's pins on its east side, the east bank's on its west side
+    faults = [f"{name} has no row in its name" for name in unnamed]
+    sides = {}
+    for row in (0, 1):
+        pair = sorted(bank_rows.get(row, []), key=lambda bank: box_of(bank)[0])
+        if len(pair) != 2:
+            faults.append(f"{len(pair)} r{row} banks, not 2")
+            continue
+        west, east = pair
+        sides[row] = pair
+        expected = ("S", "FS") if row == 0 and mirrored else ("FN", "N")
+        for bank, side, orientation in ((west, "west", expected[0]), (east, "east", expected[1])):
+            if bank[4] != orientation:
+                faults.append(f"{bank[0]} is {bank[4]} as the {side} bank of r{row}, {orientation} faces the channel")
+        west_box, east_box = box_of(west), box_of(east)
+        if stacked:
+            gap = east_box[0] - west_box[2]
+            middle = (east_box[0] + west_box[2]) / 2
+            if abs(gap - channel) > PLACE_TOLERANCE or abs(middle - (left + right) / 2) > PLACE_TOLERANCE:
+                faults.append(f"r{row} channel {gap:.2f} um wide around x = {middle:.2f} um, "
+                              f"not {channel} um around the centre line at {(left + right) / 2:.2f}")
+        else:
+            if abs(west_box[0] - left) > PLACE_TOLERANCE:
+                faults.append(f"{west[0]} {west_box[0] - left:.2f} um off the west core edge")
+            if abs(east_box[2] - right) > PLACE_TOLERANCE:
+                faults.append(f"{east[0]} {right - east_box[2]:.2f} um off the east core edge")
+    where = "on the centre line" if stacked else "at the west and east core edges"
+    upper = "S and FS" if mirrored else "FN and N"
+    record("window bank pairs", not faults, "; ".join(faults) if faults else
+           f"r0 and r1 pairs {where}, r0 {upper}, r1 FN and N, pins facing the channel")
+
+    # bank rows: r0 tops under the north strip, each r1 bank the row gap below the r0 bank on its side
+    strip = float(settings["NORTH_STRIP"])
+    upper_tops = [box_of(bank)[3] for bank in bank_rows.get(0, [])]
+    under_strip = bool(upper_tops) and all(abs(top - strip - value) < PLACE_TOLERANCE for value in upper_tops)
+    record("north strip", under_strip, f"r0 bank tops {sorted(set(round(value, 2) for value in upper_tops))} um, "
+           f"core top less {strip} um is {top - strip:.2f}")
+    gap = float(settings["BANK_ROW_GAP"])
+    if 0 in sides and 1 in sides:
+        spaces = [box_of(upper)[1] - box_of(lower)[3] for upper, lower in zip(sides[0], sides[1])]
+        record("lower banks", all(abs(space - gap) < PLACE_TOLERANCE for space in spaces),
+               f"r1 banks {[round(space, 2) for space in spaces]} um below the r0 banks west and east, row gap {gap} um")
+    else:
+        record("lower banks", False, "no pair of r0 or of r1 banks")
+
+    # current-block RAMs: two columns side by side
+    current = [box_of(ram) for ram in macros if ram[1] == "fakeregfile_64x64"]
+    columns = []
+    for box in sorted(current):
+        if columns and abs(box[0] - columns[-1][0][0]) <= PLACE_TOLERANCE:
+            columns[-1].append(box)
+        else:
+            columns.append([box])
+    apart = len(columns) == 2 and columns[1][0][0] >= columns[0][0][2]
+    even = len(columns) == 2 and len(columns[0]) == len(columns[1])
+    record("current-block columns", apart and even,
+           f"{[len(column) for column in columns]} RAMs in columns at x {[round(column[0][0], 2) for column in columns]} um"
+           + ("" if apart or len(columns) != 2 else ", overlapping"))
+
+    # vector RAMs on the east core edge
+    vectors = [ram for ram in macros if ram[1] == "fakeram_256x64"]
+    off = [f"{ram[0]} {right - box_of(ram)[2]:.2f} um" for ram in vectors if abs(box_of(ram)[2] - right) > PLACE_TOLERANCE]
+    record("vector RAMs", bool(vectors) and not off, f"{len(vectors) - len(off)} of {len(vectors)} at the east core edge"
+           + (f", off it {', '.join(off)}" if off else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", action="append", required=True,
+                        help="flow settings; later files override earlier ones, in make's include order")
     parser.add_argument("--pdn", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--pins", required=True, help="the committed pin table (PIN_TABLE)")
@@ -213,9 +314,18 @@ def main():
         sizes, directions = read_cells(arguments.lef)
         design = read_def(arguments.def_file)
         pin_rows = read_table(arguments.pins)
+        configs = " and ".join(arguments.config) + (" set" if len(arguments.config) > 1 else " sets")
         for key in ("CORE_UTILIZATION", "CORE_ASPECT", "CORE_MARGIN", "MACRO_HALO", "SIGNAL_LAYERS", "NORTH_STRIP", "SCAN_CHAINS"):
             if key not in settings:
-                raise InputError(f"{arguments.config} sets no {key}")
+                raise InputError(f"{configs} no {key}")
+        portrait = float(settings["CORE_ASPECT"]) < 1
+        if portrait:
+            for key in ("PLACE_SITE", "BANK_ARRANGEMENT", "BANK_ROW_GAP", "BANK_CHANNEL"):
+                if key not in settings:
+                    raise InputError(f"{configs} no {key}")
+            if settings["BANK_ARRANGEMENT"] not in ("edges", "stacked"):
+                raise InputError(f"BANK_ARRANGEMENT is {settings['BANK_ARRANGEMENT']}, neither edges nor stacked")
+            site_width, row_pitch = read_site(arguments.lef, settings["PLACE_SITE"])
     except (OSError, InputError, PinError) as error:
         print(f"floorplan check: cannot read the inputs: {error}")
         return 2
@@ -254,24 +364,38 @@ def main():
     target = float(settings["CORE_UTILIZATION"])
     record("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
            f"{utilization:.1f}% of the {core_width:.1f} x {core_height:.1f} um core, target {target:.0f}%")
-    aspect = core_width / core_height
-    record("outline", abs(aspect - float(settings["CORE_ASPECT"])) <= ASPECT_TOLERANCE and core_width > core_height,
-           f"width over height {aspect:.2f}, wide side north")
+    if portrait:
+        ratio = core_height / core_width
+        record("outline", abs(ratio - 1 / float(settings["CORE_ASPECT"])) <= ASPECT_TOLERANCE and core_height > core_width,
+               f"height over width {ratio:.2f}, short side north")
+        if "CORE_WIDTH" in settings and "CORE_HEIGHT" in settings:
+            width, height = float(settings["CORE_WIDTH"]), float(settings["CORE_HEIGHT"])
+            record("core size", abs(core_width - width) <= site_width + 1e-6 and abs(core_height - height) <= row_pitch + 1e-6,
+                   f"{core_width:.2f} x {core_height:.2f} um against CORE_WIDTH x CORE_HEIGHT {width:.2f} x {height:.2f} um, "
+                   f"held within a site ({site_width} um) and a row ({row_pitch} um)")
+    else:
+        aspect = core_width / core_height
+        record("outline", abs(aspect - float(settings["CORE_ASPECT"])) <= ASPECT_TOLERANCE and core_width > core_height,
+               f"width over height {aspect:.2f}, wide side north")
 
     # macros: counts, orientations, facing pairs under the north strip
+    allowed = PORTRAIT_ORIENTATIONS if portrait else ORIENTATIONS
     for master, count in MACRO_COUNTS.items():
         found = [component for component in macros if component[1] == master]
         record(f"macros {master}", len(found) == count, f"{len(found)} of {count}")
-        wrong = [f"{name} {orientation}" for name, _, _, _, orientation in found if orientation not in ORIENTATIONS[master]]
-        record(f"orientation {master}", not wrong, ", ".join(wrong) if wrong else f"all in {sorted(ORIENTATIONS[master])}")
-    banks = sorted((component for component in macros if component[1] == "fakeram7_256x256"), key=lambda component: component[2])
-    pairs_face = len(banks) == 4 and [bank[4] for bank in banks] == ["FN", "N", "FN", "N"]
-    record("window bank pairs", pairs_face, "mirrored bank west of its partner in each pair, pins facing the channel"
-           if pairs_face else f"orientations west to east {[bank[4] for bank in banks]}")
-    strip = float(settings["NORTH_STRIP"])
-    tops = [box_of(bank)[3] for bank in banks]
-    under_strip = bool(tops) and all(abs(core[3] - strip - value) < 0.5 for value in tops)
-    record("north strip", under_strip, f"bank tops {sorted(set(round(value, 2) for value in tops))} um, core top less {strip} um is {core[3] - strip:.2f}")
+        wrong = [f"{name} {orientation}" for name, _, _, _, orientation in found if orientation not in allowed[master]]
+        record(f"orientation {master}", not wrong, ", ".join(wrong) if wrong else f"all in {sorted(allowed[master])}")
+    if portrait:
+        check_portrait_macros(settings, macros, box_of, core, record)
+    else:
+        banks = sorted((component for component in macros if component[1] == "fakeram7_256x256"), key=lambda component: component[2])
+        pairs_face = len(banks) == 4 and [bank[4] for bank in banks] == ["FN", "N", "FN", "N"]
+        record("window bank pairs", pairs_face, "mirrored bank west of its partner in each pair, pins facing the channel"
+               if pairs_face else f"orientations west to east {[bank[4] for bank in banks]}")
+        strip = float(settings["NORTH_STRIP"])
+        tops = [box_of(bank)[3] for bank in banks]
+        under_strip = bool(tops) and all(abs(core[3] - strip - value) < 0.5 for value in tops)
+        record("north strip", under_strip, f"bank tops {sorted(set(round(value, 2) for value in tops))} um, core top less {strip} um is {core[3] - strip:.2f}")
 
     # keep-outs: no row within the halo of a macro
     halo = float(settings["MACRO_HALO"])
