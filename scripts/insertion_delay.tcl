@@ -12,6 +12,9 @@ set_propagated_clock [all_clocks]
 # parasitics
 set spef [expr {[info exists ::env(OWN_CHECK_SPEF)] ? $::env(OWN_CHECK_SPEF) : ""}]
 if {$spef ne ""} {
+    if {![file isfile $spef] || ![file readable $spef]} {
+        error "cannot read the SPEF $spef"
+    }
     read_spef $spef
     set parasitics "from $spef"
 } else {
@@ -90,72 +93,38 @@ if {$spef ne ""} {
     }
     set bare [lmap name $drivers {expr {[dict exists $missing $name] ? $name : [continue]}}]
     if {[llength $bare]} {
-        lappend failures "[llength $bare] of [llength $drivers] clock nets have no parasitics, such as the one driven by [lindex $bare 0]"
+        lappend failures "[llength $bare] of [llength $drivers] clock nets have no parasitics in $spef,\
+            such as the one driven by [lindex $bare 0]"
     }
 }
 
-# latency of the rising edge at each sink, late, with the constraints' derates
-set limit 350.0
-set counts {register 0 "clock gate" 0 SRAM 0}
-set latencies {}
-set unreached {}
-foreach sink $sinks {
-    lassign $sink pin kind
-    dict incr counts $kind
-
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival] || [string match -nocase *inf* $arrival]} {
-        lappend unreached [get_full_name $pin]
-        continue
-    }
-    lappend latencies [list [expr {$arrival - $origin}] [get_full_name $pin] $kind]
-}
-
-# report
-puts "insertion delay of clk_core at the slow corner, parasitics $parasitics"
-puts "sinks: [dict get $counts register] registers, [dict get $counts {clock gate}] clock gates,\
-    [dict get $counts SRAM] SRAM clock pins"
 foreach pin $strays {
     lappend failures "clk_core reaches [get_full_name $pin], which is no clock pin"
 }
-foreach name $unreached {
-    lappend failures "no clk_core arrival at $name"
-}
-if {![llength $latencies]} {
-    lappend failures "no sinks found"
-} else {
-    set ranked [lsort -real -decreasing -index 0 $latencies]
-    set values [lmap entry $ranked {lindex $entry 0}]
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    puts [format "latency: max %.1f ps, min %.1f ps, mean %.1f ps, limit %.0f ps" \
-        [lindex $values 0] [lindex $values end] $mean $limit]
-    puts "latest sinks:"
-    foreach entry [lrange $ranked 0 4] {
-        puts [format "  %7.1f  %s (%s)" {*}$entry]
-    }
-    foreach kind {register "clock gate" SRAM} {
-        set own [lmap entry $ranked {expr {[lindex $entry 2] eq $kind ? [lindex $entry 0] : [continue]}}]
-        if {[llength $own]} {
-            puts [format "  %s: max %.1f ps, min %.1f ps" $kind [lindex $own 0] [lindex $own end]]
-        }
-    }
-    puts "SRAM clock pins:"
-    foreach entry [lsort -index 1 $latencies] {
-        if {[lindex $entry 2] eq "SRAM"} {
-            puts [format "  %7.1f  %s" {*}$entry]
-        }
-    }
-    set over [llength [lmap value $values {expr {$value > $limit ? $value : [continue]}}]]
-    if {$over} {
-        lappend failures [format "%d of %d sinks over %.0f ps" $over [llength $values] $limit]
+
+# latency of the rising edge at each sink, late, with the constraints' derates
+set rows {}
+foreach sink $sinks {
+    lassign $sink pin kind
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || [string match -nocase *inf* $arrival]} {
+        lappend rows [join [list unreached $kind [get_full_name $pin]] "\t"]
+    } else {
+        lappend rows [join [list sink [format %.4f [expr {$arrival - $origin}]] $kind [get_full_name $pin]] "\t"]
     }
 }
 
+# The table is written under a temporary name and renamed when complete, so a pass that stops leaves no table.
+set table $::env(OWN_CHECK_SINKS)
+set channel [open $table.part w]
+puts $channel "parasitics\t$parasitics"
 foreach failure $failures {
-    puts "FAIL $failure"
+    puts $channel "fail\t$failure"
 }
-if {[llength $failures]} {
-    puts "insertion delay: FAIL"
-    exit 1
+foreach row $rows {
+    puts $channel $row
 }
-puts "insertion delay: pass"
+puts $channel "end\t[llength $rows]"
+close $channel
+file rename -force $table.part $table
+puts "insertion delay: [llength $rows] sinks written to $table, parasitics $parasitics"
