@@ -1,15 +1,26 @@
 DESIGN := shiojiri_me
 DESIGN_JSON ?= design.json
-BUILD ?= build/flow
 FLOW_THREADS ?= 8
 FLOW_DIR := flow
-# the layout is built for the 1.25 GHz grade and signed off at both grades, each with a configuration of its own
+# Two layouts of one synthesized netlist: the landscape block and its portrait derivative (OUTLINE=portrait), each
+# built in a folder of its own from the landscape's synthesis.
+OUTLINE ?= landscape
+OUTLINES := landscape portrait
+LANDSCAPE_BUILD := build/flow
+BUILD ?= $(if $(filter portrait,$(OUTLINE)),build/portrait,$(LANDSCAPE_BUILD))
+LEVEL_NAME := $(if $(filter portrait,$(OUTLINE)),$(DESIGN)_portrait,$(DESIGN))
+# each layout is built for the 1.25 GHz grade and signed off at both grades, each with a configuration of its own
 SPEED_GRADE ?= 1250
-LEVEL := $(DESIGN)_1250
-LEVELS := $(DESIGN)_1250 $(DESIGN)
+LEVEL := $(LEVEL_NAME)_1250
+LEVELS := $(LEVEL_NAME)_1250 $(LEVEL_NAME)
 .DEFAULT_GOAL := all
 
 include flow/config.mk
+ifeq ($(OUTLINE),portrait)
+include flow/portrait.mk
+else ifneq ($(OUTLINE),landscape)
+$(error OUTLINE is $(OUTLINE), not landscape or portrait)
+endif
 include tools/tools.mk
 include tools/bench_tools.mk
 include tools/checks_tools.mk
@@ -28,6 +39,7 @@ export SPEED_GRADE DONT_USE_CELLS FUNC_SDC SHIFT_SDC SYNTH_LIB_FILES RTL_FILES R
 export SRAM_CLOCK_PINS SRAM_GATE_CELL PORT_SKEW_MARGIN CLOCK_WIRE_LAYER TRUNK_BUFFER CLOCK_BUFFERS TRUNK_WIDTHS TRUNK_SPACING SETUP_MARGIN HOLD_MARGIN HOLD_CELLS ROUTE_ADJUSTMENTS ROUTE_SLACK_LIMIT FILL_CELLS
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CORE_WIDTH CORE_HEIGHT NORTH_STRIP BANK_CHANNEL SEQUENCER_GAP
 export PLACE_SITE MACRO_HALO CURRENT_COLUMN_X CURRENT_COLUMN_GAP TAP_DISTANCE TAP_CELL SIGNAL_LAYERS CLOCK_LAYERS
+export CLOCK_GATE_SPLIT STREAM_CONTROL_REGION STREAM_CONTROL_CELLS MACRO_PLACEMENT BANK_ARRANGEMENT UPPER_BANKS_MIRRORED BANK_ROW_GAP CURRENT_COLUMN_SPACING CLOCK_TREE
 export PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PIN_TABLE SCAN_STITCH PLACE_DENSITY UNTIMED_PORTS
 export SPARE_PITCH SPARE_EDGE_MARGIN SPARE_UNITS SPARE_CELLS SPARE_TIE_CELL SPARE_TIE_LOAD
 export DECAP_CELLS DECAP_UNITS DECAP_BIN DECAP_FILL DECAP_MARGIN
@@ -39,7 +51,7 @@ export PORT_WIRE_LIMIT PORT_BUFFER_CELL PORT_UNREAD_INPUTS
 all: final
 
 # synthesis
-SYNTH_DIR := $(BUILD)/synth
+SYNTH_DIR := $(LANDSCAPE_BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 export SYNTH_DIR SYNTH_NETLIST
 SYNTH_PARAMETERS ?=
@@ -68,10 +80,11 @@ pin-table:
 FLOORPLAN_DIR := $(BUILD)/floorplan
 FLOORPLAN_DB := $(FLOORPLAN_DIR)/$(DESIGN).odb
 export FLOORPLAN_DB
-FLOORPLAN_SCRIPTS := $(addprefix flow/,load.tcl floorplan.tcl pins.tcl pdn.tcl scan.tcl)
+FLOORPLAN_SCRIPTS := $(addprefix flow/,load.tcl floorplan.tcl pins.tcl pdn.tcl scan.tcl) $(MACRO_PLACEMENT)
 FLOORPLAN_SETTINGS := SPEED_GRADE LAYOUT_VERSION PLACE_SITE CELL_LEFS MACRO_LEFS CORNERS SLOW_LIB_FILES FAST_LIB_FILES CORE_UTILIZATION CORE_ASPECT \
   CORE_MARGIN CORE_WIDTH CORE_HEIGHT NORTH_STRIP BANK_CHANNEL SEQUENCER_GAP MACRO_HALO CURRENT_COLUMN_X \
-  CURRENT_COLUMN_GAP TAP_DISTANCE TAP_CELL SIGNAL_LAYERS CLOCK_LAYERS PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
+  CURRENT_COLUMN_GAP TAP_DISTANCE TAP_CELL SIGNAL_LAYERS CLOCK_LAYERS PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL \
+  BANK_ARRANGEMENT UPPER_BANKS_MIRRORED BANK_ROW_GAP CURRENT_COLUMN_SPACING
 
 $(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_NETLIST) FORCE
 	@$(STAMP) $@ $(SYNTH_NETLIST) $(FUNC_SDC) $(FLOORPLAN_SCRIPTS) $(PIN_TABLE) -- $(foreach v,$(FLOORPLAN_SETTINGS),$(v)="$(strip $($(v)))")
@@ -86,6 +99,7 @@ PLACE_DIR := $(BUILD)/place
 PLACE_DB := $(PLACE_DIR)/$(DESIGN).odb
 PLACE_SCRIPTS := flow/load.tcl flow/place.tcl flow/unit_slack.py $(SCAN_STITCH) flow/spares.tcl
 PLACE_SETTINGS := SPEED_GRADE LAYOUT_VERSION DONT_USE_CELLS PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS NORTH_STRIP MACRO_HALO \
+  STREAM_CONTROL_REGION STREAM_CONTROL_CELLS \
   SPARE_PITCH SPARE_EDGE_MARGIN SPARE_UNITS SPARE_CELLS SPARE_TIE_CELL SPARE_TIE_LOAD
 
 $(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DB) FORCE
@@ -100,9 +114,9 @@ place: $(PLACE_DB)
 # clock tree: trunk and H-tree, register trees, SRAM clocks, port budgets after the tree, repair
 CTS_DIR := $(BUILD)/cts
 CTS_DB := $(CTS_DIR)/$(DESIGN).odb
-CTS_SCRIPTS := flow/load.tcl flow/cts.tcl flow/hold_classes.tcl flow/port_buffers.tcl flow/modes.tcl flow/port_skew.tcl flow/report.tcl
+CTS_SCRIPTS := flow/load.tcl flow/cts.tcl $(CLOCK_TREE) flow/hold_classes.tcl flow/port_buffers.tcl flow/modes.tcl flow/port_skew.tcl flow/report.tcl
 CTS_SETTINGS := SPEED_GRADE LAYOUT_VERSION DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS CLOCK_WIRE_LAYER TRUNK_BUFFER CLOCK_BUFFERS PORT_SKEW_MARGIN \
-  SRAM_CLOCK_PINS SRAM_GATE_CELL \
+  SRAM_CLOCK_PINS SRAM_GATE_CELL CLOCK_TREE CLOCK_GATE_SPLIT \
   TRUNK_WIDTHS TRUNK_SPACING SETUP_MARGIN HOLD_MARGIN HOLD_CELLS HOLD_REPAIR_OPTIONS CLOCK_TREE_OPTIONS REPAIR_DESIGN_OPTIONS PORT_WIRE_LIMIT PORT_BUFFER_CELL PORT_UNREAD_INPUTS
 
 $(CTS_DIR)/inputs.sha256: $(PLACE_DB) FORCE
@@ -113,6 +127,24 @@ $(CTS_DB): $(CTS_DIR)/inputs.sha256
 	IMAGE_DEF=$(CTS_DIR)/$(DESIGN).def IMAGE_FILE=$(abspath $(CTS_DIR)/$(DESIGN).png) $(run_image)
 
 cts: $(CTS_DB)
+
+# distances of the placed design that the plan's budget table estimates
+.PHONY: placement-distances
+placement-distances: $(PLACE_DB)
+	mkdir -p $(PLACE_DIR)/distances
+	PLACE_DB=$(PLACE_DB) $(call run_layout,$(PLACE_DIR)/distances,scripts/placement_distances.tcl)
+	sed -n '/^north signal pins/,$$p' $(PLACE_DIR)/distances/log.txt
+
+# trial of a floorplan: global route of the clock-tree stage's database, slack by unit on its wires and the map of
+# its routing demand, for comparing arrangements before routing
+TRIAL_DIR := $(BUILD)/trial
+
+.PHONY: trial
+trial: $(CTS_DB)
+	mkdir -p $(TRIAL_DIR)
+	STAGE_DIR=$(TRIAL_DIR) CTS_DB=$(CTS_DB) $(call run_layout,$(TRIAL_DIR),flow/trial.tcl)
+	python3 flow/unit_slack.py $(TRIAL_DIR)/setup_ends.txt > $(TRIAL_DIR)/unit_slack.txt
+	python3 flow/congestion_map.py $(TRIAL_DIR)/route.guide $(CTS_DIR)/$(DESIGN).def > $(TRIAL_DIR)/congestion_map.txt
 
 # planted fault for the port-buffer rule: in a copy of the clock-tree stage's database the port buffer of
 # ahb_hwdata[2] moves 60 um east, and the rule must fail on that input
@@ -144,8 +176,8 @@ decap: $(DECAP_DB)
 # routing: global route, repair on its wires, detailed route, antenna check
 ROUTE_DIR := $(BUILD)/route
 ROUTE_DB := $(ROUTE_DIR)/$(DESIGN).odb
-ROUTE_SCRIPTS := flow/load.tcl flow/route.tcl flow/hold_classes.tcl flow/modes.tcl flow/report.tcl
-ROUTE_SETTINGS := SPEED_GRADE LAYOUT_VERSION DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENTS ROUTE_SLACK_LIMIT \
+ROUTE_SCRIPTS := flow/load.tcl flow/route.tcl flow/port_buffers.tcl flow/hold_classes.tcl flow/modes.tcl flow/report.tcl
+ROUTE_SETTINGS := SPEED_GRADE LAYOUT_VERSION DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENTS ROUTE_SLACK_LIMIT PORT_WIRE_LIMIT \
   SETUP_MARGIN HOLD_MARGIN HOLD_CELLS HOLD_REPAIR_OPTIONS REPAIR_DESIGN_OPTIONS
 
 $(ROUTE_DIR)/inputs.sha256: $(DECAP_DB) FORCE
@@ -282,7 +314,8 @@ equivalence: $(PLACE_DB)
 
 # constraints and taps of the placed design against the sign-off limits
 early: $(PLACE_DB)
-	signoff run signoff/$(LEVEL).toml -j $(FLOW_THREADS) --early $(PLACE_DIR)/$(DESIGN).def --out build/signoff/early
+	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml -j $(FLOW_THREADS) --early $(PLACE_DIR)/$(DESIGN).def \
+	  --out build/signoff/early/$(level) &&) true
 
 # clock arrival of every SRAM clock pin at both corners, its gate's enable setup slack and the worst hold slack of
 # its inputs and of the registers behind its outputs, on a routed layout, for the run records
@@ -292,12 +325,42 @@ macro-timing:
 	  > $(BUILD)/macro_timing.log 2>&1 || { tail -5 $(BUILD)/macro_timing.log; exit 1; }
 	sed -n '/^clock pin/,$$p' $(BUILD)/macro_timing.log
 
-# floorplan and scan targets of the placed design
-FLOORPLAN_CHECK := python3 scripts/floorplan_check.py --config flow/config.mk --pdn flow/pdn.tcl --pins $(PIN_TABLE) \
-  $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
+# the portrait's pin table, written from its pin plan for the ports and directions of the landscape's table
+.PHONY: pin-table-portrait
+pin-table-portrait:
+	python3 scripts/pin_plan.py --config flow/config.mk --config flow/portrait.mk --ports flow/pins.tsv \
+	  --tracks $(PLATFORM_DIR)/openRoad/make_tracks.tcl flow/pin_plan_portrait.txt flow/pins_portrait.tsv
+
+# floorplan and scan targets of the placed design, the outline's own settings read after the shared ones
+FLOORPLAN_CONFIGS := flow/config.mk $(if $(filter portrait,$(OUTLINE)),flow/portrait.mk)
+FLOORPLAN_CHECK := python3 scripts/floorplan_check.py $(foreach config,$(FLOORPLAN_CONFIGS),--config $(config)) \
+  --pdn flow/pdn.tcl --pins $(PIN_TABLE) $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
 
 floorplan-check: $(PLACE_DB)
 	$(FLOORPLAN_CHECK) $(PLACE_DIR)/$(DESIGN).def
+ifeq ($(OUTLINE),portrait)
+	@echo "the planted faults of tests/cases/floorplan_portrait_bad.def must fail the check, and only the missing cells, pins and chains besides"
+	@mkdir -p $(CHECK_DIR)
+	$(FLOORPLAN_CHECK) tests/cases/floorplan_portrait_bad.def > $(CHECK_DIR)/floorplan_portrait_bad.txt; status=$$?; \
+	  cat $(CHECK_DIR)/floorplan_portrait_bad.txt; test $$status -eq 1
+	grep -Fx 'FAIL  window bank pairs: u_window.u_bank_r1_q1.u_ram is FN as the east bank of r1, N faces the channel' \
+	  $(CHECK_DIR)/floorplan_portrait_bad.txt
+	grep -Fx 'FAIL  north strip: r0 bank tops [287.62, 290.62] um, core top less 8.0 um is 290.62' $(CHECK_DIR)/floorplan_portrait_bad.txt
+	grep -Fx 'FAIL  orientation fakeregfile_64x64: u_current.u_ram1.u_ram N' $(CHECK_DIR)/floorplan_portrait_bad.txt
+	grep -Fx 'FAIL  pins res_*: 1 of 2 off the east side, such as res_valid' $(CHECK_DIR)/floorplan_portrait_bad.txt
+	grep -Fx 'FAIL  pin res_valid: point ( 42 40020 ) where the table has ( 152508 6012 )' $(CHECK_DIR)/floorplan_portrait_bad.txt
+	test "$$(sed -n 's/^FAIL  \([^:]*\):.*/\1/p' $(CHECK_DIR)/floorplan_portrait_bad.txt | paste -sd,)" = \
+	  'utilization,orientation fakeregfile_64x64,window bank pairs,north strip,pins res_*,pin res_valid,pin table,scan chains'
+	@echo "an outline in the landscape's shape and a core 12 rows short must fail the outline and the core size"
+	$(FLOORPLAN_CHECK) tests/cases/floorplan_portrait_landscape.def > $(CHECK_DIR)/floorplan_portrait_landscape.txt; test $$? -eq 1
+	grep -Fx 'FAIL  outline: height over width 0.50, short side north' $(CHECK_DIR)/floorplan_portrait_landscape.txt
+	grep -Fx 'FAIL  core size: 296.46 x 148.23 um against CORE_WIDTH x CORE_HEIGHT 148.23 x 296.46 um, held within a site (0.054 um) and a row (0.27 um)' \
+	  $(CHECK_DIR)/floorplan_portrait_landscape.txt
+	$(FLOORPLAN_CHECK) tests/cases/floorplan_portrait_short.def > $(CHECK_DIR)/floorplan_portrait_short.txt; test $$? -eq 1
+	grep -Fx 'PASS  outline: height over width 1.98, short side north' $(CHECK_DIR)/floorplan_portrait_short.txt
+	grep -Fx 'FAIL  core size: 148.23 x 293.22 um against CORE_WIDTH x CORE_HEIGHT 148.23 x 296.46 um, held within a site (0.054 um) and a row (0.27 um)' \
+	  $(CHECK_DIR)/floorplan_portrait_short.txt
+else
 	@echo "the planted faults of tests/cases/floorplan_bad.def must fail the check"
 	@mkdir -p $(CHECK_DIR)
 	$(FLOORPLAN_CHECK) tests/cases/floorplan_bad.def > $(CHECK_DIR)/floorplan_bad.txt; status=$$?; \
@@ -310,6 +373,7 @@ floorplan-check: $(PLACE_DB)
 	$(FLOORPLAN_CHECK) tests/cases/floorplan_pin_moved.def > $(CHECK_DIR)/floorplan_pin_moved.txt; test $$? -eq 1
 	grep '^FAIL  pin ahb_hwdata\[5\]: point ( 42 38508 ) where the table has ( 42 39276 )$$' $(CHECK_DIR)/floorplan_pin_moved.txt
 	test $$(grep -c -e '^FAIL  pin ' -e '^FAIL  pin table:' $(CHECK_DIR)/floorplan_pin_moved.txt) -eq 1
+endif
 
 # planted fault: a spare flop that a fix has clocked and wired in but left off the chains, which the floorplan check
 # must name and the scan flop count must not match
@@ -338,6 +402,15 @@ CI_STEPS := model-test pixel-test fabric-test reset-check reset-ports reset-port
   spares-bad spares-moved-bad scan-shift scan-shift-bad equivalence early floorplan-check spare-chain-bad \
   $(ECO_CI_STEPS)
 
+# the portrait derivative: placed at 800 ps with the constraint and supply checks, its floorplan check, the
+# equivalence of its placed netlist and the early sign-off of both its grades
+PORTRAIT_CI_STEPS := $(addprefix portrait-,flow-checks floorplan-check equivalence early)
+CI_STEPS += $(PORTRAIT_CI_STEPS)
+
+.PHONY: $(PORTRAIT_CI_STEPS)
+$(PORTRAIT_CI_STEPS): portrait-%:
+	$(MAKE) --no-print-directory $* OUTLINE=portrait
+
 ci-signoff:
 	signoff run signoff/$(LEVEL).toml -j $(FLOW_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
@@ -349,16 +422,28 @@ ci: tools
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# sign-off of the final layout: the command whole, then the project's own checks on the same layout
+# sign-off of both layouts, each at both grades, and the landscape held to release 2.1's layout
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := build/signoff/full
 FINAL_CHECKS := insertion-delay reset-path vt-mix scan-shift port-buffers-bad
 
-signoff: $(RELEASE_DIR)/$(DESIGN).gds
+.PHONY: signoff-layout landscape-unchanged
+signoff:
+	$(foreach outline,$(OUTLINES),$(MAKE) --no-print-directory signoff-layout OUTLINE=$(outline) &&) true
+	$(MAKE) --no-print-directory landscape-unchanged
+
+# The landscape's final DEF and netlist must equal those of release 2.1, whose hashes the table holds.
+landscape-unchanged:
+	sha256sum --check --strict tests/cases/landscape_release_2_1.sha256
+
+# the command whole on one layout, then the project's own checks on the same layout
+signoff-layout: $(RELEASE_DIR)/$(DESIGN).gds
 	$(foreach config,$(RELEASE_CONFIGS),signoff run $(config) -j $(FLOW_THREADS) --out $(SIGNOFF_OUT)/$(basename $(notdir $(config))) \
 	  $(SIGNOFF_FLAGS) &&) true
 	$(MAKE) --no-print-directory $(FINAL_CHECKS) OWN_CHECK_DEF=$(RELEASE_DIR)/$(DESIGN).def \
-	  OWN_CHECK_SPEF=$(RELEASE_DIR)/$(DESIGN).spef OWN_CHECK_DIR=$(RELEASE_CHECK_DIR)/final \
+	  OWN_CHECK_SPEF=$(RELEASE_DIR)/$(DESIGN).spef \
+	  OWN_CHECK_SIGNOFF_SPEF=$(SIGNOFF_OUT)/$(basename $(notdir $(firstword $(RELEASE_CONFIGS))))/parasitics/SS.spef \
+	  OWN_CHECK_DIR=$(RELEASE_CHECK_DIR)/final \
 	  SCAN_NETLIST=$(RELEASE_DIR)/$(DESIGN).v SCAN_CHAIN_REPORT=$(RELEASE_CHAINS) \
 	  SCAN_SHIFT_DIR=$(RELEASE_CHECK_DIR)/scan_final
 
@@ -411,7 +496,11 @@ $(VIEW_WORK)/$(DESIGN)_%.sdc: $(VIEW_SOURCE_DB) $(VIEW_SOURCE_SPEF) $(FUNC_SDC) 
 	sed -e 's/ -library [^ ]*//' $@.written > $@
 	$(VIEW_CHECK) sdc $@ > $(VIEW_WORK)/$*/sdc_check.txt || { cat $(VIEW_WORK)/$*/sdc_check.txt; rm -f $@; exit 1; }
 
-views: $(VIEW_CORNERS:%=$(VIEW_WORK)/$(DESIGN)_%.lib) $(VIEW_SDCS:%=$(VIEW_WORK)/$(DESIGN)_%.sdc) \
+.PHONY: views-layout
+views:
+	$(foreach outline,$(OUTLINES),$(MAKE) --no-print-directory views-layout OUTLINE=$(outline) &&) true
+
+views-layout: $(VIEW_CORNERS:%=$(VIEW_WORK)/$(DESIGN)_%.lib) $(VIEW_SDCS:%=$(VIEW_WORK)/$(DESIGN)_%.sdc) \
   $(VIEW_WORK)/$(DESIGN).lef $(VIEW_SOURCE_GDS)
 	cp $(VIEW_SOURCE_GDS) $(VIEW_DIR)/
 	$(VIEW_STAMP) --format lef $(VIEW_WORK)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).lef

@@ -36,5 +36,10 @@ foreach side {west east} sign {-1 1} arm_x $arm_xs {
     dict set sram_legs $side $sram_leg
 }
 
+# registers and clock gates by quadrant
+proc tap_key {x y} {
+    list [expr {$x < $::middle_x ? -1 : 1}] [expr {$y < $::middle_y ? -1 : 1}]
+}
+
 # SRAM clock gates by side
 set sram_split {x west east}

@@ -95,6 +95,8 @@ PORT_BUFFER_CELL := BUFx3_ASAP7_75t_SL
 
 # clock tree: LVT trunk and H-tree, register trees below the four taps
 CLOCK_TREE := flow/clock_landscape.tcl
+# clock gates stay whole, one under each tap
+CLOCK_GATE_SPLIT := 0
 CLOCK_WIRE_LAYER := M5
 TRUNK_BUFFER := BUFx16f_ASAP7_75t_L
 CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L

@@ -73,16 +73,65 @@ proc clock_net {name} {
 # trunk, H-tree and SRAM arms as the outline draws them
 source $::env(CLOCK_TREE)
 
-# every register and clock gate to the tap of its quadrant
+# A clock gate whose registers lie in the parts of several taps gets a copy in each further part, beside its
+# registers there, so that each tap's tree holds the registers of its own part. Left whole in the portrait, the SAD
+# array's gate put 2,296 registers from three parts under one tap, four buffer levels deep, at up to 392 ps.
+if {$::env(CLOCK_GATE_SPLIT)} {
+    set gate_copies 0
+    foreach iterm [$clock_net getITerms] {
+        set gate [$iterm getInst]
+        if {![string match ICG* [[$gate getMaster] getName]]} continue
+        set gated [[$gate findITerm GCLK] getNet]
+        set parts {}
+        foreach load [$gated getITerms] {
+            if {![$load isInputSignal]} continue
+            set box [[$load getInst] getBBox]
+            dict lappend parts [tap_key [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] $load
+        }
+        set box [$gate getBBox]
+        set own [tap_key [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        # a gate that lies in none of its registers' parts keeps the largest part
+        if {![dict exists $parts $own]} {
+            set own [lindex [lsort -stride 2 -index 1 -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $parts] 0]
+        }
+        set index 0
+        dict for {key loads} $parts {
+            if {$key eq $own} continue
+            incr index
+            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_part_$index"]
+            set net [odb::dbNet_create $block "[$gated getName]_part_$index"]
+            foreach pin {CLK ENA SE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            [$copy findITerm GCLK] connect $net
+            set xs {}
+            set ys {}
+            foreach load $loads {
+                $load disconnect
+                $load connect $net
+                lassign [$load getAvgXY] found x y
+                lappend xs $x
+                lappend ys $y
+            }
+            set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+            set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+            incr gate_copies
+        }
+    }
+    puts "clock gates: $gate_copies copies for the parts of further taps"
+}
+
+# every register and clock gate to the tap of its part of the die
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
     if {[lsearch -exact $trunk_cells $inst] >= 0} continue
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set quadrant [list [expr {$x < $middle_x ? -1 : 1}] [expr {$y < $middle_y ? -1 : 1}]]
     $iterm disconnect
-    $iterm connect [dict get $taps $quadrant]
+    $iterm connect [dict get $taps [tap_key $x $y]]
 }
 
 # wide wires at double spacing on the trunk and H-tree
@@ -97,6 +146,24 @@ detailed_placement
 # register trees below the taps and behind the clock gates, and the small clk_fabric tree
 # The trunk cells and nets are dont_touch, so the tree builder starts at the four taps.
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) {*}$::env(CLOCK_TREE_OPTIONS)
+
+# The tree builder puts a clock's root buffer amid its sinks. One that lies farther from its pin than the port-buffer
+# rule allows is moved toward the pin, to half the limit, so that the timing model's lumped pin capacitance holds.
+foreach port {clk_fabric} {
+    set bterm [$block findBTerm $port]
+    lassign [port_pin_centre $bterm] pin_x pin_y
+    foreach iterm [port_readers [$bterm getNet]] {
+        lassign [$iterm getAvgXY] found x y
+        set reach [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$reach <= $::env(PORT_WIRE_LIMIT) * $dbu} continue
+        set inst [$iterm getInst]
+        set share [expr {1.0 - 0.5 * $::env(PORT_WIRE_LIMIT) * $dbu / $reach}]
+        lassign [$inst getLocation] inst_x inst_y
+        $inst setLocation [expr {round($inst_x + ($pin_x - $x) * $share)}] [expr {round($inst_y + ($pin_y - $y) * $share)}]
+        puts [format "clock roots: %s moved from %.1f um to %.1f um of %s" [$inst getName] [expr {double($reach) / $dbu}] \
+            [expr {0.5 * $::env(PORT_WIRE_LIMIT)}] $port]
+    }
+}
 
 # SRAM clock gates, each beside its pin, and a buffer amid each group of them
 # The SRAMs are clocked ahead of the registers on purpose. Their inputs need about 50 ps of hold, which the early
@@ -191,6 +258,9 @@ report_hold_violators $::env(STAGE_DIR)/hold_violators.txt
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
 set_dont_use $::env(HOLD_CELLS)
+# The repairs move some cells off sagging supply rails, port buffers among them, so a port buffer that they took
+# past the rule's reach goes back beside its pin.
+place_port_buffers $::env(PORT_WIRE_LIMIT)
 detailed_placement
 check_placement -verbose
 global_connect

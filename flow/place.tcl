@@ -6,7 +6,33 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# cells held to a region during global placement, where the outline names any
+set region_cells {}
+if {$::env(STREAM_CONTROL_REGION) ne ""} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block stream_control]
+    lassign $::env(STREAM_CONTROL_REGION) x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    set group [odb::dbGroup_create $region stream_control]
+    foreach inst [$block getInsts] {
+        foreach pattern $::env(STREAM_CONTROL_CELLS) {
+            if {[string match $pattern [$inst getName]]} {
+                $group addInst $inst
+                lappend region_cells $inst
+                break
+            }
+        }
+    }
+    puts "place: [llength $region_cells] cells held to the stream control region $::env(STREAM_CONTROL_REGION)"
+}
+
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+if {[llength $region_cells]} {
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
 
 if {$::env(SCAN_STITCH) ne ""} {
     source $::env(SCAN_STITCH)

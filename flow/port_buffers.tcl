@@ -61,8 +61,9 @@ proc add_port_buffers {} {
     }
 }
 
-# each input's port buffer beside its pin, inside the core, before legalization, and dont_touch
-proc place_port_buffers {} {
+# each input's port buffer beside its pin, inside the core, before legalization, and dont_touch; with a limit in um,
+# only the port buffers that lie farther than that from their pins
+proc place_port_buffers {{limit ""}} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set moved 0
@@ -75,6 +76,10 @@ proc place_port_buffers {} {
         set inst [[lindex $readers 0] getInst]
         set master [$inst getMaster]
         lassign [port_pin_centre $bterm] x y
+        if {$limit ne ""} {
+            lassign [[lindex $readers 0] getAvgXY] found reader_x reader_y
+            if {abs($reader_x - $x) + abs($reader_y - $y) <= $limit * [$block getDbUnitsPerMicron]} continue
+        }
         set x [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
         set y [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
         $inst setLocation $x $y

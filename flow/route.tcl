@@ -38,6 +38,8 @@ report_hold_violators $reports/hold_violators.txt
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
 set_dont_use $::env(HOLD_CELLS)
+source $::env(FLOW_DIR)/port_buffers.tcl
+place_port_buffers $::env(PORT_WIRE_LIMIT)
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
