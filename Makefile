@@ -76,7 +76,7 @@ pin-table:
 	python3 scripts/pin_table.py --layout 'build/eco/final/$(DESIGN).def, the final DEF of release 1.1 as `make eco` builds it from commit 366eec9' \
 	  $(PIN_TABLE_DEF) $(PIN_TABLE)
 
-# floorplan: outline, macros, taps, pins from the table of release 1.1, power grid and scan flops
+# floorplan: outline, macros, taps, pins from the outline's table (the landscape's is release 1.1's), power grid and scan flops
 FLOORPLAN_DIR := $(BUILD)/floorplan
 FLOORPLAN_DB := $(FLOORPLAN_DIR)/$(DESIGN).odb
 export FLOORPLAN_DB
@@ -140,11 +140,16 @@ placement-distances: $(PLACE_DB)
 TRIAL_DIR := $(BUILD)/trial
 
 .PHONY: trial
-trial: $(CTS_DB)
+trial: $(CTS_DB) $(TRIAL_DIR)/layout.png
 	mkdir -p $(TRIAL_DIR)
 	STAGE_DIR=$(TRIAL_DIR) CTS_DB=$(CTS_DB) $(call run_layout,$(TRIAL_DIR),flow/trial.tcl)
 	python3 flow/unit_slack.py $(TRIAL_DIR)/setup_ends.txt > $(TRIAL_DIR)/unit_slack.txt
 	python3 flow/congestion_map.py $(TRIAL_DIR)/route.guide $(CTS_DIR)/$(DESIGN).def > $(TRIAL_DIR)/congestion_map.txt
+
+# the clock-tree stage at 320 pixels, for the run records
+$(TRIAL_DIR)/layout.png: $(CTS_DB)
+	mkdir -p $(TRIAL_DIR)
+	IMAGE_DEF=$(CTS_DIR)/$(DESIGN).def IMAGE_FILE=$(abspath $@) IMAGE_WIDTH=320 $(run_image)
 
 # planted fault for the port-buffer rule: in a copy of the clock-tree stage's database the port buffer of
 # ahb_hwdata[2] moves 60 um east, and the rule must fail on that input

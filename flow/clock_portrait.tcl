@@ -1,9 +1,11 @@
-# The trunk runs north from the clock pin up the center line to an arm buffer at each quarter point of the height.
-# The arms run west and east to a branch buffer, and each branch runs north and south to a tap at each eighth point
-# of the height. The north arm hangs on the trunk 150 um after the south one and comes about 20 ps later, which the
-# north parts' smaller trees take up. A buffer at the die center to balance the two cost 40 ps of insertion delay.
-# With taps at the quarter points alone, the south-west tap held over half of the registers behind four levels of the
-# tree builder's buffers and reached 360 ps, hence the branches.
+# The trunk runs north from the clock pin to a buffer at the die center, which drives the cross bar of the H up and
+# down the center line to an arm buffer at each quarter point of the height. The arms run west and east to a branch
+# buffer, and each branch runs north and south to a tap at each eighth point of the height.
+# The clock pin lies on the cross bar's line, so without the center buffer the south arm hangs on the trunk 150 um
+# before the north one. Sign-off's extraction then put the north arm 38 ps after the south one at the fast corner,
+# and the north registers behind input ports missed hold by 4.3 ps. With taps at the quarter points alone, the
+# south-west tap held over half of the registers behind four levels of the tree builder's buffers and reached
+# 360 ps, hence the branches.
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set die_bottom [$die yMin]
@@ -23,14 +25,16 @@ foreach inst [$block getInsts] {
 
 set trunk [clock_net clock_trunk]
 set trunk_cells [list [clock_buffer clock_root $pin_x [expr {[$core yMin] + 2 * $dbu}] $clock_net $trunk]]
-set trunk_nets [list $trunk]
+set cross_bar [clock_net clock_cross_bar]
+lappend trunk_cells [clock_buffer clock_center $middle_x $middle_y $trunk $cross_bar]
+set trunk_nets [list $trunk $cross_bar]
 set taps {}
 set sram_legs {}
 foreach level {south north} level_sign {-1 1} {
     set arm_y [expr {$middle_y + $level_sign * $arm_offset}]
     set leg [clock_net clock_leg_$level]
     lappend trunk_nets $leg
-    lappend trunk_cells [clock_buffer clock_arm_$level $middle_x $arm_y $trunk $leg]
+    lappend trunk_cells [clock_buffer clock_arm_$level $middle_x $arm_y $cross_bar $leg]
     foreach side {west east} sign {-1 1} {
         set outer [expr {$sign < 0 ? [$core xMin] : [$core xMax]}]
         foreach box $bank_boxes {
@@ -55,7 +59,7 @@ foreach level {south north} level_sign {-1 1} {
     }
     set sram_leg [clock_net clock_sram_leg_$level]
     lappend trunk_nets $sram_leg
-    lappend trunk_cells [clock_buffer clock_sram_arm_$level $middle_x $arm_y $trunk $sram_leg]
+    lappend trunk_cells [clock_buffer clock_sram_arm_$level $middle_x $arm_y $cross_bar $sram_leg]
     dict set sram_legs $level $sram_leg
 }
 
