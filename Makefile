@@ -264,11 +264,11 @@ IMAGES := $(FLOORPLAN_DIR)/$(DESIGN).png $(PLACE_DIR)/$(DESIGN).png
 
 image: $(IMAGES)
 
-# the routed design at 640 pixels for the README, written into doc/ and committed
+# the routed design for the documents, written into doc/ and committed, both outlines at one scale
 .PHONY: picture
 picture: $(RELEASE_DIR)/$(DESIGN).odb
 	mkdir -p $(BUILD)/picture
-	IMAGE_DEF=$(RELEASE_DIR)/$(DESIGN).def IMAGE_FILE=$(abspath doc/layout.png) IMAGE_WIDTH=640 \
+	IMAGE_DEF=$(RELEASE_DIR)/$(DESIGN).def IMAGE_FILE=$(abspath $(PICTURE_FILE)) IMAGE_WIDTH=$(PICTURE_WIDTH) \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl > $(BUILD)/picture/log.txt 2>&1 \
 	  || { tail -20 $(BUILD)/picture/log.txt; exit 1; }
 

@@ -133,3 +133,7 @@ ROUTE_SLACK_LIMIT := 30
 FILL_CELLS := $(foreach vt,$(VT_FLAVORS),FILLER_ASAP7_75t_$(VT_TAG_$(vt)) FILLERxp5_ASAP7_75t_$(VT_TAG_$(vt)))
 CELL_GDS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(VT_TAG_$(vt))_220121a.gds)
 GDS_ALLOW_EMPTY := fake.*
+
+# picture of the routed design for the README
+PICTURE_FILE := doc/layout.png
+PICTURE_WIDTH := 640

@@ -33,3 +33,7 @@ PIN_TABLE := flow/pins_portrait.tsv
 CLOCK_TREE := flow/clock_portrait.tcl
 # a copy of a clock gate in each tap's part that holds some of its registers
 CLOCK_GATE_SPLIT := 1
+
+# picture of the routed design, at the landscape's scale
+PICTURE_FILE := doc/layout_portrait.png
+PICTURE_WIDTH := 325
