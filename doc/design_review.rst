@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements and the plan alone, and again later on the same terms. Each fault below was shown with a concrete case, and the plan was corrected without easing a requirement. The last column names the test or run that covers it. Bench runs are named by their plusargs (``test=wide`` is ``+test=wide`` of the top-level testbench).
+The plan was reviewed before design work against the requirements and the plan alone, and again later on the same terms. The plan of release 3.0, the portrait derivative, was reviewed once by reading, against the requirements and the whole plan, with the macro and technology LEF files at hand. Each fault below was shown with a concrete case, and the plan was corrected without easing a requirement. The last column names the test or run that covers it. Bench runs are named by their plusargs (``test=wide`` is ``+test=wide`` of the top-level testbench).
 
 .. list-table::
    :header-rows: 1
@@ -163,3 +163,23 @@ The plan was reviewed before design work against the requirements and the plan a
      - major
      - A gated bank loads unconditionally on its gated clock, so its condition is carried by the gate's enable alone, and each SRAM gate takes the net of its macro's enable pin. Seven hand-made mutants of the new enables change no output and survive every run; they are argued equivalent in run r27, and a proof of one with the equivalence checker ended undecided.
      - The mutant check of both configurations on the gated design (29 of 30 and 19 of 20, release 2.0's two survivors), 32 hand-made mutants of the new enables, and the stream-hold test in CI, which kills the one that leaves ``frame_start`` out of the enable of ``blocks_written`` (run r27).
+   * - Release 3.0: the farthest sinks of the portrait are the north port registers in the corners above the upper banks, about 370 um from the clock pin at the south middle. The planned fallback, a spine with a tap at each bank level, puts them 129 um from their tap against 111 um and moves wire from the wide trunk into the local trees, and the estimate of 325 ps counted the added buffer at 0 ps, so a first tree 5 ps above it crosses the 330 ps trigger with no remedy.
+     - major
+     - The north pins, their port buffers and registers lie between the upper banks' pin edges, so the farthest sink is about 331 um away and the estimate, buffer counted, about 329 ps. The fallback is another H-tree level on the wide-rule layers, a trial tree is part of the floorplan comparison, and the insertion-delay check reads the later of the flow's and sign-off's extraction. The first tree reached 360.4 ps on global routes, so the taps moved to the eighth points of the height and each clock gate got a copy in every tap's part, which brings the latest register to 306.7 ps by the flow's extraction with the buffer at the die center kept.
+     - The clock-tree runs (r36) and the trial trees of the floorplan comparison (r34), the farthest sink measured at 332.6 um (r35), the insertion-delay check by both extractions (r33), and the insertion-delay check of the derivative's sign-off at both grades (r38).
+   * - Release 3.0: the plan signed the derivative off with the limits of the landscape grades, whose locked files carry the names ``shiojiri_me`` and ``shiojiri_me_1250``. A configuration must include the locked limits of its own name, so the derivative's levels had none.
+     - minor
+     - ``shiojiri_me_portrait.limits.toml`` and ``shiojiri_me_portrait_1250.limits.toml`` are locked, equal to the landscape's in every target. The die area goal stays 45,884 um2, and the floorplan check holds the 1:2 shape.
+     - ``signoff validate`` on both limits files, and the ``lock`` item of each derivative configuration (r38).
+   * - Release 3.0: the plan kept the landscape's DEF and netlist equal to release 2.1's byte for byte and also rebuilt both layouts after any RTL fix for the derivative. A path such as ``u_sequencer.next_index`` to ``u_vectors.ready``, repaired by 39 ps at 800 ps in the landscape with its ends 100 to 140 um apart, lies 145 to 230 um apart in the portrait and could call for a register.
+     - minor
+     - One RTL for both. Without an RTL change the landscape stays byte for byte release 2.1's, and with one the path report is its reason and both layouts are implemented again, the landscape in release 2.1's abstract. No RTL change was needed, because the path misses by 10.1 ps at placement and meets by 17.4 ps on global routes.
+     - The derivative's placed timing (r35) and its timing on global routes (r34), and the release run's comparison of the landscape DEF and netlist with release 2.1's (``make landscape-unchanged``, r39).
+   * - Release 3.0: a bank's ``addr_in`` pins lie 79.4 to 80.5 um above its bottom, so the upper-west bank's address pins are near (33, 282) um, and the decision unit below y = 110 um is at least 239 um from them and about 310 um from mid-band, against the budget table's 190 um. A reference bit at x = 2 um reaches the lower-east bank's ``wd_in`` near (115, 155) um over about 250 um, and no place on the center line is next to all four address groups.
+     - minor
+     - The table is derived from the LEF pin offsets and the macro places, 240 to 310 um to the address pins and about 220 um to the write pins with the north pins between the channels. Mirroring the upper pair, which brings the four address groups to about one height, was a variable of the floorplan comparison and lost on placed slack (r34).
+     - The placed distances beside their estimates (``make placement-distances``, r35). Each is within 10% of its estimate but the co-located registers, which lie nearer, and the decision unit's farthest cell, 25 um beyond the upper figure.
+   * - Release 3.0: with every pin edge toward the SAD array, three current-block RAMs of a row of four face a neighbour's back across a halo, so 3 x 208 = 624 nets must cross the last RAM, which blocks M1 to M4. M6 gives 437 tracks over its 28 um, before the power straps.
+     - minor
+     - Two columns of two, which puts 208 nets over each RAM of the east column.
+     - The map of routing demand on global routes of the chosen floorplan (r34). The tiles over the two columns read 10 to 40% against 80% and more in the densest tiles, and no layer overflows.

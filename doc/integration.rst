@@ -3,7 +3,7 @@ Integration notes
 
 Shiojiri-ME is delivered as one hard macro, ``shiojiri_me``, of 300.78 by 152.55 um on ASAP7. Each encoder pipe holds one copy. It is clocked by ``clk_core`` at 1.25 GHz or 1.12 GHz, as the speed grade sets, and by ``clk_fabric`` at 400 MHz for its AHB-Lite port, and it is fed from the chip's power mesh at its M9 pins. Ports, stream formats, registers and reset outcomes are given in the interface description, and the floorplan and clock tree in the specification, section "Floorplan and clocking".
 
-These notes describe release 2.1. It has the function, outline, pins, macro places and orientations, spare cells and both speed grades of release 2.0, and it takes less power at the same clocks. Every SRAM clock pin and twelve register banks are clock gated, and the flow places far fewer hold buffers. The one layout is signed off at both grades: 1.25 GHz (800 ps, sign-off level ``shiojiri_me_1250``) and 1.12 GHz (893 ps, level ``shiojiri_me``). The figures come from run r30, the development sign-off of that layout at both grades with ``--record``, in whose build ``make views`` wrote the views and read them back. Both configurations gave SIGNOFF PASS, and the views passed their read-back (section "Timing models"). The release run from a clean checkout is r31, and no figure here comes from it. Timing figures are those of the 1.25 GHz grade where no grade is named. The section "Release 2.1" gives what changed against release 2.0.
+These notes describe release 3.0, which holds two layouts of one synthesized netlist: the landscape block of release 2.1, unchanged, and its portrait derivative of the same area. The section "Portrait derivative" describes the derivative, and the other sections describe the landscape layout, whose figures are release 2.1's. Release 2.1 has the function, outline, pins, macro places and orientations, spare cells and both speed grades of release 2.0, and it takes less power at the same clocks. Every SRAM clock pin and twelve register banks are clock gated, and the flow places far fewer hold buffers. Release 2.1's layout is signed off at both grades: 1.25 GHz (800 ps, sign-off level ``shiojiri_me_1250``) and 1.12 GHz (893 ps, level ``shiojiri_me``). The figures come from run r30, the development sign-off of that layout at both grades with ``--record``, in whose build ``make views`` wrote the views and read them back. Both configurations gave SIGNOFF PASS, and the views passed their read-back (section "Timing models"). The release run from a clean checkout is r31, and no figure here comes from it. Timing figures are those of the 1.25 GHz grade where no grade is named. The section "Release 2.1" gives what changed against release 2.0.
 
 Views
 -----
@@ -59,6 +59,149 @@ An offset is the register's clock arrival less the mean, both taken midway betwe
 In release 2.0 (r23) the references were ``u_sequencer.block_need[6]`` and ``u_config_sync.holdoff[0]``, within 1.02 ps of the mean. The new clock tree put other registers nearest the mean, and the ``clk_core`` reference now lies 2.78 ps from it at each corner.
 
 The behaviour of the netlist is covered by the sign-off command's gate-level simulation of the testbench on the synthesized and the final netlist, and is not repeated here. It passed in run r30 at both grades.
+
+Portrait derivative
+-------------------
+
+Release 3.0 adds a second layout of the block, the portrait derivative, for a chip that stands its engines side by side, each in a column under its reference cache. It is laid out from the landscape's synthesized netlist of release 2.1's RTL, so the module, the function, the ports and their behaviour, the registers, the resets, the scan flops and the clock gates are those of the landscape, and the interface description holds for both. The layout is new, and its clock tree adds 33 copies of register clock gates, each with the enable and test enable of its gate (run r36). The specification, section "Floorplan and clocking", gives the derivative's floorplan, macro places, pin plan and clock tree.
+
+The derivative is signed off at both grades, on configurations of its own with locked limits equal to the landscape grade's in every target and the same power goals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off level
+     - ``clk_core``
+     - power goal
+   * - ``shiojiri_me_portrait_1250``
+     - 800 ps
+     - 85 mW
+   * - ``shiojiri_me_portrait``
+     - 893 ps
+     - 76 mW
+
+``make views`` writes the derivative's views into ``build/portrait/views`` from its final layout, ``build/portrait/final``, beside the landscape's in ``build/flow/views``. The module is ``shiojiri_me`` in both layouts, so the files carry the landscape's names and the abstract and GDS name the cell ``shiojiri_me``. The list of files, the comments that name the commit and run, the ``MANIFEST`` and the read-back are those of the section "Views". A chip therefore holds one of the two layouts, not both.
+
+Abstract
+~~~~~~~~
+
+The die is 152.55 by 300.78 um (45,884 um2), the landscape's area turned upright, with its origin at the lower left corner. The core is 148.23 by 296.46 um, 2.16 um inside the die on every side. Signal pins have the landscape's shape and layers, M5 on the north and south edges and M4 on the west and east edges, and keep the landscape's sides. Every pin is placed from the derivative's committed pin table, generated from its pin plan, and fixed in the floorplan stage, and the floorplan check in CI holds the placed pins to the table. Positions are the pin centers along the edge, in um from the die's lower left corner, and neighbouring pins of a group are 0.24 um apart.
+
+.. list-table:: Signal pins of the derivative, from its pin table
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+     - pins
+     - from
+     - to
+   * - north
+     - M5
+     - ``ref_``
+     - 259
+     - x = 37.404
+     - x = 99.324
+   * - north
+     - M5
+     - ``col_``
+     - 66
+     - x = 99.564
+     - x = 115.164
+   * - west
+     - M4
+     - ``ahb_``
+     - 87
+     - y = 7.980
+     - y = 28.860
+   * - west
+     - M4
+     - ``clk_fabric``
+     - 1
+     - y = 8.220
+     - y = 8.220
+   * - west
+     - M4
+     - ``cur_``
+     - 131
+     - y = 68.508
+     - y = 99.708
+   * - east
+     - M4
+     - ``res_``
+     - 66
+     - y = 6.012
+     - y = 21.612
+   * - south
+     - M5
+     - ``scan_in``, ``scan_en``
+     - 9
+     - x = 69.372
+     - x = 71.292
+   * - south
+     - M5
+     - ``clk_core``
+     - 1
+     - x = 76.284
+     - x = 76.284
+   * - south
+     - M5
+     - ``rst_core_n``
+     - 1
+     - x = 81.276
+     - x = 81.276
+   * - south
+     - M5
+     - ``scan_out``
+     - 8
+     - x = 81.516
+     - x = 83.196
+
+``clk_fabric`` lies second from the south end of the AHB-Lite group, after ``ahb_hresetn``. The landscape's grid script draws the supply pins with its pitch and offsets, seven M9 straps of each net, 1.6 um wide at a 21.6 um pitch. VSS runs from x = 6.16 to 135.76 um and VDD from x = 16.96 to 146.56 um, and every strap from y = 2.151 to 298.629 um.
+
+Integrating the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The pins differ from the landscape's on every edge, and the outline is turned, so the derivative cannot take the landscape's place in a chip floorplan, nor the landscape the derivative's.
+- ``clk_core`` enters at the middle of the south edge, with the scan pins and ``rst_core_n`` 5 um to either side.
+- The 325 north pins lie 0.24 um apart on M5, five tracks, over 77.8 um between the upper banks' pin edges, where the landscape's lie 0.096 um apart at least (run r35). The chip routes to them on M5 at that pitch.
+- The insertion delay of ``clk_core`` is read at each sink at the later of the flow's extraction and sign-off's, because sign-off's gives the long wide-rule clock nets about three times the resistance. On release 2.1's landscape that reading gives 316.4 ps where the flow's extraction alone gives 302.7 ps (run r33). The cap is 350 ps in both layouts.
+- The scan chains are the landscape's eight, one clock each, over the same scan flops, but they are stitched by location after placement, so their order and lengths follow the derivative's placement. A chip's scan patterns must follow the chains of the layout that it takes.
+- The path from ``rst_core_n`` at the south edge through the clear of ``u_north_reset`` to ``ref_tready`` and ``col_ready`` on the north edge crosses the whole height. It has the landscape's bound, 800 ps less the port's output delay, and the reset-path check times it on the final layout (section "Resets and configuration").
+- The spare cells follow the rule of the section "Spare cells", in places of their own.
+
+Figures of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r38 signed off the derivative's layout on both of its configurations with ``--record`` and gave SIGNOFF PASS on both. The project's own checks passed on the same layout, and ``make views`` wrote its views and read them back (5 of 5). Timing figures are at 800 ps where no grade is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - derivative
+   * - setup slack at SS
+     - +31.2 ps at 800 ps, +124.2 ps at 893 ps
+   * - hold slack at FF, both modes
+     - +11.6 ps, from ``col_data[52]`` to ``u_vectors.hold_data[52]``
+   * - ``clk_core`` insertion delay at SS, later of both extractions
+     - 310.4 ps (registers 250.8 to 310.4 ps, SRAM clock pins 217.2 to 245.0 ps)
+   * - mean register arrival at SS, ``clk_core``
+     - 272.9 ps, and the port registers within 28.9 ps of it
+   * - reset path from ``rst_core_n`` at SS, least slack
+     - 50.13 ps to ``ref_tready``
+   * - first cell behind an input pin, farthest
+     - 19.99 um, the root buffer of ``clk_fabric``
+   * - static drop, 1.25 GHz and 1.12 GHz
+     - 1.44% and 1.29% on VDD, 1.52% and 1.36% on VSS, an estimate
+   * - workload power at TT
+     - 77.39 mW at 1.25 GHz, 69.46 mW at 1.12 GHz, 63.0 and 56.5 mW of it in the SRAMs, an estimate
+   * - Vt mix of the routed cells
+     - RVT 58.6%, LVT 29.8%, SLVT 11.7% of 62,462
+   * - scan chains
+     - seven ``clk_core`` chains of 1,155 to 1,158 flops (chains 3 and 5 inverting) and the ``clk_fabric`` chain of 162
+
+Run r38 gives the power by group at both grades beside the landscape's. The derivative's 33 clock gate copies take 0.59 mW more in the gates at 1.25 GHz than the landscape's gates, and its clock tree 0.56 mW less.
 
 Release 2.1
 -----------

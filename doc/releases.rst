@@ -1,7 +1,7 @@
 Releases
 ========
 
-Each release is rebuilt and signed off from its own commit, in a clean checkout with an empty build folder. Since release 2.0 the locked files also hold the testbench, its list of open items and the limits of the 1.25 GHz grade, so the sign-off command's ``lock`` item fails in a checkout of releases 1.0 to 1.3, which compared the lock of their time. Every other check of those releases is unchanged.
+Each release is rebuilt and signed off from its own commit, in a clean checkout with an empty build folder. Since release 2.0 the locked files also hold the testbench, its list of open items and the limits of the 1.25 GHz grade, so the sign-off command's ``lock`` item fails in a checkout of releases 1.0 to 1.3, which compared the lock of their time. Since release 3.0 the lock also holds the limits of the portrait derivative's two levels, so the ``lock`` item fails in a checkout of releases 1.0 to 2.1 as well. Every other check of those releases is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -34,6 +34,18 @@ Each release is rebuilt and signed off from its own commit, in a clean checkout 
      - ``0d89cce``
      - ``make signoff SIGNOFF_FLAGS=--release`` then ``make views``
      - ``build/flow/final``, on ``signoff/shiojiri_me.toml``
+
+Release 3.0
+-----------
+
+Release 3.0 adds a portrait derivative of the block, ``shiojiri_me_portrait``, beside the landscape block of release 2.1, which it keeps as it is. Both layouts are built from one synthesized netlist of release 2.1's RTL, so the function, the ports, the locked testbench, the scan flops and the clock gates are shared, and only the layout differs:
+
+- The landscape layout comes out of the shared scripts with a final DEF and netlist equal to release 2.1's byte for byte. ``make landscape-unchanged`` checks both against release 2.1's checksums.
+- The derivative stands in an upright outline of the same area, 152.55 by 300.78 um, with the window banks in two facing pairs at the west and east edges, the current-block RAMs in two columns of two, pins placed from a table generated from its pin plan, and a clock tree of eight taps with a copy of a clock gate in each tap's part that holds its registers (runs r34 to r36). ``make`` with ``OUTLINE=portrait`` builds it in ``build/portrait``.
+- Four sign-off levels, each with locked limits of its own, equal in every target at each grade: ``shiojiri_me_1250`` and ``shiojiri_me`` for the landscape, ``shiojiri_me_portrait_1250`` and ``shiojiri_me_portrait`` for the derivative. Each configuration carries its grade's power goal of release 2.1, 85 mW at 1.25 GHz and 76 mW at 1.12 GHz.
+- ``make signoff`` builds both layouts, signs off all four levels and runs the project's own checks on each layout, and then checks that the landscape is unchanged. ``make views`` writes the views of both layouts, into ``build/flow/views`` and ``build/portrait/views``, and reads each set back.
+- The insertion-delay check reads each ``clk_core`` sink at the later of the flow's extraction and sign-off's (run r33).
+- CI also places the derivative at 800 ps with its constraint and supply checks, runs its floorplan check with planted faults, proves its placed netlist equal to the RTL and runs the early sign-off of both its levels.
 
 Release 2.1
 -----------

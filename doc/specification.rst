@@ -1,7 +1,7 @@
 Shiojiri-ME specification
 =========================
 
-Shiojiri-ME is the integer motion-estimation engine of one pipe of a real-time HEVC encoder. For every 16x16 block of the current frame it runs a predictive zonal search with candidate voting over a reference window of plus or minus 64 pixels across and 32 up and down, and returns the best integer-pel vector and its cost to the fractional-refinement stage. It is one flat block, ``shiojiri_me``, on ASAP7, made in two speed grades from one layout: 1.25 GHz (``clk_core`` at 800 ps, level ``shiojiri_me_1250``) and 1.12 GHz (893 ps, level ``shiojiri_me``). It sustains one block every 144 cycles, which is the 8K60 rate of 7.78 million blocks a second at 1.12 GHz and 8.68 million at 1.25 GHz. Ports, stream formats, registers and reset outcomes are given in the interface description.
+Shiojiri-ME is the integer motion-estimation engine of one pipe of a real-time HEVC encoder. For every 16x16 block of the current frame it runs a predictive zonal search with candidate voting over a reference window of plus or minus 64 pixels across and 32 up and down, and returns the best integer-pel vector and its cost to the fractional-refinement stage. It is one flat block, ``shiojiri_me``, on ASAP7, made in two speed grades from one layout: 1.25 GHz (``clk_core`` at 800 ps, level ``shiojiri_me_1250``) and 1.12 GHz (893 ps, level ``shiojiri_me``). From release 3.0 the same netlist is also laid out in an upright outline of the same area, the portrait derivative ``shiojiri_me_portrait`` (section "Floorplan and clocking"). It sustains one block every 144 cycles, which is the 8K60 rate of 7.78 million blocks a second at 1.12 GHz and 8.68 million at 1.25 GHz. Ports, stream formats, registers and reset outcomes are given in the interface description.
 
 Block order
 -----------
@@ -388,6 +388,186 @@ Signals route on M2 to M7. The power grid has M1 and M2 rails, M5 and M6 straps 
 Decap cells are placed after the clock tree and before routing, where the switching current is highest: in the SAD array, in the decision unit and beside the cells of the clock tree. A stretch of free sites in a row is filled with decaps over 90% of its length times its weight, one site being left free at each end. The weight is the share of the registers in the stretch's 10 um bin that belong to the SAD array or the decision unit (only registers keep their unit's name after synthesis), or 1 within 10 um of a clock tree cell in the same row. What is left of each stretch stays free for the repair buffers of routing and for an ECO. Only the static drop is analysed. The dynamic drop, and with it the effect of the decaps, is not analysed.
 
 ``clk_core`` enters at the middle of the south edge. A trunk of BUFx16f buffers on M5 to M7, at double spacing, runs to the center of the core and splits into an H-tree of four taps whose arms lie in the two bank channels. The layers' width tables have no double width, so the trunk is drawn 0.12 um wide on M5 and 0.16 um on M6 and M7. Below the taps the tree builder balances the registers and the clock gates. From release 2.1 each SRAM clock pin has a clock gate of its own, an ICGx8DC placed beside the pin, whose enable is the macro's own enable net. Each arm of the H-tree has a second buffer beside it, the SRAM arm, whose net (the SRAM leg) clocks the SRAMs of its side a tree level ahead of the taps through a buffer among each group of gates (the current-block RAMs, the window banks of that side, the vector RAMs), so the SRAM pins arrive at 167 to 194 ps at the slow corner against 201 to 303 ps at the registers, within release 2.0's 167 to 200 ps (run r28). The tree uses LVT buffers, because an RVT tree over the 296 um from the clock pin to the far corners comes close to the 350 ps insertion cap. The plan is 300 ps of insertion at the slow corner. The registers on port paths must lie within 5% of the period of the mean arrival, 40 ps at 800 ps, so after the tree is built a leaf whose port registers arrive more than 30 ps early gets one buffer after its driver. ``clk_fabric`` enters on the west edge beside the AHB-Lite pins and drives only the register file and the crossings.
+
+Portrait derivative
+~~~~~~~~~~~~~~~~~~~
+
+The layout above is that of release 2.1. Release 3.0 keeps it unchanged, and its final DEF and netlist equal release 2.1's byte for byte.
+
+Release 3.0 adds a derivative, ``shiojiri_me_portrait``, for a chip that stands the engines side by side, each in a column under its reference cache. It is laid out from the landscape's synthesized netlist in an upright outline of the same area, so the function, ports, registers, scan flops and clock gates are those of the landscape and only the layout differs. It is signed off at both grades, as levels ``shiojiri_me_portrait_1250`` (800 ps) and ``shiojiri_me_portrait`` (893 ps), each with its own locked limits, equal to the landscape grade's in every target.
+
+Outline
+^^^^^^^
+
+The landscape's core turned upright is 148.23 by 296.46 um, which is 2,745 sites by 1,098 rows. With the same margin of 2.16 um the die is 152.55 by 300.78 um, 45,884 um2, which is the die area that the limits hold. The netlist fills 47.7% of the core at synthesis, as in the landscape, and the floorplan check holds the shape to 1:2 with the short side north. The landscape's row of two facing bank pairs is 189 um wide and does not fit into 148 um, so the banks stand at the west and east core edges and the datapath lies between them.
+
+.. image:: layout_portrait.png
+   :alt: routed portrait layout: window banks in facing pairs at the west and east edges, current-block RAMs in two columns of two in the south-west, vector RAMs on the east edge
+
+The picture is the routed derivative at the scale of the landscape's picture in the README (``make picture OUTLINE=portrait``, run r37).
+
+Macros
+^^^^^^
+
+The even-row banks stand under the north strip and the odd-row banks 6 um below them. Each row has one bank on the west core edge and one on the east core edge, and the west bank is mirrored (MY) so that both pin edges face the 81.7 um between them. Inside the 2 um halos this leaves a channel of about 78 um for each row parity, which holds that parity's alignment network. The band below the banks reaches up to 4 um below the lower banks, to y = 112.6 um.
+
+Four current-block RAMs in one column would take 115 um, more than the band. In one row with every pin edge facing east, three of them would face a neighbour's back across a halo, which puts 3 x 208 = 624 nets over the last RAM, where M6 offers 437 tracks over its 28 um. The RAMs therefore stand as two columns of two, which puts 208 nets over each RAM of the east column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+     - place and size
+   * - north strip
+     - reference and co-located input registers and their port buffers, under the 325 north pins
+     - 8 um tall, full width
+   * - upper channel
+     - even-row banks (33.25 by 84 um), ``u_bank_r0_q0`` west (MY) and ``u_bank_r0_q1`` east (R0), pins facing the channel, with ``u_align_even`` and the window's stream-side counters between them
+     - banks from y = 206.64 to 290.64 um, at x = 2.16 and 117.14 um
+   * - lower channel
+     - odd-row banks ``u_bank_r1_q0`` west (MY) and ``u_bank_r1_q1`` east (R0), with ``u_align_odd`` between them
+     - banks from y = 116.64 to 200.64 um, at x = 2.16 and 117.14 um
+   * - band, west
+     - four current-block RAMs (8.36 by 28 um) in two columns of two, mirrored (MY) so that their pins face east toward the SAD array, beside the 131 current-block pins
+     - columns at x = 18.16 and 30.52 um (16 um from the west core edge, 4 um apart), rows from y = 55.63 and 84.62 um
+   * - band, middle
+     - SAD array, reaching up into the lower channel, and below it the decision unit toward the result pins
+     - as placed
+   * - south-west corner
+     - register file and crossings, beside the 87 AHB-Lite pins
+     - as placed
+   * - band, east
+     - the two vector RAMs (16.72 by 42 um) on the east core edge, pins facing west, the co-located RAM on top toward the ``col_`` pins, with the candidate unit
+     - x = 133.67 um, from y = 70.66 um (co-located) and 27.65 um (above-row)
+   * - south-east corner
+     - result port, below the vector RAMs beside the 66 result pins
+     - as placed
+
+The places are the lower left corners of the macros. The window's stream-side counters (``row_pair``, ``pairs_left``, ``groups_left``, ``group_beats``, ``beats_left``, ``slot`` and the other registers that ``STREAM_CONTROL_CELLS`` names) and their three clock gates are held to a region of the upper channel, 40 to 112 um across and 230 to 288 um up, during global placement, and the region is removed before the later stages. The gates' enables come from ``ref_tvalid`` with its input delay of 480 ps. Left free, the placer spread the counters from y = 26 to 155 um, the tree builder clocked their gate 150 ps ahead of them, and the gate enable missed setup by 119.3 ps after the tree (run r36). Held beside the ``ref_`` pins, the window meets setup at placement by 51.4 ps (run r35).
+
+The arrangement was chosen by a comparison at 800 ps against the same pairs with the upper pair mirrored about its horizontal axis and against both pairs stacked on the center line (run r34). The stacked pairs missed by 167.3 ps on global routes. The mirrored upper pair ended 2 ps better on global routes, but placed with six times the total negative slack and routed globally with 1% more wire, so the upper pair stays unmirrored.
+
+Pins
+^^^^
+
+The derivative's pins are placed from a table of their own, which ``scripts/pin_plan.py`` writes from a pin plan (``make pin-table-portrait``), and the floorplan check holds them to it as it holds the landscape's pins to theirs. The plan lists each interface as a group in bit order, on the same edge as in the landscape and opposite the unit that it feeds, and places the group by one anchor. The first pin is snapped to the nearest track and the others follow at 0.24 um, which is five tracks of M4 or M5. Pins lie on M5 on the north and south edges and on M4 on the west and east edges, with the landscape's shape. The integration notes, section "Portrait derivative", give the generated positions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - anchor
+     - reason
+   * - north
+     - ``ref_`` (259), then ``col_`` (66)
+     - centred on the die's middle, 37.40 to 115.16 um
+     - between the upper banks' pin edges, so that the port buffers and input registers lie in the north strip above the channel and none in a corner
+   * - west
+     - ``ahb_hresetn``, ``clk_fabric`` and the other AHB-Lite pins (88)
+     - from 8 um up
+     - beside the register file in the south-west corner
+   * - west
+     - ``cur_`` (131)
+     - centred on 84.12 um
+     - level with the middle of the current-block RAMs' two rows
+   * - east
+     - ``res_`` (66)
+     - from 6 um up
+     - beside the result port, below the vector RAMs
+   * - south
+     - ``clk_core``
+     - the die's middle
+     - foot of the trunk on the center line
+   * - south
+     - ``scan_in``, ``scan_en`` (9)
+     - ending 5 um west of ``clk_core``
+     - beside the clock pin
+   * - south
+     - ``rst_core_n``, ``scan_out`` (9)
+     - from 5 um east of ``clk_core``
+     - beside the clock pin
+
+Clock tree
+^^^^^^^^^^
+
+``clk_core`` enters at the middle of the south edge, now 148 um from the core center against 74 um in the landscape. The farthest sinks are the north port registers, whose pins lie between the upper banks, about 331 um from the clock pin against 296 um in the landscape. At about 0.3 ps/um for the 35 um more and one buffer level of about 15 ps, release 2.1's 302.7 ps becomes about 329 ps, which leaves about 20 ps under the cap of 350 ps.
+
+The trunk runs north from a root buffer beside the clock pin up the center line, on M5 to M7 with the landscape's wide rule, to a buffer at the die center, which drives the cross bar of the H up and down the center line to an arm buffer at each quarter point of the height. Each arm runs west and east to a branch buffer, and each branch runs south and north to a tap buffer at each eighth point of the height, so the tree has eight taps. A branch stands in the middle of the span between the center line and the bank at its arm's height, or the core edge where no bank lies there, because the registers of its part can only lie in that span. Every register and clock gate is joined to the tap of its part, which is one side of the center line within one quarter of the height, and the tree builder balances each part below its tap. All trunk cells are BUFx16f buffers of LVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - buffers
+     - place
+   * - ``clock_root``
+     - beside ``clk_core``, 2 um above the core's south edge
+   * - ``clock_center``
+     - die center, y = 150.4 um
+   * - ``clock_arm_south``, ``clock_arm_north``
+     - center line, y = 75.2 and 225.6 um
+   * - ``clock_branch_buffer_west_south``, ``_east_south``
+     - y = 75.2 um, x = 39.2 and 113.3 um (between the center line and the core edges)
+   * - ``clock_branch_buffer_west_north``, ``_east_north``
+     - y = 225.6 um, x = 56.8 and 95.7 um (between the center line and the upper banks' halos)
+   * - ``clock_tap_buffer_SIDE_south_lower``, ``_upper``
+     - below and above the south branches, y = 37.6 and 112.8 um
+   * - ``clock_tap_buffer_SIDE_north_lower``, ``_upper``
+     - below and above the north branches, y = 188.0 and 263.2 um
+   * - ``clock_sram_arm_south``, ``clock_sram_arm_north``
+     - beside the arm buffers
+   * - ``clock_sram_current_buffer_south``, ``clock_sram_vectors_buffer_south``, ``clock_sram_banks_buffer_north``
+     - amid the clock gates of their group
+
+The places are those that the clock-tree script gives, before legalization. The clock pin lies on the line of the cross bar, so without the buffer at the center the south arm would hang on the trunk 150 um before the north arm. Sign-off's extraction, which gives long wide-rule nets more resistance than the layout tool's, then put the north arm 38 ps after the south one at FF, and 17 north registers behind input ports missed hold by up to 4.3 ps (run r36). The buffer at the center costs about 40 ps of insertion delay and keeps both arms on one symmetric net. The first tree had taps at the quarter points alone and reached 360.4 ps on global routes (run r36), past the plan's trigger of 330 ps, so the branches and the taps at the eighth points were added.
+
+Before the tree is built, a clock gate whose registers lie in the parts of several taps gets a copy in each further part, with the same clock, enable and test enable, placed amid its registers there. Each tap's tree then holds only the registers of its own part. Left whole, the SAD array's first-stage gate took 2,296 registers from three parts under one tap, which reached 392 ps four buffer levels deep. The layout holds 33 such copies, named after their gate with ``_part_`` and a number (run r36).
+
+The SRAM clock pins are gated and fed a tree level ahead of the taps as in the landscape, but the SRAM arms and legs go by level rather than by side. An SRAM arm buffer beside each arm buffer drives the SRAM leg of its level, which feeds one buffer amid each group of gates, and a group is the gates of one kind of macro below or above the middle of the height. A bank's clock pin lies 83.7 um above its bottom edge, so the gates of all four banks lie above the middle and hang on the north leg, while the current-block RAMs and the vector RAMs hang on the south leg. In run r37 the SRAM pins arrive at 180.7 to 202.2 ps at the slow corner by the clock-tree stage's estimate, against a mean register arrival of 252.6 ps, so every SRAM keeps a lead of 50 ps or more over the registers behind it. Every port register lies within 30 ps of the mean, so no leaf was delayed, and the latest register arrives at 306.7 ps by the final stage's extraction. Read at the later of the flow's and sign-off's extraction at each sink, the insertion delay at SS is 310.4 ps, the SRAM pins 217.2 to 245.0 ps, and sign-off's port-register skew 28.9 ps of 40 (run r38).
+
+``clk_fabric`` enters on the west edge among the AHB-Lite pins. The tree builder puts a clock's root buffer amid its sinks, and the register file lies about 48 um east of its pins, so the root of ``clk_fabric`` came 48.1 um from its pin, past the port-buffer rule of 40 um (run r36). A root buffer beyond the rule is therefore moved toward its pin to 20 um, half the rule. For the same rule, a port buffer that the repairs after the tree move beyond 40 um from its pin is put back beside the pin before the last legalization of the clock-tree and route stages. Neither step moves a cell of the landscape.
+
+Paths across the height
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The longer outline stretches some paths. ``make placement-distances`` measures them on the placed design, in Manhattan distance between cell or pin centers, against the plan's estimates from the macros' pin offsets (run r35, placement of commit ``f3e96d3``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - from, to
+     - estimate
+     - placed
+     - landscape
+     - held to
+   * - reference input registers, farthest bank write pins
+     - about 220 um
+     - 198.2 um
+     - 118.6 um
+     - one cycle at 800 ps
+   * - co-located input registers, co-located RAM's write pins
+     - about 200 um
+     - 126.7 um
+     - 64.2 um
+     - one cycle at 800 ps
+   * - decision unit, farthest bank address pins
+     - 240 to 310 um
+     - 289.8 um from the middle of its cells, 334.7 um from its farthest cell
+     - 232.7 um, 265.1 um
+     - one stage of the refine loop's 18 cycles
+   * - clock pin, farthest clock sink
+     - about 331 um
+     - 332.6 um
+     - 279.4 um
+     - insertion cap of 350 ps
+
+The path from ``rst_core_n`` through the clear of ``u_north_reset`` to ``ref_tready`` runs from the south edge to the north edge, about 300 um, under its bound of 800 ps less the port's output delay. It misses by 74.1 ps at placement and is met once the repair after the tree has buffered it. The path from ``u_sequencer.next_index`` to ``u_vectors.ready``, which the landscape repairs by 39 ps at 800 ps, misses by 10.1 ps at placement and meets by 17.4 ps on global routes (runs r35 and r34), so the derivative needs no register there and the RTL stays as released.
+
+Power grid
+^^^^^^^^^^
+
+The grid is drawn by the landscape's script over the new outline, with the same rails, the same M5, M6 and M7 straps, the current-block RAMs' M5 straps and the M8 and M9 mesh at the same pitches and offsets. Across the width of 152.55 um that gives seven M9 straps of each net, the supply pins, running the full height of the core. The static drop is 1.44% on VDD and 1.52% on VSS at 1.25 GHz and 1.29% and 1.36% at 1.12 GHz, at the SRAM clock group buffer of the current-block RAMs, an estimate (run r38).
 
 Power
 -----
