@@ -30,3 +30,9 @@ r29,a137cf8,final at 800 ps after five hold changes one after another from one p
 r30,a137cf8,sign-off of the release 2.1 layout on both configurations with --record (SIGNOFF PASS on both; own checks pass; views read back 5 of 5 with the read-back of d6cf5ae),15,51541,+19.8,0,+3.8,0,0,22971,r30_signoff_2_1.rst
 r31,1876415,release 2.1's recorded commit from a clean checkout (SIGNOFF PASS with --release on both configurations; own checks pass; views read back 5 of 5; DEF equal to r30's),15,51541,+19.8,0,+3.8,0,0,22971,r32_release_2_1.rst
 r32,419a84b,release 2.1 from a clean checkout (SIGNOFF PASS with --release on both configurations; own checks pass; views read back 5 of 5),15,51541,+19.8,0,+3.8,0,0,22971,r32_release_2_1.rst
+r33,c7dde32,insertion-delay check of release 2.1's routed layout (r32) at the later of the flow's and sign-off's extraction at each sink (316.4 ps against 302.7 ps by the flow's alone; pass),15,51541,+19.8,0,+3.8,0,0,22971,r33_insertion_both_extractions.rst
+r34,f3e96d3,portrait floorplan comparison to global route after the clock tree: banks at the edges (chosen); upper pair mirrored (-1.8 ps); both pairs stacked on the center line (-167.3 ps),15,51541,-3.8,-20.7,,0,,22328,r34_portrait_floorplan.rst
+r35,f3e96d3,portrait placement at 800 ps with ideal clocks and the plan's budget distances measured beside their estimates,15,51541,-74.1,-587.6,,,,22328,r35_portrait_first_placement.rst
+r36,884b978,portrait clock tree and closure in five steps from -98.0 ps on global routes (eighth-point taps; clock gate copies; placement region; center buffer kept after sign-off's hold miss of -4.3 ps),15,51541,+19.7,0,,0,,22980,r36_portrait_clock_tree.rst
+r37,884b978,portrait final at 800 ps (routed to GDS; no routing or antenna violation),15,51541,+21.3,0,+15.0,0,0,22980,r37_portrait_route.rst
+r38,884b978,sign-off of the portrait layout on both of its configurations with --record (SIGNOFF PASS on both; own checks pass; views read back 5 of 5),15,51541,+31.2,0,+11.6,0,0,22980,r38_portrait_signoff.rst

@@ -27,3 +27,31 @@ shiojiri_me_1250,setup_slack_ns,0.019844
 shiojiri_me_1250,synth_cells,51541
 shiojiri_me_1250,timed_endpoints,36584
 shiojiri_me_1250,wire_length_um,541544
+shiojiri_me_portrait,bench_cycles_per_block,122.93
+shiojiri_me_portrait,cell_area_um2,9335.27
+shiojiri_me_portrait,core_area_um2,43944.3
+shiojiri_me_portrait,die_area_um2,45884
+shiojiri_me_portrait,excepted_endpoints,368
+shiojiri_me_portrait,exceptions,14
+shiojiri_me_portrait,hold_slack_ns,0.011561
+shiojiri_me_portrait,max_delays_ns,0.8
+shiojiri_me_portrait,period_ns,0.893
+shiojiri_me_portrait,power_mw,69.4617
+shiojiri_me_portrait,setup_slack_ns,0.124221
+shiojiri_me_portrait,synth_cells,51541
+shiojiri_me_portrait,timed_endpoints,36560
+shiojiri_me_portrait,wire_length_um,573353
+shiojiri_me_portrait_1250,bench_cycles_per_block,122.93
+shiojiri_me_portrait_1250,cell_area_um2,9335.27
+shiojiri_me_portrait_1250,core_area_um2,43944.3
+shiojiri_me_portrait_1250,die_area_um2,45884
+shiojiri_me_portrait_1250,excepted_endpoints,368
+shiojiri_me_portrait_1250,exceptions,14
+shiojiri_me_portrait_1250,hold_slack_ns,0.011561
+shiojiri_me_portrait_1250,max_delays_ns,0.8
+shiojiri_me_portrait_1250,period_ns,0.8
+shiojiri_me_portrait_1250,power_mw,77.3856
+shiojiri_me_portrait_1250,setup_slack_ns,0.031221
+shiojiri_me_portrait_1250,synth_cells,51541
+shiojiri_me_portrait_1250,timed_endpoints,36560
+shiojiri_me_portrait_1250,wire_length_um,573353
