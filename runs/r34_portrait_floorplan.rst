@@ -149,6 +149,42 @@ Map of routing demand of the chosen arrangement, busiest layer in each 10 um til
     |        .=#+=.. |
     |                |
 
+The same maps of the mirrored upper pair (left) and the stacked pairs (right)::
+
+    |                |   |                |
+    |    -::::-.     |   |    .--:-.      |
+    |   .-::.::--    |   |     .:.:  .    |
+    |   .:...:..:    |   |     .-..   .   |
+    |   .:..::..:    |   |     .+:.   .   |
+    |   .:..::...    |   |     .+..   .   |
+    |   .::::-::.    |   |      +..   .   |
+    |   :.:::-:::    |   |      +=:   .   |
+    |   =::-*@=-=    |   |      ++:   .   |
+    |   +..:=*:.=    |   |      +@-   .   |
+    |   + .....-+    |   |      +@-   .   |
+    |   +=#*+%+.+    |   |      +#=   .   |
+    |   =*##*##:=    |   |      =-:   :   |
+    |   -*##*##.:    |   |      -+.   .   |
+    |   .%%##%%:.    |   |      :%:   .   |
+    |   .%##@%%:.    |   |      .@=   .   |
+    |   .#*%@#%%-    |   |      :@=   .   |
+    |   .@%%@*#@-    |   |   ...:@=...=-  |
+    |   :@@%%@@@-    |   |=+:---=%=:::%@  |
+    |   :%%%%%%+.    |   |##*=-==@#=--%+  |
+    | .--%%%#%#+     |   |*+***@%#@###%.  |
+    |..-+%#%###+     |   |==###*%#%@%%@.  |
+    |.:--@%#*#%-     |   |:=#+@%%@@##**.  |
+    |.:+:**%***=--   |   |:+*-@%%#*##++   |
+    |  .:+*#*+.=++   |   |:=+-#%@*=+##+   |
+    |   .=*#@@*+#:   |   |=#--%%#*#@@@*.  |
+    |    *#*@@#-#*.  |   |=#**#*#*#@@@%.  |
+    |    %#+#@*-*#.  |   |=%%#%@#***###.  |
+    |.::=+=:.=*%@#:  |   |-=+=*+=#%****:  |
+    |.       .=*+=.. |   |..-:***%@#%#%:. |
+    |                |   |     -=++::++.  |
+
+The stacked pairs crowd their 20 um channel and the band below them, where most tiles read 70% and more, and the mirrored pair's map is close to the chosen one's.
+
 Global route usage of the chosen arrangement by layer (router's report)::
 
     M2   1113979   93785    8.42%
