@@ -524,7 +524,7 @@ The places are those that the clock-tree script gives, before legalization. The 
 
 Before the tree is built, a clock gate whose registers lie in the parts of several taps gets a copy in each further part, with the same clock, enable and test enable, placed amid its registers there. Each tap's tree then holds only the registers of its own part. Left whole, the SAD array's first-stage gate took 2,296 registers from three parts under one tap, which reached 392 ps four buffer levels deep. The layout holds 33 such copies, named after their gate with ``_part_`` and a number (run r36).
 
-The SRAM clock pins are gated and fed a tree level ahead of the taps as in the landscape, but the SRAM arms and legs go by level rather than by side. An SRAM arm buffer beside each arm buffer drives the SRAM leg of its level, which feeds one buffer amid each group of gates, and a group is the gates of one kind of macro below or above the middle of the height. A bank's clock pin lies 83.7 um above its bottom edge, so the gates of all four banks lie above the middle and hang on the north leg, while the current-block RAMs and the vector RAMs hang on the south leg. In run r37 the SRAM pins arrive at 180.7 to 202.2 ps at the slow corner by the clock-tree stage's estimate, against a mean register arrival of 252.6 ps, so every SRAM keeps a lead of 50 ps or more over the registers behind it. Every port register lies within 30 ps of the mean, so no leaf was delayed, and the latest register arrives at 306.7 ps by the final stage's extraction. Read at the later of the flow's and sign-off's extraction at each sink, the insertion delay at SS is 310.4 ps, the SRAM pins 217.2 to 245.0 ps, and sign-off's port-register skew 28.9 ps of 40 (run r38).
+The SRAM clock pins are gated and fed a tree level ahead of the taps as in the landscape, but the SRAM arms and legs go by level rather than by side. An SRAM arm buffer beside each arm buffer drives the SRAM leg of its level, which feeds one buffer amid each group of gates, and a group is the gates of one kind of macro below or above the middle of the height. A bank's clock pin lies 83.7 um above its bottom edge, so the gates of all four banks lie above the middle and hang on the north leg, while the current-block RAMs and the vector RAMs hang on the south leg. In run r37 the SRAM pins arrive at 180.7 to 202.2 ps at the slow corner by the clock-tree stage's estimate, against a mean register arrival of 252.6 ps. By the final stage's extraction they arrive at 212.5 to 239.9 ps against a mean of 270.5 ps, a lead of 30 ps or more, and their inputs hold with 22.0 ps or more at FF (run r38). Every port register lies within 30 ps of the mean, so no leaf was delayed, and the latest register arrives at 306.7 ps by the final stage's extraction. Read at the later of the flow's and sign-off's extraction at each sink, the insertion delay at SS is 310.4 ps, the SRAM pins 217.2 to 245.0 ps, and sign-off's port-register skew 28.9 ps of 40 (run r38).
 
 ``clk_fabric`` enters on the west edge among the AHB-Lite pins. The tree builder puts a clock's root buffer amid its sinks, and the register file lies about 48 um east of its pins, so the root of ``clk_fabric`` came 48.1 um from its pin, past the port-buffer rule of 40 um (run r36). A root buffer beyond the rule is therefore moved toward its pin to 20 um, half the rule. For the same rule, a port buffer that the repairs after the tree move beyond 40 um from its pin is put back beside the pin before the last legalization of the clock-tree and route stages. Neither step moves a cell of the landscape.
 

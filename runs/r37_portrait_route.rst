@@ -61,6 +61,6 @@ Detailed routing ended with no violation and the antenna check found none::
      - 19.99 um (``clk_fabric``'s root buffer, moved from 48.1 um)
      - 39.40 um (``clk_fabric``)
 
-Every port register lies within the 30 ps window of the mean arrival, so no leaf was delayed. The trunk of the derivative has one buffer more than the landscape's, which makes the SRAM pins later than in the landscape. They keep a lead of 50 ps and more over the mean register.
+Every port register lies within the 30 ps window of the mean arrival, so no leaf was delayed. The trunk of the derivative has one buffer more than the landscape's, which makes the SRAM pins later than in the landscape. By the clock-tree stage's estimate they lead the mean register by 50 ps and more, and by the final stage's extraction by 30 ps and more (r38).
 
 The portrait holds 42 clusters of 14 spare cells, the landscape 45, each on the grid of 30 um tiles drawn over its own outline.
