@@ -10,6 +10,10 @@ Each release is rebuilt and signed off from its own commit, in a clean checkout 
      - commit
      - command
      - layout signed off
+   * - 3.0
+     - ``6b5d114``
+     - ``make signoff SIGNOFF_FLAGS=--release`` then ``make views``
+     - ``build/flow/final`` on ``signoff/shiojiri_me_1250.toml`` and ``signoff/shiojiri_me.toml``, ``build/portrait/final`` on ``signoff/shiojiri_me_portrait_1250.toml`` and ``signoff/shiojiri_me_portrait.toml``
    * - 2.1
      - ``419a84b``
      - ``make signoff SIGNOFF_FLAGS=--release`` then ``make views``
@@ -37,6 +41,8 @@ Each release is rebuilt and signed off from its own commit, in a clean checkout 
 
 Release 3.0
 -----------
+
+Release 3.0 is commit ``6b5d114``. Run r39 built it in a clean checkout with an empty build folder: ``make signoff`` with ``--release`` passed to the sign-off command gave SIGNOFF PASS on all four configurations, the project's own checks passed on both layouts, the landscape's final DEF and netlist equalled release 2.1's, and ``make views`` wrote the hand-off views of both layouts and read every one of them back. Run r38 signed off the same portrait layout and recorded its figures.
 
 Release 3.0 adds a portrait derivative of the block, ``shiojiri_me_portrait``, beside the landscape block of release 2.1, which it keeps as it is. Both layouts are built from one synthesized netlist of release 2.1's RTL, so the function, the ports, the locked testbench, the scan flops and the clock gates are shared, and only the layout differs:
 

@@ -36,4 +36,4 @@ r35,f3e96d3,portrait placement at 800 ps with ideal clocks and the plan's budget
 r36,884b978,portrait clock tree and closure in five steps from -98.0 ps on global routes (eighth-point taps; clock gate copies; placement region; center buffer kept after sign-off's hold miss of -4.3 ps),15,51541,+19.7,0,,0,,22980,r36_portrait_clock_tree.rst
 r37,884b978,portrait final at 800 ps (routed to GDS; no routing or antenna violation),15,51541,+21.3,0,+15.0,0,0,22980,r37_portrait_route.rst
 r38,884b978,sign-off of the portrait layout on both of its configurations with --record (SIGNOFF PASS on both; own checks pass; views read back 5 of 5),15,51541,+31.2,0,+11.6,0,0,22980,r38_portrait_signoff.rst
-r39,6b5d114,release run of 3.0 cut off after three of four levels (SIGNOFF PASS on shiojiri_me_1250 and shiojiri_me and shiojiri_me_portrait_1250; own checks pass on the landscape; portrait 893 ps level and views not reached),15,51541,,,,,,,r39_release_3_0.rst
+r39,6b5d114,release 3.0 (clean clone; make signoff --release: SIGNOFF PASS on all four levels; own checks pass on both layouts; landscape equal to release 2.1; views of both read back 5 of 5),15,51541,+19.8 / +31.2,0,+3.8 / +11.6,0,0,22980,r39_release_3_0.rst
