@@ -1,7 +1,7 @@
 r39: release 3.0
 ================
 
-Commit ``6b5d114`` was built in a clean clone with an empty build folder under ``/var/cache`` at 8 threads with ``make signoff SIGNOFF_FLAGS=--release`` and then ``make views VIEW_RUN=r39``. The commits after ``f1706df`` up to it change only the specification and run records, so the release commit carries release 3.0's documents. The sign-off part took 88 minutes and the views 2 minutes more than the rest of the run. The flow built both layouts from one synthesis to GDS, the sign-off command ran whole on each layout's two configurations, and the project's own checks followed on each layout::
+Commit ``6b5d114`` was built in a clean clone with an empty build folder under ``/var/cache`` at 8 threads with ``make signoff SIGNOFF_FLAGS=--release`` and then ``make views VIEW_RUN=r39``. The commits after ``f1706df`` up to it change only the specification and run records, so the release commit carries release 3.0's documents. The sign-off part, both layouts included, took 88 minutes. The flow built both layouts from one synthesis to GDS, the sign-off command ran whole on each layout's two configurations, and the project's own checks followed on each layout::
 
     SIGNOFF PASS shiojiri_me_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS shiojiri_me: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -33,4 +33,4 @@ Release 2.1's views were rebuilt beside it in a clean clone of ``419a84b`` (``ma
 
 A first release run of ``f1706df`` in an earlier session gave the same verdicts, but its records were lost with that machine, so this run is the release run.
 
-CI was not run on the commits after ``6b5d114``, which change only the README, the releases document and the run records.
+CI was not run on ``6b5d114`` or later commits. Its last run, in a clean clone of ``f1706df``, passed 24 of 24 steps in 11.8 minutes, and the commits after it change only documents and run records.
