@@ -7,6 +7,7 @@ module config_sync (
     output logic [19:0] status_image,
     input  logic        clk_core,
     input  logic        core_reset,
+    input  logic        released,
     input  logic        scan_en,
     output logic [62:0] image,
     output logic        image_valid,
@@ -26,6 +27,7 @@ module config_sync (
     logic        carrying;
     logic        start;
     logic        take;
+    logic        armed;
     logic [62:0] holding;
     logic        holding_clk;
     logic        image_clk;
@@ -37,6 +39,7 @@ module config_sync (
     logic [3:0]  status_holdoff;
     logic        status_start;
     logic        status_take;
+    logic        status_armed;
     logic [19:0] status_held;
     logic        status_held_clk;
     logic        status_clk;
@@ -68,7 +71,10 @@ module config_sync (
         end else begin
             dirty <= config_written | (dirty & ~start);
             request <= start | (request & ~acknowledge_synced);
-            carrying <= start ? dirty : (carrying & ~acknowledge_synced);
+            // What a transfer carries counts as delivered once its handshake has returned low while the engine
+            // holds an image. A transfer that the engine discards on leaving its reset leaves no image, so what it
+            // carried goes on in the next transfer, which the missing image starts.
+            carrying <= start ? (dirty | carrying) : (carrying & ~(~request & ~acknowledge_synced & configured_synced));
             if (request & acknowledge_synced) begin
                 holdoff <= 2'd3;
             end else if (holdoff != 2'd0) begin
@@ -98,15 +104,22 @@ module config_sync (
         .data_out (request_synced)
     );
 
-    assign take = request_synced & ~acknowledge;
+    // The engine takes a request only once it has seen the request low after its own reset. A request found
+    // high on leaving reset was raised before the reset ended, or by a fabric side not yet reset, so it is
+    // acknowledged without being taken, and the fabric side then sends an image copied after the reset.
+    assign take = request_synced & ~acknowledge & armed;
 
+    // At power-up core_reset is unknown until the first clk_core edge, so the three registers that the fabric
+    // side reads also take released, which rst_core_n clears without a clock. Nothing then rises at that edge.
     always_ff @(posedge clk_core) begin
         if (core_reset) begin
             acknowledge <= 1'b0;
             image_valid <= 1'b0;
+            armed <= 1'b0;
         end else begin
-            acknowledge <= request_synced;
-            image_valid <= image_valid | take;
+            acknowledge <= request_synced & released;
+            image_valid <= (image_valid | take) & released;
+            armed <= armed | ~request_synced;
         end
     end
 
@@ -138,7 +151,7 @@ module config_sync (
             status_request <= 1'b0;
             status_holdoff <= 4'd12;
         end else begin
-            status_request <= status_start | (status_request & ~status_acknowledge_synced);
+            status_request <= (status_start & released) | (status_request & ~status_acknowledge_synced);
             if (status_request & status_acknowledge_synced) begin
                 status_holdoff <= 4'd12;
             end else if (status_holdoff != 4'd0) begin
@@ -165,13 +178,17 @@ module config_sync (
         .data_out (status_request_synced)
     );
 
-    assign status_take = status_request_synced & ~status_acknowledge;
+    // The same rule on this side: a status request found high after ahb_hresetn, or raised by an engine not yet
+    // reset, is acknowledged without being taken, and the engine then sends a status held after it.
+    assign status_take = status_request_synced & ~status_acknowledge & status_armed;
 
     always_ff @(posedge clk_fabric) begin
         if (!ahb_hresetn) begin
             status_acknowledge <= 1'b0;
+            status_armed <= 1'b0;
         end else begin
             status_acknowledge <= status_request_synced;
+            status_armed <= status_armed | ~status_request_synced;
         end
     end
 

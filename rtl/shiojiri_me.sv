@@ -93,6 +93,7 @@ module shiojiri_me #(
         .ahb_hresetn    (ahb_hresetn),
         .clk_core       (clk_core),
         .core_reset     (core_reset),
+        .released       (core_released),
         .scan_en        (scan_en),
         .config_image   (config_image),
         .config_written (config_written),

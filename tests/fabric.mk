@@ -10,8 +10,14 @@ FABRIC_SYNCHRONIZER_plain := rtl/synchronizer.sv
 FABRIC_SYNCHRONIZER_late := tests/late_synchronizer.sv
 FABRIC_TARGETS := fabric-test-plain fabric-test-late fabric-test-verilator-plain fabric-test-verilator-late
 
-# a run passes when it exits cleanly and its closing line counts no failure; $(1) log, $(2) run, $(3) exit status
-fabric_verdict = if [ $(3) -eq 0 ] && tail -n 5 $(1) | grep -q '^fabric_tb: [0-9]* passed, 0 failed$$'; then \
+# Power-up runs, each its own simulation because power-up happens only at time 0: one clock starts late, from a
+# random state of every register that no reset reaches before the first edges.
+FABRIC_LATE_CLOCKS := fabric core
+FABRIC_SEEDS := 1 2 3 4
+
+# a run passes when it exits cleanly and its closing line counts some checks and no failure; $(1) log, $(2) run,
+# $(3) exit status
+fabric_verdict = if [ $(3) -eq 0 ] && tail -n 5 $(1) | grep -q '^fabric_tb: [1-9][0-9]* passed, 0 failed$$'; then \
   grep '^fabric_tb:' $(1) | sed 's/^fabric_tb:/$(2):/'; else grep -m3 -i error $(1); echo "$(2): FAIL, see $(1)"; exit 1; fi
 
 .PHONY: fabric-test fabric-test-verilator $(FABRIC_TARGETS)
@@ -36,8 +42,14 @@ $(FABRIC_TARGETS): BENCH_PROGRAM = $(BENCH_DIR)/obj/fabric_tb
 fabric-test-plain fabric-test-late:
 	@$(call SIM_RUN,) > $(BENCH_DIR)/sim.log 2>&1; status=$$?; \
 	  $(call fabric_verdict,$(BENCH_DIR)/sim.log,$@,$$status)
+	@$(foreach clock,$(FABRIC_LATE_CLOCKS),$(foreach seed,$(FABRIC_SEEDS), \
+	  $(call SIM_RUN,+late_clock=$(clock) +power_up_seed=$(seed)) > $(BENCH_DIR)/power_up_$(clock)_$(seed).log 2>&1; \
+	  status=$$?; $(call fabric_verdict,$(BENCH_DIR)/power_up_$(clock)_$(seed).log,$@ clk_$(clock) late seed $(seed),$$status);))
 
 fabric-test-verilator-plain fabric-test-verilator-late:
 	@$(LINT_BUILD)
 	@$(call LINT_RUN,) > $(BENCH_DIR)/lint.log 2>&1; status=$$?; \
 	  $(call fabric_verdict,$(BENCH_DIR)/lint.log,$@,$$status)
+	@$(foreach clock,$(FABRIC_LATE_CLOCKS),$(foreach seed,$(FABRIC_SEEDS), \
+	  $(call LINT_RUN,+late_clock=$(clock) +power_up_seed=$(seed)) > $(BENCH_DIR)/lint_power_up_$(clock)_$(seed).log 2>&1; \
+	  status=$$?; $(call fabric_verdict,$(BENCH_DIR)/lint_power_up_$(clock)_$(seed).log,$@ clk_$(clock) late seed $(seed),$$status);))

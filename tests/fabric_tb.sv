@@ -29,6 +29,7 @@ module fabric_tb;
     logic        rst_core_n = 1'b0;
     logic        scan_en = 1'b0;
     logic        core_reset;
+    logic        core_released;
 
     logic        ahb_hresetn = 1'b0;
     logic        ahb_hsel = 1'b0;
@@ -60,6 +61,7 @@ module fabric_tb;
         .clk        (clk_core),
         .reset_n    (rst_core_n),
         .scan_en    (scan_en),
+        .released   (core_released),
         .core_reset (core_reset)
     );
 
@@ -91,6 +93,7 @@ module fabric_tb;
         .status_image   (status_image),
         .clk_core       (clk_core),
         .core_reset     (core_reset),
+        .released       (core_released),
         .scan_en        (scan_en),
         .image          (image),
         .image_valid    (image_valid),
@@ -98,8 +101,9 @@ module fabric_tb;
         .core_frames    (core_frames)
     );
 
-    // clocks, asynchronous to each other, and clk_core can be stopped
+    // clocks, asynchronous to each other, and either can be stopped
     logic core_clock_on = 1'b1;
+    logic fabric_clock_on = 1'b1;
 
     always begin
         #446ps clk_core = core_clock_on;
@@ -109,7 +113,7 @@ module fabric_tb;
     initial begin
         #370ps;
         forever begin
-            #1250ps clk_fabric = ~clk_fabric;
+            #1250ps clk_fabric = fabric_clock_on & ~clk_fabric;
         end
     end
 
@@ -253,7 +257,7 @@ module fabric_tb;
 
     // every image that the engine holds was once the whole register file
     bit presented_images [logic [62:0]];
-    bit presented_status [logic [17:0]];
+    realtime presented_status [logic [17:0]];
     int monitor_failures = 0;
     bit running = 1'b0;
 
@@ -269,10 +273,14 @@ module fabric_tb;
         end
     end
 
-    always @(negedge clk_core) begin
+    // engine status as the held register would sample it at this edge
+    always @(posedge clk_core) begin
         if (!$isunknown(image_valid)) begin
-            presented_status[{core_frames, core_busy, image_valid}] = 1'b1;
+            presented_status[{core_frames, core_busy, image_valid}] = $realtime;
         end
+    end
+
+    always @(negedge clk_core) begin
         if (image_valid && !presented_images.exists(image)) begin
             monitor_failures++;
             $error("engine image %h was never in the register file", image);
@@ -313,9 +321,20 @@ module fabric_tb;
         end
     end
 
-    // a request is only answered once the other side has taken it
+    // A request is only answered once the other side has taken it. The one exception is a request that rose
+    // before the receiving side last left its reset, which that side answers without taking.
     realtime request_rose = 0;
     realtime status_request_rose = 0;
+    realtime core_reset_ended = 0;
+    realtime fabric_reset_ended = 0;
+
+    always @(negedge core_reset) begin
+        core_reset_ended = $realtime;
+    end
+
+    always @(posedge ahb_hresetn) begin
+        fabric_reset_ended = $realtime;
+    end
 
     always @(posedge u_config_sync.request) begin
         request_rose = $realtime;
@@ -327,7 +346,7 @@ module fabric_tb;
 
     always @(posedge clk_fabric) begin
         if (running && ahb_hresetn && u_config_sync.request && u_config_sync.acknowledge_synced
-                && image_taken < request_rose) begin
+                && image_taken < request_rose && request_rose >= core_reset_ended) begin
             monitor_failures++;
             $error("request answered before the engine took it");
         end
@@ -335,7 +354,7 @@ module fabric_tb;
 
     always @(posedge clk_core) begin
         if (running && !core_reset && u_config_sync.status_request && u_config_sync.status_acknowledge_synced
-                && status_taken < status_request_rose) begin
+                && status_taken < status_request_rose && status_request_rose >= fabric_reset_ended) begin
             monitor_failures++;
             $error("status request answered before the fabric took it");
         end
@@ -404,6 +423,76 @@ module fabric_tb;
         end
     end
 
+    // STATUS.pending falls within 21 clk_fabric cycles of the last write, or of the engine leaving reset or its
+    // clock starting again if that is later. The interface allows 25, of which four cover synchronizer stages
+    // that resolve late, which the simulation never does.
+    localparam realtime PENDING_BOUND = 21 * 2.5ns;
+
+    realtime pending_from = 0;
+    realtime pending_longest = 0;
+
+    always @(posedge clk_fabric) begin
+        if (config_written || !ahb_hresetn || !rst_core_n || core_reset || !core_clock_on) begin
+            pending_from = $realtime;
+        end else if (running && pending) begin
+            if ($realtime - pending_from > pending_longest) begin
+                pending_longest = $realtime - pending_from;
+            end
+            if ($realtime - pending_from > PENDING_BOUND) begin
+                monitor_failures++;
+                $error("STATUS.pending high %0d ps after the last write or engine reset", int'(($realtime - pending_from) * 1000));
+                pending_from = $realtime;
+            end
+        end
+    end
+
+    // frames completing, one every frame_length cycles of clk_core
+    int frame_length = 0;
+    int frame_cycle = 0;
+
+    always @(posedge clk_core) begin
+        if (frame_length > 0) begin
+            frame_cycle = (frame_cycle + 1) % frame_length;
+            if (frame_cycle == 0) begin
+                core_frames <= core_frames + 16'd1;
+            end
+            core_busy <= frame_cycle != 0;
+        end
+    end
+
+    // In the power-up runs the engine completes a frame in every cycle while its image has enable set, so that a
+    // random image shows in STATUS at once.
+    bit engine_model = 1'b0;
+
+    always @(posedge clk_core) begin
+        if (engine_model) begin
+            if (core_reset) begin
+                core_busy <= 1'b0;
+                core_frames <= 16'd0;
+            end else begin
+                core_busy <= image_valid & image[0];
+                core_frames <= core_frames + 16'(core_busy);
+            end
+        end
+    end
+
+    // Every image that the engine holds while a required image is set, checked 1 ps after each change, so that
+    // image and image_valid of one edge have both settled.
+    bit          image_watch = 1'b0;
+    logic [62:0] image_required;
+    int          images_watched = 0;
+
+    always @(image_valid or image) begin
+        #1ps;
+        if (image_watch && image_valid === 1'b1) begin
+            images_watched++;
+            if (image !== image_required) begin
+                monitor_failures++;
+                $error("engine holds image %h, expected %h", image, image_required);
+            end
+        end
+    end
+
     // core reset and stream ready change only on a rising edge of clk_core
     realtime core_edge = 0;
     logic    stream_valid = 1'b0;
@@ -450,7 +539,164 @@ module fabric_tb;
         end
     end
 
-    initial begin
+    // STATUS reads zero after ahb_hresetn until a status arrives, and from then on a status that the engine
+    // presented no more than 13 clk_fabric cycles earlier. The interface allows 17, of which four cover a
+    // synchronizer stage that resolves late, which the simulation never does.
+    localparam realtime STATUS_LAG = 13 * 2.5ns;
+
+    bit status_arrived = 1'b0;
+
+    task automatic check_status(input logic [31:0] data, input string when);
+        logic [17:0] status;
+        realtime     age;
+        status = {data[31:16], data[2:1]};
+        age = presented_status.exists(status) ? $realtime - presented_status[status] : -1ns;
+        if (status != 18'd0) begin
+            status_arrived = 1'b1;
+        end
+        check((status == 18'd0 && !status_arrived) || (age >= 0 && age <= STATUS_LAG),
+              age < 0 ? $sformatf("%s: STATUS %h was never presented by the engine", when, data)
+                      : $sformatf("%s: STATUS %h was last presented %0d ps earlier", when, data, int'(age * 1000)));
+    endtask
+
+    // STATUS read in every cycle, each read checked in its data phase
+    task automatic poll_status(input int cycles, input bit idle, input string when, output logic [31:0] data);
+        ahb_hsel = 1'b1;
+        ahb_htrans = NONSEQ;
+        ahb_hwrite = 1'b0;
+        ahb_haddr = STATUS;
+        for (int i = 0; i < cycles; i++) begin
+            fabric_step();
+            data = ahb_hrdata;
+            check_status(data, $sformatf("%s, read %0d", when, i));
+            if (idle) begin
+                check(data[31:16] == 16'd0 && data[2] == 1'b0,
+                      $sformatf("%s, read %0d: STATUS %h shows frames or busy", when, i, data));
+            end
+        end
+        ahb_hsel = 1'b0;
+        ahb_htrans = IDLE;
+    endtask
+
+    // Power-up state, from a generator of its own so that a seed gives both simulators the same state.
+    bit [31:0] random_state = 32'd1;
+
+    function automatic bit [31:0] random_word();
+        random_state ^= random_state << 13;
+        random_state ^= random_state >> 17;
+        random_state ^= random_state << 5;
+        return random_state;
+    endfunction
+
+    // Every register that no reset reaches before the first clock edges starts at a random 0 or 1. The two stages
+    // of the reset synchronizer start cleared, because rst_core_n is low from time 0 and clears them without an edge.
+    task automatic power_up_state();
+        u_reset_sync.u_synchronizer.first_stage = 1'b0;
+        u_reset_sync.u_synchronizer.second_stage = 1'b0;
+        u_reset_sync.core_reset = 1'(random_word());
+
+        // register file
+        u_regs.write_active = 1'(random_word());
+        u_regs.register_index = 3'(random_word());
+        u_regs.enable = 1'(random_word());
+        u_regs.early_stop = 1'(random_word());
+        u_regs.frame_width = 9'(random_word());
+        u_regs.frame_height = 9'(random_word());
+        u_regs.lambda = 16'(random_word());
+        u_regs.cluster_limit = 4'(random_word());
+        u_regs.stop_min = 18'(random_word());
+        u_regs.stop_scale = 5'(random_word());
+
+        // image crossing
+        u_config_sync.request = 1'(random_word());
+        u_config_sync.holdoff = 2'(random_word());
+        u_config_sync.dirty = 1'(random_word());
+        u_config_sync.carrying = 1'(random_word());
+        u_config_sync.holding = 63'({random_word(), random_word()});
+        u_config_sync.acknowledge = 1'(random_word());
+        u_config_sync.image_valid = 1'(random_word());
+        u_config_sync.armed = 1'(random_word());
+        u_config_sync.image = 63'({random_word(), random_word()});
+        u_config_sync.u_acknowledge_sync.first_stage = 1'(random_word());
+        u_config_sync.u_acknowledge_sync.data_out = 1'(random_word());
+        u_config_sync.u_configured_sync.first_stage = 1'(random_word());
+        u_config_sync.u_configured_sync.data_out = 1'(random_word());
+        u_config_sync.u_request_sync.first_stage = 1'(random_word());
+        u_config_sync.u_request_sync.data_out = 1'(random_word());
+
+        // status crossing
+        u_config_sync.status_request = 1'(random_word());
+        u_config_sync.status_holdoff = 4'(random_word());
+        u_config_sync.status_held = 20'(random_word());
+        u_config_sync.status_acknowledge = 1'(random_word());
+        u_config_sync.status_armed = 1'(random_word());
+        u_config_sync.status_image = 20'(random_word());
+        u_config_sync.u_status_acknowledge_sync.first_stage = 1'(random_word());
+        u_config_sync.u_status_acknowledge_sync.data_out = 1'(random_word());
+        u_config_sync.u_status_request_sync.first_stage = 1'(random_word());
+        u_config_sync.u_status_request_sync.data_out = 1'(random_word());
+
+        // engine status
+        core_busy = 1'(random_word());
+        core_frames = 16'(random_word());
+    endtask
+
+    // power-up, one clock starting late, nothing written
+    task automatic power_up_test(input string late_clock, input int seed);
+        logic [31:0] data;
+        logic [62:0] reset_image;
+        realtime     delay;
+        int          core_cycles;
+
+        // Deposit after a zero delay, so that every process already waits on its event. The late synchronizer's
+        // delay line then sees the change.
+        #0;
+        random_state = 32'h9E37_79B9 ^ 32'(seed);
+        power_up_state();
+        model_reset();
+        reset_image = expected_image();
+        image_required = reset_image;
+        engine_model = 1'b1;
+        delay = 25ns + (random_word() % 376) * 1ns + (random_word() % 1000) * 1ps;
+        core_cycles = 4 + random_word() % 8;
+
+        if (late_clock == "fabric") begin
+            fabric_clock_on = 1'b0;
+            core_step(core_cycles);
+            image_watch = 1'b1;
+            rst_core_n = 1'b1;
+            #(delay);
+            fabric_clock_on = 1'b1;
+            fabric_reset(4);
+            running = 1'b1;
+            poll_status(80, 1'b1, "clk_fabric late", data);
+        end else if (late_clock == "core") begin
+            core_clock_on = 1'b0;
+            fabric_reset(4);
+            fork
+                poll_status(int'(delay / 2.5ns) + 100, 1'b1, "clk_core late", data);
+                begin
+                    #(delay);
+                    core_clock_on = 1'b1;
+                    core_step(2);
+                    image_watch = 1'b1;
+                    running = 1'b1;
+                    core_step(core_cycles);
+                    rst_core_n = 1'b1;
+                end
+            join
+        end else begin
+            check(1'b0, $sformatf("no power-up case for late_clock=%s", late_clock));
+        end
+
+        check(image_valid === 1'b1 && image === reset_image,
+              $sformatf("%s late, seed %0d: engine image %h, valid %b, not the reset values", late_clock, seed, image,
+                        image_valid));
+        check(data[1] === 1'b1, $sformatf("%s late, seed %0d: STATUS %h is not configured", late_clock, seed, data));
+        check(images_watched > 0, $sformatf("%s late, seed %0d: no image was watched", late_clock, seed));
+    endtask
+
+    task automatic unit_tests();
         logic [31:0] data;
         transfer_t   transfers[$];
         logic [62:0] old_image;
@@ -669,6 +915,51 @@ module fabric_tb;
         ahb_read(STATUS, data);
         check(data[1] == 1'b1, "STATUS.configured after the core resets");
 
+        // configuration written while the engine is in reset and no transfer is in flight
+        for (int trial = 0; trial < 10; trial++) begin
+            ahb_write(FRAME_SIZE, {7'd0, 9'd3, 7'd0, 9'd5});
+            ahb_write(CONTROL, 32'd1);
+            wait_for_image($sformatf("write in core reset %0d, image before", trial));
+            #(trial * 230ps);
+            rst_core_n = 1'b0;
+            fall_time = $realtime;
+            fabric_step(trial / 2);
+            if (trial % 2 == 0) begin
+                ahb_write(CONTROL, 32'h0000_0002);
+            end else begin
+                ahb_write(FRAME_SIZE, {7'd0, 9'd2, 7'd0, 9'd4});
+            end
+            image_required = expected_image();
+            images_watched = 0;
+            image_watch = 1'b1;
+            ahb_read(STATUS, data);
+            check(data[0] == 1'b1,
+                  $sformatf("write in core reset %0d: STATUS.pending low before the engine has the write", trial));
+            #(fall_time + 240ns - $realtime);
+            rst_core_n = 1'b1;
+            wait_for_image($sformatf("write in core reset %0d, first image after it", trial));
+            check(images_watched > 0, $sformatf("write in core reset %0d: no image was watched", trial));
+            image_watch = 1'b0;
+        end
+
+        // STATUS after a long fabric reset while frames complete, read in every cycle from the first one after it
+        for (int trial = 0; trial < 2; trial++) begin
+            core_frames = 16'd0;
+            frame_length = trial == 0 ? 56 : 1;
+            data = 32'd0;
+            for (int i = 0; i < 200 && data[31:16] < 16'd2; i++) begin
+                ahb_read(STATUS, data);
+            end
+            check(data[31:16] >= 16'd2,
+                  $sformatf("STATUS.frames %0d before a fabric reset, a frame every %0d cycles", data[31:16], frame_length));
+            fabric_reset(300);
+            status_arrived = 1'b0;
+            poll_status(40, 1'b0, $sformatf("STATUS after a fabric reset, a frame every %0d cycles", frame_length), data);
+            check(status_arrived,
+                  $sformatf("no status within 40 cycles of a fabric reset, a frame every %0d cycles", frame_length));
+            frame_length = 0;
+        end
+
         // clk_core stopped just after the engine takes an image, while the file is written again
         ahb_write(LAMBDA, 32'h0000_6000);
         while (image != expected_image()) begin
@@ -712,8 +1003,24 @@ module fabric_tb;
         stream_valid = 1'b0;
         check(beats_sent == beats_received, $sformatf("%0d beats sent and %0d received after release", beats_sent, beats_received));
         wait_for_image("after the stream reset");
+    endtask
+
+    // a power-up run, selected by +late_clock=fabric or +late_clock=core, or else the unit tests
+    initial begin
+        string late_clock;
+        int    seed;
+
+        if ($value$plusargs("late_clock=%s", late_clock)) begin
+            if (!$value$plusargs("power_up_seed=%d", seed)) begin
+                seed = 1;
+            end
+            power_up_test(late_clock, seed);
+        end else begin
+            unit_tests();
+        end
 
         check(monitor_failures == 0, $sformatf("%0d monitor failures", monitor_failures));
+        $display("pending high for at most %0d ps", int'(pending_longest * 1000));
         $display("fabric_tb: %0d passed, %0d failed", passed, failed);
         $finish;
     end
