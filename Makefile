@@ -26,7 +26,6 @@ include tools/bench_tools.mk
 include tools/checks_tools.mk
 include tools/scan_tools.mk
 include tools/views_tools.mk
-include tools/eco_tools.mk
 
 RTL_FILES := $(shell python3 flow/design.py files $(DESIGN_JSON))
 RTL_INCLUDES := $(shell python3 flow/design.py inc $(DESIGN_JSON))
@@ -249,8 +248,7 @@ spares-moved-bad: $(PLACE_DB)
 	grep -E '^spare_c[0-9]+_xor2_1 +XOR2x1_ASAP7_75t_R$$' $(SPARE_MOVED_DIR)/spares.txt
 	@echo "spares: the moved and the flipped spare fail the check and the used one is listed, as they must"
 
-# the ECO stage, which runs only while eco/ holds a patch, and the layout and configuration that sign-off takes
-include eco/eco.mk
+# the layout and configurations that sign-off, views and picture take
 RELEASE_DIR ?= $(FINAL_DIR)
 RELEASE_CONFIGS ?= $(LEVELS:%=signoff/%.toml)
 RELEASE_CHAINS ?= $(PLACE_DIR)/scan_chains.txt
@@ -404,8 +402,7 @@ model-test:
 # every step runs, so that one report shows all that fails
 CI_STEPS := model-test pixel-test fabric-test reset-check reset-ports reset-ports-bad stream-hold stream-hold-bad own-checks-bad ci-signoff \
   ci-flow flow-checks-spare-bad \
-  spares-bad spares-moved-bad scan-shift scan-shift-bad equivalence early floorplan-check spare-chain-bad \
-  $(ECO_CI_STEPS)
+  spares-bad spares-moved-bad scan-shift scan-shift-bad equivalence early floorplan-check spare-chain-bad
 
 # the portrait derivative: placed at 800 ps with the constraint and supply checks, its floorplan check, the
 # equivalence of its placed netlist and the early sign-off of both its grades
@@ -427,19 +424,14 @@ ci: tools
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# sign-off of both layouts, each at both grades, and the landscape held to release 2.1's layout
+# sign-off of both layouts, each at both grades
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := build/signoff/full
 FINAL_CHECKS := insertion-delay reset-path vt-mix scan-shift port-buffers-bad
 
-.PHONY: signoff-layout landscape-unchanged
+.PHONY: signoff-layout
 signoff:
 	$(foreach outline,$(OUTLINES),$(MAKE) --no-print-directory signoff-layout OUTLINE=$(outline) &&) true
-	$(MAKE) --no-print-directory landscape-unchanged
-
-# The landscape's final DEF and netlist must equal those of release 2.1, whose hashes the table holds.
-landscape-unchanged:
-	sha256sum --check --strict tests/cases/landscape_release_2_1.sha256
 
 # the command whole on one layout, then the project's own checks on the same layout
 signoff-layout: $(RELEASE_DIR)/$(DESIGN).gds

@@ -1,6 +1,6 @@
 # ECO on the routed database of the release: the release's RTL, bench and flow stay as they are, and the
-# patches in eco/ go onto a copy. Without a patch the stage is left out, and sign-off, views and picture take
-# the flow's own final layout.
+# patches in eco/ go onto a copy. The Makefile no longer includes this stage, with tools/eco_tools.mk. It runs as
+# written from the Makefile of commit 6b5d114, on that commit's routed landscape, while eco/ holds a patch.
 
 ECO_BUILD := build/eco
 # metal: the patch on spare cells alone, in metal; cells: new cells placed and repaired, as release 1.1 made it
