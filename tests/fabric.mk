@@ -11,9 +11,11 @@ FABRIC_SYNCHRONIZER_late := tests/late_synchronizer.sv
 FABRIC_TARGETS := fabric-test-plain fabric-test-late fabric-test-verilator-plain fabric-test-verilator-late
 
 # Power-up runs, each its own simulation because power-up happens only at time 0: one clock starts late, from a
-# random state of every register that no reset reaches before the first edges.
+# random state of every register that no reset reaches before the first edges. In the chosen states clk_core starts
+# late and the engine side powers up as if it were running.
 FABRIC_LATE_CLOCKS := fabric core
 FABRIC_SEEDS := 1 2 3 4
+FABRIC_POWER_UP_STATES := engine_running
 
 # a run passes when it exits cleanly and its closing line counts some checks and no failure; $(1) log, $(2) run,
 # $(3) exit status
@@ -45,6 +47,9 @@ fabric-test-plain fabric-test-late:
 	@$(foreach clock,$(FABRIC_LATE_CLOCKS),$(foreach seed,$(FABRIC_SEEDS), \
 	  $(call SIM_RUN,+late_clock=$(clock) +power_up_seed=$(seed)) > $(BENCH_DIR)/power_up_$(clock)_$(seed).log 2>&1; \
 	  status=$$?; $(call fabric_verdict,$(BENCH_DIR)/power_up_$(clock)_$(seed).log,$@ clk_$(clock) late seed $(seed),$$status);))
+	@$(foreach state,$(FABRIC_POWER_UP_STATES), \
+	  $(call SIM_RUN,+late_clock=core +power_up_state=$(state)) > $(BENCH_DIR)/power_up_core_$(state).log 2>&1; \
+	  status=$$?; $(call fabric_verdict,$(BENCH_DIR)/power_up_core_$(state).log,$@ clk_core late $(state),$$status);)
 
 fabric-test-verilator-plain fabric-test-verilator-late:
 	@$(LINT_BUILD)
@@ -53,3 +58,6 @@ fabric-test-verilator-plain fabric-test-verilator-late:
 	@$(foreach clock,$(FABRIC_LATE_CLOCKS),$(foreach seed,$(FABRIC_SEEDS), \
 	  $(call LINT_RUN,+late_clock=$(clock) +power_up_seed=$(seed)) > $(BENCH_DIR)/lint_power_up_$(clock)_$(seed).log 2>&1; \
 	  status=$$?; $(call fabric_verdict,$(BENCH_DIR)/lint_power_up_$(clock)_$(seed).log,$@ clk_$(clock) late seed $(seed),$$status);))
+	@$(foreach state,$(FABRIC_POWER_UP_STATES), \
+	  $(call LINT_RUN,+late_clock=core +power_up_state=$(state)) > $(BENCH_DIR)/lint_power_up_core_$(state).log 2>&1; \
+	  status=$$?; $(call fabric_verdict,$(BENCH_DIR)/lint_power_up_core_$(state).log,$@ clk_core late $(state),$$status);)

@@ -352,6 +352,17 @@ module fabric_tb;
         end
     end
 
+    // An acknowledge takes two clk_fabric edges to come through its synchronizer, so a request answered within
+    // three cycles of rising was answered by an acknowledge captured before it rose.
+    always @(posedge clk_fabric) begin
+        if (running && ahb_hresetn && u_config_sync.request && u_config_sync.acknowledge_synced
+                && $realtime - request_rose < 3 * 2.5ns) begin
+            monitor_failures++;
+            $error("request answered %0d ps after it rose, by an acknowledge captured before",
+                   int'(($realtime - request_rose) * 1000));
+        end
+    end
+
     always @(posedge clk_core) begin
         if (running && !core_reset && u_config_sync.status_request && u_config_sync.status_acknowledge_synced
                 && status_taken < status_request_rose && status_request_rose >= fabric_reset_ended) begin
@@ -424,8 +435,8 @@ module fabric_tb;
     end
 
     // STATUS.pending falls within 21 clk_fabric cycles of the last write, or of the engine leaving reset or its
-    // clock starting again if that is later. The interface allows 25, of which four cover synchronizer stages
-    // that resolve late, which the simulation never does.
+    // clock starting again if that is later: the bound without a late-resolving synchronizer stage, which the
+    // simulation never has, and one cycle for the edge at which this monitor samples. The interface allows 25.
     localparam realtime PENDING_BOUND = 21 * 2.5ns;
 
     realtime pending_from = 0;
@@ -540,8 +551,8 @@ module fabric_tb;
     end
 
     // STATUS reads zero after ahb_hresetn until a status arrives, and from then on a status that the engine
-    // presented no more than 13 clk_fabric cycles earlier. The interface allows 17, of which four cover a
-    // synchronizer stage that resolves late, which the simulation never does.
+    // presented no more than 13 clk_fabric cycles earlier, the bound without a late-resolving synchronizer stage.
+    // The interface allows 17.
     localparam realtime STATUS_LAG = 13 * 2.5ns;
 
     bit status_arrived = 1'b0;
@@ -641,18 +652,55 @@ module fabric_tb;
         core_frames = 16'(random_word());
     endtask
 
+    // A chosen engine side for the power-up state: core_reset low, the fabric side's request already through its
+    // synchronizer, armed, and the status hold-off spent, so that without released each of acknowledge, image_valid
+    // and the status request would rise at the first clk_core edge.
+    task automatic engine_running_state();
+        u_reset_sync.core_reset = 1'b0;
+        u_config_sync.acknowledge = 1'b0;
+        u_config_sync.image_valid = 1'b0;
+        u_config_sync.armed = 1'b1;
+        u_config_sync.u_request_sync.first_stage = 1'b1;
+        u_config_sync.u_request_sync.data_out = 1'b1;
+        u_config_sync.status_request = 1'b0;
+        u_config_sync.status_holdoff = 4'd0;
+        u_config_sync.u_status_acknowledge_sync.first_stage = 1'b0;
+        u_config_sync.u_status_acknowledge_sync.data_out = 1'b0;
+    endtask
+
+    // nothing that the fabric side reads rises at the first clk_core edge, whatever core_reset powered up as
+    task automatic first_core_edge(input string when);
+        logic [2:0] previous;
+        logic [2:0] current;
+        previous = {u_config_sync.acknowledge, image_valid, u_config_sync.status_request};
+        @(posedge clk_core);
+        #100ps;
+        current = {u_config_sync.acknowledge, image_valid, u_config_sync.status_request};
+        check((current & ~previous) === 3'b000,
+              $sformatf("%s: acknowledge, image_valid and status request %b before the first clk_core edge, %b after",
+                        when, previous, current));
+    endtask
+
     // power-up, one clock starting late, nothing written
-    task automatic power_up_test(input string late_clock, input int seed);
+    task automatic power_up_test(input string late_clock, input int seed, input string state);
         logic [31:0] data;
         logic [62:0] reset_image;
         realtime     delay;
         int          core_cycles;
+        string       when;
 
         // Deposit after a zero delay, so that every process already waits on its event. The late synchronizer's
         // delay line then sees the change.
         #0;
         random_state = 32'h9E37_79B9 ^ 32'(seed);
         power_up_state();
+        when = $sformatf("%s late, seed %0d", late_clock, seed);
+        if (state == "engine_running") begin
+            engine_running_state();
+            when = $sformatf("%s late, %s", late_clock, state);
+        end else if (state != "") begin
+            check(1'b0, $sformatf("no power-up state %s", state));
+        end
         model_reset();
         reset_image = expected_image();
         image_required = reset_image;
@@ -662,7 +710,8 @@ module fabric_tb;
 
         if (late_clock == "fabric") begin
             fabric_clock_on = 1'b0;
-            core_step(core_cycles);
+            first_core_edge(when);
+            core_step(core_cycles - 1);
             image_watch = 1'b1;
             rst_core_n = 1'b1;
             #(delay);
@@ -678,7 +727,8 @@ module fabric_tb;
                 begin
                     #(delay);
                     core_clock_on = 1'b1;
-                    core_step(2);
+                    first_core_edge(when);
+                    core_step(1);
                     image_watch = 1'b1;
                     running = 1'b1;
                     core_step(core_cycles);
@@ -690,10 +740,41 @@ module fabric_tb;
         end
 
         check(image_valid === 1'b1 && image === reset_image,
-              $sformatf("%s late, seed %0d: engine image %h, valid %b, not the reset values", late_clock, seed, image,
-                        image_valid));
-        check(data[1] === 1'b1, $sformatf("%s late, seed %0d: STATUS %h is not configured", late_clock, seed, data));
-        check(images_watched > 0, $sformatf("%s late, seed %0d: no image was watched", late_clock, seed));
+              $sformatf("%s: engine image %h, valid %b, not the reset values", when, image, image_valid));
+        check(data[1] === 1'b1, $sformatf("%s: STATUS %h is not configured", when, data));
+        check(images_watched > 0, $sformatf("%s: no image was watched", when));
+    endtask
+
+    // last clk_fabric edge, both clocks running on fixed grids of 2.5 ns and 893 ps
+    realtime fabric_edge = 0;
+
+    always @(posedge clk_fabric) begin
+        fabric_edge = $realtime;
+    end
+
+    // time in ps from a coming clk_fabric edge to the next clk_core edge
+    function automatic int core_lead(input realtime fabric_time);
+        return 893 - int'(longint'((fabric_time - core_edge) * 1000) % 893);
+    endfunction
+
+    // steps clk_fabric until the edge that many cycles ahead leads a clk_core edge by lead to lead + 88 ps
+    task automatic align_clocks(input int cycles, input int lead);
+        int offset;
+        offset = core_lead(fabric_edge + cycles * 2.5ns);
+        while (offset < lead || offset > lead + 88) begin
+            fabric_step();
+            offset = core_lead(fabric_edge + cycles * 2.5ns);
+        end
+    endtask
+
+    // Raises rst_core_n 400 ps after a clk_core edge, so that the engine's first edge out of reset, the fourth one
+    // after, is the given one.
+    task automatic release_engine(input realtime core_time);
+        realtime release_time;
+        release_time = core_time - 4 * 0.893ns + 400ps;
+        check(release_time >= $realtime, $sformatf("release for the clk_core edge at %0t is already past", core_time));
+        #(release_time - $realtime);
+        rst_core_n = 1'b1;
     endtask
 
     task automatic unit_tests();
@@ -915,6 +996,52 @@ module fabric_tb;
         ahb_read(STATUS, data);
         check(data[1] == 1'b1, "STATUS.configured after the core resets");
 
+        // rst_core_n falls as the engine's acknowledge reaches the fabric side, and the engine leaves its reset as
+        // the request falls, while the fallen request is still in the engine's synchronizer. The engine then
+        // acknowledges it once more, and that acknowledge must not answer the next request. The transfer starts at
+        // ten phases of clk_core against clk_fabric, and the engine's first edge out of reset is the last clk_core
+        // edge before the fall or one of the two after.
+        for (int trial = 0; trial < 30; trial++) begin
+            align_clocks(3, 1 + trial / 3 * 89);
+            ahb_write(LAMBDA, 32'h6000 + trial);
+            @(posedge u_config_sync.u_acknowledge_sync.first_stage);
+
+            // the request falls two clk_fabric edges later
+            fall_time = $realtime + 5ns;
+            fork
+                begin
+                    #200ps;
+                    rst_core_n = 1'b0;
+                end
+                release_engine(fall_time + core_lead(fall_time) * 1ps + (trial % 3 - 1) * 0.893ns);
+            join
+            wait_for_image($sformatf("core reset as the request falls, trial %0d", trial));
+        end
+
+        // The same acknowledge after ahb_hresetn drops a request that waited on the engine in reset, with a write in
+        // the first cycle after it. The reset edge lies at ten phases of clk_core, and the engine's first edge out of
+        // reset is the last clk_core edge before it or one of the two after.
+        for (int trial = 0; trial < 30; trial++) begin
+            ahb_write(LAMBDA, 32'h7000 + trial);
+            wait_for_image($sformatf("fabric reset as the engine leaves its reset, trial %0d, image before", trial));
+            rst_core_n = 1'b0;
+            fabric_step(8);
+            check(u_config_sync.request === 1'b1,
+                  $sformatf("fabric reset as the engine leaves its reset, trial %0d: no request waits", trial));
+            align_clocks(3, 1 + trial / 3 * 89);
+            fall_time = fabric_edge + 7.5ns;
+            fork
+                release_engine(fall_time + core_lead(fall_time) * 1ps + (trial % 3 - 1) * 0.893ns);
+                begin
+                    fabric_step(2);
+                    fabric_reset(1);
+                end
+            join
+            ahb_write(STOP_MIN, 32'h0000_0700 + trial);
+            check_registers($sformatf("fabric reset as the engine leaves its reset, trial %0d", trial));
+            wait_for_image($sformatf("fabric reset as the engine leaves its reset, trial %0d", trial));
+        end
+
         // configuration written while the engine is in reset and no transfer is in flight
         for (int trial = 0; trial < 10; trial++) begin
             ahb_write(FRAME_SIZE, {7'd0, 9'd3, 7'd0, 9'd5});
@@ -1005,16 +1132,21 @@ module fabric_tb;
         wait_for_image("after the stream reset");
     endtask
 
-    // a power-up run, selected by +late_clock=fabric or +late_clock=core, or else the unit tests
+    // A power-up run, selected by +late_clock=fabric or +late_clock=core, or else the unit tests. A run with
+    // +power_up_state=engine_running takes the engine side's state from engine_running_state.
     initial begin
         string late_clock;
         int    seed;
+        string state;
 
         if ($value$plusargs("late_clock=%s", late_clock)) begin
             if (!$value$plusargs("power_up_seed=%d", seed)) begin
                 seed = 1;
             end
-            power_up_test(late_clock, seed);
+            if (!$value$plusargs("power_up_state=%s", state)) begin
+                state = "";
+            end
+            power_up_test(late_clock, seed, state);
         end else begin
             unit_tests();
         end
