@@ -8,7 +8,8 @@ FABRIC_SOURCES := rtl/clock_gate.sv models/ICGx1_ASAP7_75t_R.sv rtl/reset_sync.s
 # Each test runs twice: with the synchronizer as built, and with every crossing as late as its delay bound allows.
 FABRIC_SYNCHRONIZER_plain := rtl/synchronizer.sv
 FABRIC_SYNCHRONIZER_late := tests/late_synchronizer.sv
-FABRIC_TARGETS := fabric-test-plain fabric-test-late fabric-test-verilator-plain fabric-test-verilator-late
+FABRIC_TARGETS := fabric-test-plain fabric-test-late fabric-test-verilator-plain fabric-test-verilator-late \
+  fabric-test-stopped-clock-plain fabric-test-stopped-clock-late
 
 # Power-up runs, each its own simulation because power-up happens only at time 0: one clock starts late, from a
 # random state of every register that no reset reaches before the first edges. In the chosen states clk_core starts
@@ -22,7 +23,7 @@ FABRIC_POWER_UP_STATES := engine_running
 fabric_verdict = if [ $(3) -eq 0 ] && tail -n 5 $(1) | grep -q '^fabric_tb: [1-9][0-9]* passed, 0 failed$$'; then \
   grep '^fabric_tb:' $(1) | sed 's/^fabric_tb:/$(2):/'; else grep -m3 -i error $(1); echo "$(2): FAIL, see $(1)"; exit 1; fi
 
-.PHONY: fabric-test fabric-test-verilator $(FABRIC_TARGETS)
+.PHONY: fabric-test fabric-test-verilator fabric-test-stopped-clock $(FABRIC_TARGETS)
 
 fabric-test: fabric-test-plain fabric-test-late
 
@@ -33,8 +34,8 @@ $(FABRIC_DIR)/plain/files.f $(FABRIC_DIR)/late/files.f: $(FABRIC_DIR)/%/files.f:
 	mkdir -p $(dir $@)
 	printf '%s\n' $(FABRIC_SYNCHRONIZER_$*) $(FABRIC_SOURCES) > $@
 
-fabric-test-plain fabric-test-verilator-plain: $(FABRIC_DIR)/plain/files.f
-fabric-test-late fabric-test-verilator-late: $(FABRIC_DIR)/late/files.f
+fabric-test-plain fabric-test-verilator-plain fabric-test-stopped-clock-plain: $(FABRIC_DIR)/plain/files.f
+fabric-test-late fabric-test-verilator-late fabric-test-stopped-clock-late: $(FABRIC_DIR)/late/files.f
 
 $(FABRIC_TARGETS): BENCH_TOP = fabric_tb
 $(FABRIC_TARGETS): BENCH_DIR = $(FABRIC_DIR)/$(lastword $(subst -, ,$@))
@@ -61,3 +62,11 @@ fabric-test-verilator-plain fabric-test-verilator-late:
 	@$(foreach state,$(FABRIC_POWER_UP_STATES), \
 	  $(call LINT_RUN,+late_clock=core +power_up_state=$(state)) > $(BENCH_DIR)/lint_power_up_core_$(state).log 2>&1; \
 	  status=$$?; $(call fabric_verdict,$(BENCH_DIR)/lint_power_up_core_$(state).log,$@ clk_core late $(state),$$status);)
+
+# runs a case that the design does not meet while clk_core is stopped, outside fabric-test
+fabric-test-stopped-clock:
+	@$(MAKE) --no-print-directory -k fabric-test-stopped-clock-plain fabric-test-stopped-clock-late
+
+fabric-test-stopped-clock-plain fabric-test-stopped-clock-late:
+	@$(call SIM_RUN,+stopped_clock=1) > $(BENCH_DIR)/stopped_clock.log 2>&1; status=$$?; \
+	  $(call fabric_verdict,$(BENCH_DIR)/stopped_clock.log,$@,$$status)

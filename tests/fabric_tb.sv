@@ -406,8 +406,11 @@ module fabric_tb;
         end
     end
 
+    // A take at an edge where released is low is not counted, because that edge clears image_valid and acknowledge
+    // and the image it loads is never used. Such a take follows rst_core_n falling while clk_core is stopped with a
+    // request synchronized.
     always @(posedge clk_core) begin
-        if (running && take_next) begin
+        if (running && take_next && core_released) begin
             image_taken = $realtime;
             if ($realtime - holding_loaded < CROSSING_BOUND) begin
                 monitor_failures++;
@@ -777,6 +780,57 @@ module fabric_tb;
         rst_core_n = 1'b1;
     endtask
 
+    // clk_core stops on the edge at which a request comes through its synchronizer, before the engine takes it.
+    // While it is stopped, ahb_hresetn drops that request, and a write in the first cycle after the reset starts a
+    // new transfer, which reloads the holding register. clk_core then restarts at the given edge of its grid counted
+    // from the reload, 0 being the first edge after it, with the reload leading that edge by lead to lead + 88 ps.
+    // With hold_engine set, rst_core_n falls before the restart and rises after the third edge.
+    task automatic stopped_clock_transfer(input int trial, input int reset_cycles, input int lead,
+                                          input int restart_edge, input bit hold_engine, input string when);
+        realtime reload_time;
+        realtime restart_time;
+
+        // stop with the request synchronized
+        ahb_write(LAMBDA, 32'h8000 + trial);
+        @(posedge u_config_sync.request_synced);
+        core_clock_on = 1'b0;
+        #1ps;
+        check(u_config_sync.take === 1'b1, $sformatf("%s: the engine is not about to take the request", when));
+        fabric_step();
+
+        // fabric reset and a write, the reload coming four cycles after the reset
+        align_clocks(reset_cycles + 4, lead);
+        fabric_reset(reset_cycles);
+        check(!u_config_sync.request && !u_config_sync.acknowledge_synced,
+              $sformatf("%s: request or acknowledge still high after ahb_hresetn", when));
+        ahb_write(STOP_MIN, 32'h0000_0800 + trial);
+        if (hold_engine) begin
+            rst_core_n = 1'b0;
+        end
+        wait (u_config_sync.start === 1'b1);
+        reload_time = fabric_edge + 2.5ns;
+        check(core_lead(reload_time) >= lead && core_lead(reload_time) <= lead + 88,
+              $sformatf("%s: the reload leads a clk_core edge by %0d ps", when, core_lead(reload_time)));
+
+        // restart
+        restart_time = reload_time + core_lead(reload_time) * 1ps + restart_edge * 0.893ns;
+        check(restart_time - 400ps >= $realtime, $sformatf("%s: restart at %0t is already past", when, restart_time));
+        #(restart_time - 400ps - $realtime);
+        core_clock_on = 1'b1;
+        @(posedge clk_core);
+        #100ps;
+        check(int'((core_edge - restart_time) * 1000) == 0,
+              $sformatf("%s: clk_core restarted at %0t, not %0t", when, core_edge, restart_time));
+        if (hold_engine) begin
+            check(!image_valid && !u_config_sync.acknowledge,
+                  $sformatf("%s: image_valid or acknowledge high after the first edge in reset", when));
+            core_step(2);
+            rst_core_n = 1'b1;
+        end
+        wait_for_image(when);
+        check_registers(when);
+    endtask
+
     task automatic unit_tests();
         logic [31:0] data;
         transfer_t   transfers[$];
@@ -1101,6 +1155,15 @@ module fabric_tb;
         core_clock_on = 1'b1;
         wait_for_image("after clk_core restarts");
 
+        // The same stop on the edge at which a request comes through, before the engine takes it, with ahb_hresetn
+        // and a write while it is stopped. rst_core_n falls before clk_core restarts, and the engine leaves its reset
+        // asking for the file again. The restart is at five phases of the reload, on the last clk_core edge before
+        // it, the first after it (within the crossing bound) or the second after.
+        for (int trial = 0; trial < 15; trial++) begin
+            stopped_clock_transfer(trial, 1 + trial % 2, 1 + trial % 5 * 178, trial / 5 - 1, 1'b1,
+                                   $sformatf("clk_core stopped, engine reset, trial %0d", trial));
+        end
+
         // rst_core_n falling 200 ps before an edge, with a stream in full flow
         stream_valid = 1'b1;
         core_step(5);
@@ -1132,12 +1195,33 @@ module fabric_tb;
         wait_for_image("after the stream reset");
     endtask
 
-    // A power-up run, selected by +late_clock=fabric or +late_clock=core, or else the unit tests. A run with
-    // +power_up_state=engine_running takes the engine side's state from engine_running_state.
+    // The stop of clk_core from the unit tests without rst_core_n, clk_core restarting on its first edge after the
+    // reload, within the crossing bound. The engine then takes the holding register as it changes, and its
+    // acknowledge of the dropped request answers the new one.
+    task automatic stopped_clock_test();
+        model_reset();
+        fabric_step(4);
+        core_step(8);
+        rst_core_n = 1'b1;
+        fabric_step(2);
+        ahb_hresetn = 1'b1;
+        running = 1'b1;
+        wait_for_image("first image after reset");
+
+        for (int trial = 0; trial < 5; trial++) begin
+            stopped_clock_transfer(trial, 1 + trial % 2, 1 + trial * 178, 0, 1'b0,
+                                   $sformatf("clk_core stopped, trial %0d", trial));
+        end
+    endtask
+
+    // A power-up run, selected by +late_clock=fabric or +late_clock=core, a run with clk_core stopped, selected by
+    // +stopped_clock=1, or else the unit tests. A run with +power_up_state=engine_running takes the engine side's
+    // state from engine_running_state.
     initial begin
         string late_clock;
         int    seed;
         string state;
+        int    stopped_clock;
 
         if ($value$plusargs("late_clock=%s", late_clock)) begin
             if (!$value$plusargs("power_up_seed=%d", seed)) begin
@@ -1147,6 +1231,8 @@ module fabric_tb;
                 state = "";
             end
             power_up_test(late_clock, seed, state);
+        end else if ($value$plusargs("stopped_clock=%d", stopped_clock) && stopped_clock != 0) begin
+            stopped_clock_test();
         end else begin
             unit_tests();
         end
