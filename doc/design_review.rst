@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements and the plan alone, and again later on the same terms. The plan of release 3.0, the portrait derivative, was reviewed once by reading, against the requirements and the whole plan, with the macro and technology LEF files at hand. Each fault below was shown with a concrete case, and the plan was corrected without easing a requirement. The last column names the test or run that covers it. Bench runs are named by their plusargs (``test=wide`` is ``+test=wide`` of the top-level testbench).
+The plan was reviewed before design work against the requirements and the plan alone, and again later on the same terms. The plan of release 3.0, the portrait derivative, was reviewed once by reading, against the requirements and the whole plan, with the macro and technology LEF files at hand. The crossing change of release 3.1 was reviewed once by reading against the requirements and the interface description and by simulating the crossing alone, with random power-up states and synchronizers that resolve late near an edge. Each fault below was shown with a concrete case, and the plan was corrected without easing a requirement. The last column names the test or run that covers it. Bench runs are named by their plusargs (``test=wide`` is ``+test=wide`` of the top-level testbench).
 
 .. list-table::
    :header-rows: 1
@@ -183,3 +183,19 @@ The plan was reviewed before design work against the requirements and the plan a
      - minor
      - Two columns of two, which puts 208 nets over each RAM of the east column.
      - The map of routing demand on global routes of the chosen floorplan (r34). The tiles over the two columns read 10 to 40% against 80% and more in the densest tiles, and no layer overflows.
+   * - Release 3.1: ``clk_core`` stops on the edge at which the image request has reached the engine, before the engine takes it. A one-cycle ``ahb_hresetn`` drops the request, the engine's acknowledge never comes, and four cycles later a write reloads the holding register. If ``clk_core`` starts again within 800 ps of that reload, the engine takes the holding register while it changes, and its acknowledge is taken as the answer to the new request, so ``pending`` falls with a mixed image held. The fault is older than the change.
+     - major
+     - None in the RTL of this release. The interface description, section "Resets", requires ``rst_core_n`` to be asserted before ``clk_core`` starts again whenever ``ahb_hresetn`` was asserted while it was stopped, and the README lists the case as open.
+     - The fabric unit test's case of that procedure, and ``make fabric-test-stopped-clock``, the case without ``rst_core_n``, which fails and stands outside CI (run r40).
+   * - Release 3.1: a request raised within a cycle before ``core_reset`` falls is still low in ``request_synced`` at the first edge out of reset, so the engine arms and takes it, and a write in the cycle of its copy is not in the first image.
+     - minor
+     - None needed: the copy holds every write made before it, and the later write goes in the next transfer, as at any other time. The specification says so.
+     - The fabric unit test's writes during a core reset at ten phases, and its monitor that every image held was once the whole file (run r40).
+   * - Release 3.1: the protection at power-up rests on both resets being low from the start. With ``rst_core_n`` first asserted after ``ahb_hresetn`` is released, an engine that powers up out of reset sends its random status, and with ``ahb_hresetn`` first asserted after ``clk_fabric`` runs, the engine takes a random image.
+     - minor
+     - The interface description, section "Resets", requires both resets low from the start and ``ahb_hresetn`` low over at least one ``clk_fabric`` edge.
+     - The fabric unit test's power-up runs with either clock late, from random states and from a chosen one (run r40).
+   * - Release 3.1: the status lag of 11 ``clk_fabric`` cycles has no room for a synchronizer stage that resolves late. Values 27.53 ns old were read, against 27.5 ns.
+     - minor
+     - The lag and the bound of ``STATUS.pending`` are derived in the specification, section "Clocks, resets and modes", with one late stage counted at each synchronizer: 17 and 25 cycles.
+     - The fabric unit test holds them to 13 and 21 cycles, their bounds without a late stage (run r40).

@@ -194,7 +194,7 @@ Result word
 Registers
 ---------
 
-The register file sits on ``clk_fabric``. It answers every transfer with zero wait states (``ahb_hreadyout`` is always high) and an OKAY response (``ahb_hresp`` is always low). Registers are 32 bits wide and word aligned. ``ahb_hsize`` is ignored: every write writes the whole word. Unmapped addresses and bits that the table does not list read as zero, and writes to them and to ``STATUS`` are ignored. The fields hold frames up to 511 by 511 blocks. A read in the data phase that follows a write to the same register returns the written value.
+The register file sits on ``clk_fabric``. It answers every transfer with zero wait states (``ahb_hreadyout`` is always high) and an OKAY response (``ahb_hresp`` is always low). Registers are 32 bits wide and word aligned, and ``ahb_haddr[1:0]`` are ignored. ``ahb_hsize`` is ignored: every write writes the whole word. Unmapped addresses and bits that the table does not list read as zero, and writes to them and to ``STATUS`` are ignored. The fields hold frames up to 511 by 511 blocks. A read in the data phase that follows a write to the same register returns the value written, clamped where the table says so.
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +216,7 @@ The register file sits on ``clk_fabric``. It answers every transfer with zero wa
      - RW
      - 8:0 ``width``, 24:16 ``height``
      - 480, 270
-     - frame size in blocks; a field written below 4 columns or 2 rows is clamped to that minimum
+     - frame size in blocks; a field written below 4 columns or 2 rows is clamped to that minimum and reads back clamped
    * - 0x008
      - ``LAMBDA``
      - RW
@@ -228,7 +228,7 @@ The register file sits on ``clk_fabric``. It answers every transfer with zero wa
      - RW
      - 3:0
      - 12
-     - clusters a block; a field written as 0 is clamped to 1 and one above 12 to 12
+     - clusters a block; a field written as 0 is clamped to 1 and one above 12 to 12, and reads back clamped
    * - 0x010
      - ``STOP_MIN``
      - RW
@@ -248,7 +248,7 @@ The register file sits on ``clk_fabric``. It answers every transfer with zero wa
      - 0
      - see below
 
-``STATUS.pending`` is high from a write to any RW register until the engine has acknowledged an image that contains it. ``configured``, ``busy``, ``ref_framing``, ``cur_framing`` and ``frames`` are the engine's own status as last received over the crossing: the engine holds an image, a frame is running, a beat of the reference stream or a row of the current-block stream has had the wrong ``tlast`` since the engine's reset, and the number of frames completed since the engine's reset, modulo 65536. They lag the engine by up to 11 ``clk_fabric`` cycles, and read as zero after ``ahb_hresetn`` until the next status transfer arrives.
+``STATUS.pending`` is high from a write to any RW register until the engine holds an image that contains it, which takes at most 25 ``clk_fabric`` cycles from the last write, or from the engine leaving reset if that is later. ``configured``, ``busy``, ``ref_framing``, ``cur_framing`` and ``frames`` are the engine's own status as last received over the crossing: the engine holds an image, a frame is running, a beat of the reference stream or a row of the current-block stream has had the wrong ``tlast`` since the engine's reset, and the number of frames completed since the engine's reset, modulo 65536. They lag the engine by up to 17 ``clk_fabric`` cycles, and read as zero after ``ahb_hresetn`` until the next status transfer arrives. The engine copies its status into a holding register and raises a request, which the fabric side takes into ``STATUS`` and acknowledges, by the same handshake as the configuration. After ``ahb_hresetn`` the fabric side takes a status request only once it has seen the request low, so a status held before the reset ended is never shown.
 
 A framing flag is sticky. It stays set until ``rst_core_n`` resets the engine, because a stream that has lost its alignment can only be brought back by resetting the engine and the stream sources together. No status transfer runs while the engine is in reset, so ``STATUS`` shows the flags from before the reset until the first transfer after the engine leaves it, which arrives within the lag above counted from the end of the reset. Release 1.0 does not check ``tlast``, and there bits 3 and 4 read as zero.
 
@@ -256,6 +256,8 @@ Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The engine never reads the register file directly. A write to an RW register marks the register file changed. Whenever the file is changed, or the engine asks for an image, and no transfer is in progress, the whole register image is copied into a holding register and a request is raised. The engine copies the holding register into its pending image and acknowledges, and the request and acknowledge then return low in turn (a four-phase handshake). The holding register does not change from the request until the acknowledge has returned low. Writes made during a transfer are sent in the next one.
+
+The engine takes a request only once it has seen the request low since its own reset ended. A request that is already high when the engine leaves reset was raised before then, or by a fabric side not yet reset, so the engine acknowledges it without taking the holding register. The engine then holds no image, so the next transfer follows at once and copies the register file after the reset, with every write made before or during it.
 
 The engine applies its pending image at the start of each frame, so a frame runs from start to end with one configuration. While the engine is idle its pending image is applied at once. A frame starts when the applied image has ``enable`` set and the engine holds an image.
 
@@ -272,18 +274,20 @@ Contention and ordering
    * - above-row read and write
      - reads for a step happen before its blocks start and writes after both have finished, so a block always reads the final vectors of the finished row and never its own step's
    * - configuration write and frame start
-     - the frame runs on the image last acknowledged before its start; a later write takes effect at the next frame start
+     - the frame runs on the image last taken before its start; a later write takes effect at the next frame start
    * - two register writes in back-to-back cycles
-     - both take effect in order; the next image carries the second value
+     - both take effect in order. The second can miss the transfer that the first starts and then goes in the next one, so ``enable`` is written last
    * - result back-pressure
      - results wait in a two-entry buffer; a full buffer stops the engine at the end of the step, and ``res_data`` holds steady while ``res_valid`` is high
    * - input back-pressure and dry streams
-     - the engine waits for the data it needs; ready falls only when the store behind the port is full or the frame's items are all taken
+     - the engine waits for the data it needs. Ready falls when the store behind the port is full or the frame's items are all taken. ``ref_tready`` also falls in cycles in which the window banks are read, and ``col_ready`` for the cycle after each pair, so the co-located port takes at most one pair every two cycles
 
 Resets
 ------
 
-The two resets are independent, and either can be asserted alone at any time.
+The two resets are independent, and either can be asserted alone at any time. At power-up both resets must be low from the start, and ``ahb_hresetn`` must stay low over at least one rising edge of ``clk_fabric``. The two resets can then be released in either order, and either clock can start after the other domain has left reset.
+
+``clk_core`` can be stopped and started again while ``clk_fabric`` runs. While it is stopped, ``ahb_hresetn`` must not be asserted unless ``rst_core_n`` is also asserted before ``clk_core`` starts again, because an engine stopped in the middle of taking an image would otherwise finish taking it while the fabric side loads the next one into the holding register.
 
 ``rst_core_n`` low resets the engine. It holds ``ref_tready``, ``col_ready``, ``cur_tready`` and ``res_valid`` low from the moment it falls, without waiting for an edge of ``clk_core``. No transfer completes on any of the four handshakes at a rising edge of ``clk_core`` at which ``rst_core_n`` is low, and that includes the first edge after it falls. In the RTL the fall is immediate. In the layout it takes a combinational path from the pin, which is bounded so that a receiving register sees the outputs low within 800 ps of the fall of ``rst_core_n`` at the pin. The engine leaves reset at the third or fourth rising edge of ``clk_core`` after ``rst_core_n`` rises, and the four outputs stay low until then. From that edge on the engine behaves as after any reset, and a transfer offered in the first cycle after it is taken as soon as its port is ready. The frame in progress is abandoned with every stored pixel, vector and result, and both framing flags are cleared. The register file is unchanged. On leaving reset the engine asks for an image, and once it holds one it starts a new frame if ``enable`` is set. Because every partial frame is lost, the stream sources, the co-located source and the result sink must also drop held beats and partial frames while ``rst_core_n`` is low, and all three input streams must restart at the first item of a frame.
 

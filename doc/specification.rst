@@ -222,6 +222,13 @@ The four outputs therefore fall as soon as the clear reaches the stages, with no
 
 ``ahb_hresetn`` resets the register file directly as a synchronous input. Configuration crosses to ``clk_core`` as a held image with a four-phase request and acknowledge, each through a two-stage synchronizer, and status crosses back the same way.
 
+A receiver of either crossing takes a request only once it has seen the request low since its own reset ended (``armed`` on ``clk_core``, ``status_armed`` on ``clk_fabric``). Until then it acknowledges without taking, because a request that it finds high was raised before its reset ended or by a side not yet reset, and the holding register behind it may be stale or random. A request raised within the synchronizer's delay before the reset ends still reads low to the receiver and is taken. Its copy was made then, so it holds every write made before it, and a write that lands in the cycle of the copy goes in the next transfer, as at any other time. The engine's ``acknowledge``, ``image_valid`` and status request also take ``released``, because ``core_reset`` is an ordinary register whose power-up value holds until the first ``clk_core`` edge, while ``rst_core_n`` clears ``released`` without a clock. The carrying term of ``STATUS.pending`` clears when a handshake has returned low while the engine holds an image, so a discarded transfer leaves it set until the next one delivers the write.
+
+The bounds of the interface description follow from the crossing as built. A level that crosses arrives within the constraint's 800 ps (``d``). The first synchronizer stage takes it at the first edge after that, or at the second when that stage resolves late, and the register that acts on it changes two edges later. A side therefore reacts to the other within ``d`` + 4 periods of its own clock, and within ``d`` + 3 without a late stage, which is the case that simulation covers. With ``F`` = 2.5 ns and ``C`` = 893 ps, the slower grade:
+
+- ``STATUS.pending``: a write that lands as a transfer starts goes in the next one. Each transfer takes two reactions of each side (acknowledge up, request down, acknowledge down, and the next start or the clearing of the carrying term), 4 ``d`` + 8 ``C`` + 8 ``F`` = 30.3 ns, and the fabric side's hold-off of four cycles ends inside that. Two transfers take 60.7 ns, so ``pending`` is low 25 ``clk_fabric`` cycles after the write (19 without a late stage). After a core reset the first reaction is the engine's discard, one ``C`` after the reset ends, so that case ends sooner.
+- ``STATUS`` lag: a status held at one ``clk_core`` edge is shown until the next one is taken, which is one reaction of the fabric side (``d`` + 4 ``F``), one of the engine (``d`` + 4 ``C``), the hold-off of 13 ``clk_core`` cycles or the return of the acknowledge (2 ``d`` + 4 ``F`` + 4 ``C``, the longer at these clocks), and one more of the fabric side, in all 41.1 ns, or 17 ``clk_fabric`` cycles (13 without a late stage).
+
 Sign-off has two modes: ``func``, and ``shift`` with both clocks at 200 MHz and ``scan_en`` high. Scan is full on eight chains, and every register bank has a clock gate behind a wrapper, whose test enable is tied to ``scan_en``. The four stages of the two reset synchronizers are the only registers off the chains. ASAP7 has no scan flop with an asynchronous clear, so they are DFFASRHQNx1 cells.
 
 Units
@@ -343,7 +350,7 @@ Register file and crossings
 Floorplan and clocking
 ----------------------
 
-The outline follows from the first synthesis at ``POSITIONS`` = 15: 7,555 um2 of standard cells and 13,513 um2 of macros, at the specification's starting utilization of 48%, give a core of 43,890 um2. At an aspect of 2:1, wide side north, and snapped to the rows (0.27 um) and sites (0.054 um), that is 296.46 by 148.23 um, inside a die of 300.78 by 152.55 um. These figures are frozen with the RTL, which is frozen at commit ``de69aee``: from there on an RTL change needs a reason from a sign-off report, a review finding or a failing test, and the outline stays as given here. One change followed, at ``5f6077e``, because the equivalence reference built from the RTL held an index past the end of the lambda table in the decision unit and x defaults in three registers of the crossings and one of the sequencer. The table now has four entries and those registers are written as plain next-state terms, with no change of behavior. Release 1.1 left the frozen RTL as it was, and made its framing check as an ECO on the routed database of release 1.0 inside the same outline. Release 1.2 takes the two patches of that ECO into ``rtl/`` and the testbench unchanged, because a released ECO is rolled into the sources before the block is implemented again. Its sources are equal to the patched copy that release 1.1 signed off, and its synthesized netlist is equal to the one that release 1.1 synthesized from that copy. The outline, the macro places and the pins stay those of release 1.1. Release 1.3 adds the framing state to the result word after the freeze, because the fractional-refinement stage that takes the results sees neither ``STATUS`` nor the fabric and would go on refining vectors found on misaligned pixels. The change lies in ``eco/`` as patches and is made in metal alone on the routed database of release 1.2, with its spare cells, so ``rtl/`` stays as released. Release 2.0, the 1.25 GHz grade, takes release 1.3's two patches into ``rtl/`` and the testbench unchanged and is implemented again from synthesis in the same outline. Its one change to the RTL after the freeze gates the four handshake outputs by the reset synchronizers, because a transfer on the first edge after ``rst_core_n`` falls must not be taken. The placed timing at 800 ps called for no other change (run record r20).
+The outline follows from the first synthesis at ``POSITIONS`` = 15: 7,555 um2 of standard cells and 13,513 um2 of macros, at the specification's starting utilization of 48%, give a core of 43,890 um2. At an aspect of 2:1, wide side north, and snapped to the rows (0.27 um) and sites (0.054 um), that is 296.46 by 148.23 um, inside a die of 300.78 by 152.55 um. These figures are frozen with the RTL, which is frozen at commit ``de69aee``: from there on an RTL change needs a reason from a sign-off report, a review finding or a failing test, and the outline stays as given here. One change followed, at ``5f6077e``, because the equivalence reference built from the RTL held an index past the end of the lambda table in the decision unit and x defaults in three registers of the crossings and one of the sequencer. The table now has four entries and those registers are written as plain next-state terms, with no change of behavior. Release 1.1 left the frozen RTL as it was, and made its framing check as an ECO on the routed database of release 1.0 inside the same outline. Release 1.2 takes the two patches of that ECO into ``rtl/`` and the testbench unchanged, because a released ECO is rolled into the sources before the block is implemented again. Its sources are equal to the patched copy that release 1.1 signed off, and its synthesized netlist is equal to the one that release 1.1 synthesized from that copy. The outline, the macro places and the pins stay those of release 1.1. Release 1.3 adds the framing state to the result word after the freeze, because the fractional-refinement stage that takes the results sees neither ``STATUS`` nor the fabric and would go on refining vectors found on misaligned pixels. The change lies in ``eco/`` as patches and is made in metal alone on the routed database of release 1.2, with its spare cells, so ``rtl/`` stays as released. Release 2.0, the 1.25 GHz grade, takes release 1.3's two patches into ``rtl/`` and the testbench unchanged and is implemented again from synthesis in the same outline. Its one change to the RTL after the freeze gates the four handshake outputs by the reset synchronizers, because a transfer on the first edge after ``rst_core_n`` falls must not be taken. The placed timing at 800 ps called for no other change (run record r20). Release 3.1 changes the configuration and status crossing, because each receiver took a request raised before its own reset ended (run record r40), and implements both layouts again from synthesis in their outlines, macro places and pins.
 
 .. list-table::
    :header-rows: 1
