@@ -529,7 +529,7 @@ The trunk runs north from a root buffer beside the clock pin up the center line,
 
 The places are those that the clock-tree script gives, before legalization. The clock pin lies on the line of the cross bar, so without the buffer at the center the south arm would hang on the trunk 150 um before the north arm. Sign-off's extraction, which gives long wide-rule nets more resistance than the layout tool's, then put the north arm 38 ps after the south one at FF, and 17 north registers behind input ports missed hold by up to 4.3 ps (run r36). The buffer at the center costs about 40 ps of insertion delay and keeps both arms on one symmetric net. The first tree had taps at the quarter points alone and reached 360.4 ps on global routes (run r36), past the plan's trigger of 330 ps, so the branches and the taps at the eighth points were added.
 
-Before the tree is built, a clock gate whose registers lie in the parts of several taps gets a copy in each further part, with the same clock, enable and test enable, placed amid its registers there. Each tap's tree then holds only the registers of its own part. Left whole, the SAD array's first-stage gate took 2,296 registers from three parts under one tap, which reached 392 ps four buffer levels deep. The layout holds 33 such copies, named after their gate with ``_part_`` and a number (run r36).
+Before the tree is built, a clock gate whose registers lie in the parts of several taps gets a copy in each further part, with the same clock, enable and test enable, placed amid its registers there. Each tap's tree then holds only the registers of its own part. Left whole, the SAD array's first-stage gate took 2,296 registers from three parts under one tap, which reached 392 ps four buffer levels deep. The layout holds 37 such copies, named after their gate with ``_part_`` and a number (run r41).
 
 The SRAM clock pins are gated and fed a tree level ahead of the taps as in the landscape, but the SRAM arms and legs go by level rather than by side. An SRAM arm buffer beside each arm buffer drives the SRAM leg of its level, which feeds one buffer amid each group of gates, and a group is the gates of one kind of macro below or above the middle of the height. A bank's clock pin lies 83.7 um above its bottom edge, so the gates of all four banks lie above the middle and hang on the north leg, while the current-block RAMs and the vector RAMs hang on the south leg. In run r37 the SRAM pins arrive at 180.7 to 202.2 ps at the slow corner by the clock-tree stage's estimate, against a mean register arrival of 252.6 ps. By the final stage's extraction they arrive at 212.5 to 239.9 ps against a mean of 270.5 ps, a lead of 30 ps or more, and their inputs hold with 22.0 ps or more at FF (run r38). Every port register lies within 30 ps of the mean, so no leaf was delayed, and the latest register arrives at 306.7 ps by the final stage's extraction. Read at the later of the flow's and sign-off's extraction at each sink, the insertion delay at SS is 310.4 ps, the SRAM pins 217.2 to 245.0 ps, and sign-off's port-register skew 28.9 ps of 40 (run r38).
 
@@ -574,15 +574,15 @@ The path from ``rst_core_n`` through the clear of ``u_north_reset`` to ``ref_tre
 Power grid
 ^^^^^^^^^^
 
-The grid is drawn by the landscape's script over the new outline, with the same rails, the same M5, M6 and M7 straps, the current-block RAMs' M5 straps and the M8 and M9 mesh at the same pitches and offsets. Across the width of 152.55 um that gives seven M9 straps of each net, the supply pins, running the full height of the core. The static drop is 1.44% on VDD and 1.52% on VSS at 1.25 GHz and 1.29% and 1.36% at 1.12 GHz, at the SRAM clock group buffer of the current-block RAMs, an estimate (run r38).
+The grid is drawn by the landscape's script over the new outline, with the same rails, the same M5, M6 and M7 straps, the current-block RAMs' M5 straps and the M8 and M9 mesh at the same pitches and offsets. Across the width of 152.55 um that gives seven M9 straps of each net, the supply pins, running the full height of the core. The static drop is 2.24% on VDD and 1.58% on VSS at 1.25 GHz and 2.01% and 1.42% at 1.12 GHz, at the SRAM clock group buffer of the current-block RAMs, an estimate (run r41).
 
 Power
 -----
 
 Power is taken at the typical corner (TT, 0.7 V, 25 C) with the activity of the testbench's sustained workload (``test=workload``) on the final netlist and the extracted parasitics. Each SRAM counts with its view's power and with the specification's figure, scaled by the clock (6.7, 3.35 and 2.24 mW at 1.25 GHz for the three sizes). The views are typical only and charge 1.345 pJ on every edge of a clock pin, whether the macro is enabled or not, so the SRAM figures are estimates.
 
-Release 2.1 gates every SRAM clock pin by its macro's access and every register bank that loads in fewer than half the cycles. Each grade's sign-off configuration holds the workload to a goal, 85 mW at 1.25 GHz and 76 mW at 1.12 GHz, and run r30 gives 77.38 and 69.46 mW, against release 2.0's 107.25 and 96.21 mW (run r26). The integration notes, section "Power", give both releases by group.
+Release 2.1 gates every SRAM clock pin by its macro's access and every register bank that loads in fewer than half the cycles. Each grade's sign-off configuration holds the workload to a goal, 85 mW at 1.25 GHz and 76 mW at 1.12 GHz, and run r30 gives 77.38 and 69.46 mW, against release 2.0's 107.25 and 96.21 mW (run r26). The layouts of release 3.1 take 77.21 and 69.30 mW (landscape) and 78.14 and 70.14 mW (portrait) in run r41. The integration notes give release 3.1 by group in section "Power" and releases 2.1 and 2.0 in section "Release 2.1".
 
 The workload's run takes 7,972 ns at 1.25 GHz. Earlier releases at 1.12 GHz gave 96.5 mW (run r10, release 1.0) to 96.03 mW (run r16, release 1.2).
 
-The static IR drop is analysed at that power, with each rail fed over its 14 M9 straps as ideal sources along their whole length. The figure is therefore the block's own drop from its M9 straps to the pins of its cells and macros. In run r10 it is 2.69% of the supply on VDD (18.8 mV) and 2.61% on VSS (18.3 mV), and in run r16 of release 1.2 2.69% and 2.62%, both at the pins of the four current-block RAMs, and at most 1.01% (7.1 mV) at the standard cells in r10 and 1.02% (7.2 mV) in r16. At 1.25 GHz with the grid of release 1.3 it reached 3.00% on VDD and 2.92% on VSS (run r21), again at the current-block RAMs, and with their own M5 straps it is 2.28% (16.0 mV) and 1.99% (13.9 mV) in run r23, with at most 1.21% (8.45 mV) at the standard cells. With the SRAM clocks gated it falls to 1.23% (8.63 mV) on VDD and 1.08% (7.55 mV) on VSS at 1.25 GHz and to 1.11% and 0.97% at 1.12 GHz (run r30), at the pins of ``u_current.u_ram1``. The chip's drop up to the M9 straps comes on top of it, since the drops of the two levels add. The specification limits the static drop to 3% of the supply on each rail and does not set how the chip and the block share it. The dynamic drop is not analysed.
+The static IR drop is analysed at that power, with each rail fed over its 14 M9 straps as ideal sources along their whole length. The figure is therefore the block's own drop from its M9 straps to the pins of its cells and macros. In run r10 it is 2.69% of the supply on VDD (18.8 mV) and 2.61% on VSS (18.3 mV), and in run r16 of release 1.2 2.69% and 2.62%, both at the pins of the four current-block RAMs, and at most 1.01% (7.1 mV) at the standard cells in r10 and 1.02% (7.2 mV) in r16. At 1.25 GHz with the grid of release 1.3 it reached 3.00% on VDD and 2.92% on VSS (run r21), again at the current-block RAMs, and with their own M5 straps it is 2.28% (16.0 mV) and 1.99% (13.9 mV) in run r23, with at most 1.21% (8.45 mV) at the standard cells. With the SRAM clocks gated it falls to 1.23% (8.63 mV) on VDD and 1.08% (7.55 mV) on VSS at 1.25 GHz and to 1.11% and 0.97% at 1.12 GHz (run r30), at the pins of ``u_current.u_ram1``, and the landscape of release 3.1 gives the same figures at the same pins (run r41). The chip's drop up to the M9 straps comes on top of it, since the drops of the two levels add. The specification limits the static drop to 3% of the supply on each rail and does not set how the chip and the block share it. The dynamic drop is not analysed.

@@ -1,5 +1,5 @@
 r40: crossing receivers after their own reset
-============================================
+=============================================
 
 The receiving side of each four-phase handshake in ``config_sync``, the image towards ``clk_core`` and the status towards ``clk_fabric``, took a request level that it found high when its own reset ended. That request had been raised before the end of the reset, or by a sender that had not been reset yet, so the data behind it was stale or random. It showed in four ways at the ports:
 

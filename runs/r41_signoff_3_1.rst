@@ -83,7 +83,7 @@ Every level drew the same mutants and left the same four control mutants alive (
      - 20.0 um (``clk_fabric`` root)
      - 23.5 um (``col_valid``)
 
-The figures of 3.0 are those of the README of that release. The portrait's worst drop now lies at ``clock_sram_current_buffer_south`` (41.6, 95.9 um), the buffer that drives the current-block RAMs' clock gates, where release 3.0's lay at a RAM. The landscape's ``ref_tlast`` now reaches a repair buffer (``rebuffer408``) 38.1 um from its pin before its port buffer, inside the 40 um rule. Neither was changed.
+The figures of 3.0 are those of the README of that release. The portrait's worst drop lies at ``clock_sram_current_buffer_south`` (41.6, 95.9 um), the buffer that drives the current-block RAMs' clock gates, as in release 3.0, and is 0.8 points higher. Its cause was not traced. The landscape's ``ref_tlast`` now reaches a repair buffer (``rebuffer408``) 38.1 um from its pin before its port buffer, inside the 40 um rule. Neither was changed.
 
 The project's own checks on each layout::
 
