@@ -10,6 +10,10 @@ Each release is rebuilt and signed off from its own commit, in a clean checkout 
      - commit
      - command
      - layout signed off
+   * - 3.1
+     - ``4efc9a5``
+     - ``make signoff SIGNOFF_FLAGS=--release`` then ``make views``
+     - ``build/flow/final`` on ``signoff/shiojiri_me_1250.toml`` and ``signoff/shiojiri_me.toml``, ``build/portrait/final`` on ``signoff/shiojiri_me_portrait_1250.toml`` and ``signoff/shiojiri_me_portrait.toml``
    * - 3.0
      - ``6b5d114``
      - ``make signoff SIGNOFF_FLAGS=--release`` then ``make views``
@@ -41,6 +45,8 @@ Each release is rebuilt and signed off from its own commit, in a clean checkout 
 
 Release 3.1
 -----------
+
+Release 3.1 is commit ``4efc9a5``. Run r42 built it in a clean checkout with an empty build folder: ``make signoff`` with ``--release`` passed to the sign-off command gave SIGNOFF PASS on all four configurations, the project's own checks passed on both layouts, and ``make views`` wrote the hand-off views of both layouts and read every one of them back. Run r41 signed off the same layouts and recorded their figures.
 
 Release 3.1 mends the configuration and status crossing of release 3.0 and implements both layouts again from synthesis, with the function, ports, outlines, macro places, pins and spare clusters of release 3.0:
 

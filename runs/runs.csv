@@ -39,3 +39,4 @@ r38,884b978,sign-off of the portrait layout on both of its configurations with -
 r39,6b5d114,release 3.0 (clean clone; make signoff --release: SIGNOFF PASS on all four levels; own checks pass on both layouts; landscape equal to release 2.1; views of both read back 5 of 5),15,51541,+19.8 / +31.2,0,+3.8 / +11.6,0,0,22980,r39_release_3_0.rst
 r40,d542c47,crossing receivers after their own reset (RTL and fabric unit test; every run passes after the fix and the new cases fail before it),15,51991,,,,,,,r40_crossing_reset.rst
 r41,d542c47,both layouts implemented again and signed off at both grades with --record (SIGNOFF PASS on all four levels; own checks pass; views read back 5 of 5),15,51991,+27.9 / +37.5,0,+8.4 / +12.8,0,0,23060 / 23209,r41_signoff_3_1.rst
+r42,4efc9a5,release 3.1 (clean clone; make signoff --release: SIGNOFF PASS on all four levels; own checks pass on both layouts; views of both read back 5 of 5),15,51991,+27.9 / +37.5,0,+8.4 / +12.8,0,0,23060 / 23209,r42_release_3_1.rst
