@@ -411,7 +411,7 @@ The landscape's core turned upright is 148.23 by 296.46 um, which is 2,745 sites
 .. image:: layout_portrait.png
    :alt: routed portrait layout: window banks in facing pairs at the west and east edges, current-block RAMs in two columns of two in the south-west, vector RAMs on the east edge
 
-The picture is the routed derivative at the scale of the landscape's picture in the README (``make picture OUTLINE=portrait``, run r37).
+The picture is the routed derivative at the scale of the landscape's picture in the README (``make picture OUTLINE=portrait``, run r41).
 
 Macros
 ^^^^^^
