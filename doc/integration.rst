@@ -208,7 +208,7 @@ Release 3.1
 
 Release 3.1 mends the configuration and status crossing between ``clk_fabric`` and ``clk_core``. The ports, the register map and the search are those of release 3.0, and the change shows at the registers and the resets, as the interface description gives in sections "Registers", "Configuration transfer" and "Resets":
 
-- Each side of the crossing takes a request only once it has seen the request low since its own reset ended, and acknowledges a request found high before then without taking it. The engine's first image after a core reset therefore holds every write made before or during the reset, and after ``ahb_hresetn`` the status bits read zero until a status held after that reset arrives.
+- Each side of the crossing takes a request only once it has seen the request low since its own reset ended, and acknowledges a request found high before then without taking it. The engine's first image after a core reset therefore holds every write made before or during the reset, and after ``ahb_hresetn`` the status bits read zero until the next status transfer arrives, and what they show then is never older than the status lag of the interface description.
 - ``STATUS.pending`` falls within 25 ``clk_fabric`` cycles of the last write, or of the engine leaving reset if that is later. The status bits lag the engine by up to 17 ``clk_fabric`` cycles, where release 3.0 gave 11.
 - At power-up both resets must be low from the start. If ``ahb_hresetn`` is asserted while ``clk_core`` is stopped, ``rst_core_n`` must be asserted before ``clk_core`` starts again.
 

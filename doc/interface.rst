@@ -248,7 +248,7 @@ The register file sits on ``clk_fabric``. It answers every transfer with zero wa
      - 0
      - see below
 
-``STATUS.pending`` is high from a write to any RW register until the engine holds an image that contains it, which takes at most 25 ``clk_fabric`` cycles from the last write, or from the engine leaving reset if that is later. ``configured``, ``busy``, ``ref_framing``, ``cur_framing`` and ``frames`` are the engine's own status as last received over the crossing: the engine holds an image, a frame is running, a beat of the reference stream or a row of the current-block stream has had the wrong ``tlast`` since the engine's reset, and the number of frames completed since the engine's reset, modulo 65536. They lag the engine by up to 17 ``clk_fabric`` cycles, and read as zero after ``ahb_hresetn`` until the next status transfer arrives. The engine copies its status into a holding register and raises a request, which the fabric side takes into ``STATUS`` and acknowledges, by the same handshake as the configuration. After ``ahb_hresetn`` the fabric side takes a status request only once it has seen the request low, so a status held before the reset ended is never shown.
+``STATUS.pending`` is high from a write to any RW register until the engine holds an image that contains it, which takes at most 25 ``clk_fabric`` cycles from the last write, or from the engine leaving reset if that is later. ``configured``, ``busy``, ``ref_framing``, ``cur_framing`` and ``frames`` are the engine's own status as last received over the crossing: the engine holds an image, a frame is running, a beat of the reference stream or a row of the current-block stream has had the wrong ``tlast`` since the engine's reset, and the number of frames completed since the engine's reset, modulo 65536. They lag the engine by up to 17 ``clk_fabric`` cycles, and read as zero after ``ahb_hresetn`` until the next status transfer arrives. The engine copies its status into a holding register and raises a request, which the fabric side takes into ``STATUS`` and acknowledges, by the same handshake as the configuration. After ``ahb_hresetn`` the fabric side takes a status request only once it has seen the request low, so what it shows after the reset is never older than the lag above.
 
 A framing flag is sticky. It stays set until ``rst_core_n`` resets the engine, because a stream that has lost its alignment can only be brought back by resetting the engine and the stream sources together. No status transfer runs while the engine is in reset, so ``STATUS`` shows the flags from before the reset until the first transfer after the engine leaves it, which arrives within the lag above counted from the end of the reset. Release 1.0 does not check ``tlast``, and there bits 3 and 4 read as zero.
 
@@ -280,7 +280,7 @@ Contention and ordering
    * - result back-pressure
      - results wait in a two-entry buffer; a full buffer stops the engine at the end of the step, and ``res_data`` holds steady while ``res_valid`` is high
    * - input back-pressure and dry streams
-     - the engine waits for the data it needs. Ready falls when the store behind the port is full or the frame's items are all taken. ``ref_tready`` also falls in cycles in which the window banks are read, and ``col_ready`` for the cycle after each pair, so the co-located port takes at most one pair every two cycles
+     - the engine waits for the data it needs. Ready falls when the store behind the port is full or the frame's items are all taken. ``ref_tready`` also falls in cycles in which the window banks are read, and ``col_ready`` for the cycle after each pair and for each cycle in which the ring behind the port is read for a block's co-located predictor (once a block) before that pair is stored, so the co-located port takes at most one pair every two cycles
 
 Resets
 ------

@@ -50,7 +50,7 @@ Release 3.1 is commit ``4efc9a5``. Run r42 built it in a clean checkout with an 
 
 Release 3.1 mends the configuration and status crossing of release 3.0 and implements both layouts again from synthesis, with the function, ports, outlines, macro places, pins and spare clusters of release 3.0:
 
-- Each receiver of the two handshakes takes a request only once it has seen the request low since its own reset ended, and acknowledges one found high before then without taking it, so the engine's first image after a core reset holds every write made before or during the reset, ``STATUS`` never shows a status held before ``ahb_hresetn`` ended, and neither side takes the other's random state at power-up (run r40). ``STATUS.pending`` stays high over a discarded transfer. The interface description gives the bound of ``pending``, 25 ``clk_fabric`` cycles, and the status lag, 17 cycles, which was given as 11, and the specification derives both.
+- Each receiver of the two handshakes takes a request only once it has seen the request low since its own reset ended, and acknowledges one found high before then without taking it, so the engine's first image after a core reset holds every write made before or during the reset, what ``STATUS`` shows after ``ahb_hresetn`` is never older than the status lag, and neither side takes the other's random state at power-up (run r40). ``STATUS.pending`` stays high over a discarded transfer. The interface description gives the bound of ``pending``, 25 ``clk_fabric`` cycles, and the status lag, 17 cycles, which was given as 11, and the specification derives both.
 - The fabric unit test covers writes during a core reset, ``STATUS`` after a long ``ahb_hresetn``, power-up with either clock starting late, and the hold-offs, and ``make fabric-test-stopped-clock`` runs, outside CI, the case that the design does not meet while ``clk_core`` is stopped.
 - Both layouts come out of the flow scripts of release 3.0 unchanged, so the landscape is no longer release 2.1's layout and ``make landscape-unchanged`` is gone. The ECO stage in ``eco/`` is no longer part of the build or CI. It runs as written from the Makefile of ``6b5d114``.
 - ``signoff/`` holds the locked limits of the compact level, which no configuration of this release includes.
